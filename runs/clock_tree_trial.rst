@@ -2,7 +2,7 @@ Clock-tree trial (design review R8)
 ===================================
 
 ``make clock-trial`` on the placed database of real v3, then
-``scripts/clock_insertion.tcl`` in each mode, slow corner, placement
+the insertion script of that time (since replaced by ``scripts/clock_report.sh``) in each mode, slow corner, placement
 parasitics. The budget is 0.4 ns pin to controller, 0.5 ns through the
 controller, at most 1.3 ns below it and 2.7 ns in all.
 

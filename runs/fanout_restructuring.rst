@@ -94,7 +94,7 @@ still outside 5% of the period on clk_trl and clk_fe. The next step is the
 tracker's context write-back (one-hot enables decoded a cycle earlier) and
 the few single paths above.
 
-Clock insertion on the run-6 tree (``scripts/clock_insertion.tcl``,
+Clock insertion on the run-6 tree (the insertion script of that time, since replaced by ``scripts/clock_report.sh``,
 ``func``)::
 
    root          clock           sinks  root_ns first_ns  last_ns  tree_ns  skew_ns

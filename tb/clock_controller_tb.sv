@@ -18,6 +18,33 @@ module clock_controller_tb;
   wire      fe_out;
   wire      trl_out;
 
+`ifdef NETLIST
+  // DEVICE UNDER TEST
+  // The flat netlist's controller outputs are the root nets of the two fast
+  // trees. Every domain is held in reset, so that only the controllers' own
+  // flops and the clock trees switch.
+  wire [31:0] hrdata;
+  wire        hreadyout;
+  wire        hresp;
+  wire [31:0] pkt_data;
+  wire [4:0]  pkt_ctx;
+  wire        pkt_last;
+  wire        pkt_valid;
+  wire [7:0]  scan_out;
+
+  eureka_demod dut (
+    .clk_smp(1'b0), .smp_rst_n(1'b0), .smp_i(10'd0), .smp_q(10'd0), .smp_tag(4'd0), .smp_valid(1'b0),
+    .clk_fe(clk_fe), .fe_rst_n(1'b0), .clk_trl(clk_trl), .trl_rst_n(1'b0),
+    .hclk(1'b0), .hresetn(1'b0), .hsel(1'b0), .haddr(12'd0), .htrans(2'd0), .hwrite(1'b0), .hsize(3'd0),
+    .hwdata(32'd0), .hready(1'b1), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
+    .pkt_data(pkt_data), .pkt_ctx(pkt_ctx), .pkt_last(pkt_last), .pkt_valid(pkt_valid), .pkt_ready(1'b0),
+    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(8'd0),
+    .test_fe_pulses(fe_pulses), .test_trl_pulses(trl_pulses), .scan_out(scan_out)
+  );
+
+  assign fe_out = dut.clk_fe_root;
+  assign trl_out = dut.clk_trl_root;
+`else
   clock_controller u_ctl_fe (
     .clk_func(clk_fe),
     .scan_clk(scan_clk),
@@ -35,6 +62,7 @@ module clock_controller_tb;
     .pulses(trl_pulses),
     .clk_out(trl_out)
   );
+`endif
 
   integer failures = 0;
   integer checks = 0;

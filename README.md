@@ -30,7 +30,7 @@ Run records are in `runs/`.
 | `hclk` setup | 64 MHz | +0.68 ns | run 6 |
 | `clk_smp` setup | 48 MHz | +10.7 ns | run 6 |
 | hold, fast corner | >= 0 | +0.06 ns (flow's own figure) | run 6 |
-| insertion delay | <= 2.7 ns every mode | `clk_trl` 3.15 ns, `clk_fe` 2.50 ns, `hclk` 1.24 ns, `clk_smp` 1.82 ns | run 6, `scripts/clock_insertion.tcl` |
+| insertion delay | <= 2.7 ns every mode | `clk_trl` 3.15 ns, `clk_fe` 2.50 ns, `hclk` 1.24 ns, `clk_smp` 1.82 ns | run 6, `scripts/clock_report.sh` (late arrivals: 3.32 ns) |
 | skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | 0.18 to 0.44 ns | run 6 |
 | starting utilization | 53% at 1.4:1 | 53.0%, core 2,094 x 1,497 um | real v3 (`runs/runs.rst`) |
 | cells | about 32,000 (size check 96,000) | about 63,000 logic cells, 13,950 flops | first synthesis (`runs/first_synthesis.rst`) |
