@@ -44,7 +44,7 @@ PLACE_DENSITY_PCT=${PLACE_DENSITY_PCT:-$(awk '$2 == "PLACE_DENSITY" { print $4 *
 # INPUTS
 fail_early() {
   echo "clock_report: $1"
-  printf "%-40s %s\n" "eureka_demod:clock_insertion" "not measured: $1" > "$PENDING"
+  printf "%-40s %s\n" "clock_insertion" "not measured: $1" > "$PENDING"
   exit 1
 }
 [ -f "$DATABASE" ] || fail_early "no database at $DATABASE"
@@ -88,12 +88,12 @@ awk -v insertion_limit="$INSERTION_LIMIT_NS" -v fast_skew="$FAST_SKEW_LIMIT_NS" 
     -v start_target="$START_UTILIZATION_PCT" -v density="$PLACE_DENSITY_PCT" \
     -v record="$RECORD" -v pending="$PENDING" -v database="$(basename "$DATABASE")" -v build="$BUILD" '
 function miss(key, text) {
-  printf "%-40s %s (%s, %s, %s, %s)\n", "eureka_demod:" key, text, mode, corner, parasitics, database >> pending
+  printf "%-40s %s (%s, %s, %s, %s)\n", key, text, mode, corner, parasitics, database >> pending
   misses++
 }
 function broken(text) {
   printf "clock_report: cannot measure %s %s: %s\n", mode, corner, text
-  printf "%-40s not measured in %s at %s: %s (%s)\n", "eureka_demod:clock_insertion", mode, corner, text, database >> pending
+  printf "%-40s not measured in %s at %s: %s (%s)\n", "clock_insertion", mode, corner, text, database >> pending
   failures++
 }
 function close_session() {
