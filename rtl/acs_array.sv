@@ -15,7 +15,7 @@ module acs_array #(
   input  logic [SLOTS-1:0][11:0]      slot_steps,
   output logic                        init_valid,
   output logic [4:0]                  init_slot,
-  output logic                        step_valid,
+  output logic                        step_valid,     // one cycle ahead of the step
   output logic [4:0]                  step_slot,
 
   // FINISHED STEPS
@@ -38,7 +38,7 @@ module acs_array #(
   output logic [15:0]                 dec_wdata,
 
   // SURVIVOR WRITE ANNOUNCEMENT AND STEP EVENTS
-  output logic                        plan_valid,     // port A writes this row two edges ahead
+  output logic                        plan_valid,     // port A writes this row three edges ahead
   output logic [4:0]                  plan_slot,
   output logic [5:0]                  plan_row,
   output logic                        event_valid,
@@ -89,6 +89,7 @@ module acs_array #(
   logic [3:0]  op0_start;
   logic [1:0]  op1_kind;
   logic [4:0]  op1_slot;
+  logic [SLOTS-1:0] op1_hot;     // op1_slot one-hot, zero without an operation
   logic [5:0]  op1_row;
   logic        op1_early;
   logic [3:0]  op1_start;
@@ -111,28 +112,23 @@ module acs_array #(
   logic [11:0]      pick_steps;
 
   // A slot still in flight has its write on the next odd edge, after the read
-  // that this decision would issue. Seeding goes ahead of steps.
-  always_comb begin
-    init_request = slot_init;
-    if (op1_kind != OP_NONE) begin
-      init_request[op1_slot] = 1'b0;
-    end
-  end
+  // that this decision would issue. Seeding goes ahead of steps, lowest slot
+  // first.
+  assign init_request = slot_init & ~op1_hot;
+  assign init_found = |init_request;
 
   always_comb begin
-    init_found = 1'b0;
     init_pick = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (init_request[s]) begin
-        init_found = 1'b1;
-        init_pick = 5'(s);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (init_request[s] && ((init_request & ((SLOTS'(1) << s) - SLOTS'(1))) == '0)) begin
+        init_pick = init_pick | 5'(s);
       end
     end
   end
 
   assign head_ready = metric_valid && !((op1_kind != OP_NONE) && (op1_slot == metric_slot));
   assign pick_slot = init_found ? init_pick : metric_slot;
-  assign pick_tail = slot_aa_tail[pick_slot];
+  assign pick_tail = slot_aa_tail[init_pick];   // used by seeding only
   assign pick_steps = slot_steps[pick_slot];
 
   always_comb begin
@@ -158,6 +154,7 @@ module acs_array #(
       op0_start <= '0;
       op1_kind <= OP_NONE;
       op1_slot <= '0;
+      op1_hot <= '0;
       op1_row <= '0;
       op1_early <= 1'b0;
       op1_start <= '0;
@@ -177,6 +174,10 @@ module acs_array #(
       op0_start <= {pick_tail[0], pick_tail[3], pick_tail[2], pick_tail[1]};
       op1_kind <= op0_kind;
       op1_slot <= op0_slot;
+      op1_hot <= '0;
+      if (op0_kind != OP_NONE) begin
+        op1_hot[op0_slot] <= 1'b1;
+      end
       op1_row <= op0_row;
       op1_early <= op0_early;
       op1_start <= op0_start;
@@ -194,11 +195,11 @@ module acs_array #(
   assign init_valid = (op0_kind == OP_INIT);
   assign init_slot = op0_slot;
   assign metric_pop = (op0_kind == OP_STEP) || (op0_kind == OP_DISCARD);
-  assign step_valid = (op2_kind == OP_STEP);
-  assign step_slot = op2_slot;
-  assign plan_valid = (op2_kind == OP_STEP);
-  assign plan_slot = op2_slot;
-  assign plan_row = op2_row;
+  assign step_valid = (op1_kind == OP_STEP);
+  assign step_slot = op1_slot;
+  assign plan_valid = (op1_kind == OP_STEP);
+  assign plan_slot = op1_slot;
+  assign plan_row = op1_row;
 
   // BRANCH METRIC REGISTER
   // Both predecessors of a state differ only in the previous coded bit, so

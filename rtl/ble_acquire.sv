@@ -109,17 +109,13 @@ module ble_acquire (
     end
   end
 
-  logic [1:0] timing_phase;
+  logic [1:0] timing [STREAMS];
+  logic [1:0] timing_read;
 
   always_comb begin
-    logic [7:0] size_x;
-    logic [7:0] size_y;
-    size_x = late_read.vote_x[7] ? 8'(-late_read.vote_x) : late_read.vote_x;
-    size_y = late_read.vote_y[7] ? 8'(-late_read.vote_y) : late_read.vote_y;
-    if (size_x >= size_y) begin
-      timing_phase = late_read.vote_x[7] ? 2'd2 : 2'd0;
-    end else begin
-      timing_phase = late_read.vote_y[7] ? 2'd3 : 2'd1;
+    timing_read = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      timing_read = timing_read | ({2{front_select[1][s]}} & timing[s]);
     end
   end
 
@@ -217,7 +213,7 @@ module ble_acquire (
       b_stream       <= in_stream;
       b_sum          <= 10'(in_freq) + late_read.partial;
       b_phase        <= front_read.count;
-      b_timing       <= timing_phase;
+      b_timing       <= timing_read;
       b_quality      <= back_read.quality;
       b_decisions    <= back_read.decisions;
       b_locked       <= |(locked & back_select[1]);
@@ -304,12 +300,53 @@ module ble_acquire (
     assign late[s] = stored;
   end
 
-  // STAGE C: preamble correlation term and coded-bit sum
+  // TIMING PHASE
+  // The phase with the strongest vote is found in the cycle after the votes
+  // are written and kept per stream, long before the stream's next sample.
+  logic [7:0]        timing_select;
+  logic signed [7:0] timing_vote_x;
+  logic signed [7:0] timing_vote_y;
+  logic [1:0]        timing_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_select <= '0;
+      timing_vote_x <= '0;
+      timing_vote_y <= '0;
+    end else begin
+      timing_select <= late_select;
+      timing_vote_x <= next_vote_x;
+      timing_vote_y <= next_vote_y;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] size_x;
+    logic [7:0] size_y;
+    size_x = timing_vote_x[7] ? 8'(-timing_vote_x) : timing_vote_x;
+    size_y = timing_vote_y[7] ? 8'(-timing_vote_y) : timing_vote_y;
+    if (size_x >= size_y) begin
+      timing_phase = timing_vote_x[7] ? 2'd2 : 2'd0;
+    end else begin
+      timing_phase = timing_vote_y[7] ? 2'd3 : 2'd1;
+    end
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_timing
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timing[s] <= '0;
+      end else if (timing_select[s]) begin
+        timing[s] <= timing_phase;
+      end
+    end
+  end
+
+  // STAGE C: preamble correlation term and coded-bit operands
   logic signed [10:0] term_full;
   logic signed [10:0] term_clipped;
   logic signed [7:0]  sum_quarter;
   logic               on_lock;
-  logic signed [9:0]  bit_sum_added;
 
   // The term is the symbol sum signed by the decision four symbols back, because
   // the preamble alternates every four symbols. Clipping keeps noise from outweighing it.
@@ -319,7 +356,6 @@ module ble_acquire (
   // A coded bit 0 is sent as symbols 0011, so its first two symbols count negative.
   assign sum_quarter   = 8'(b_sum >>> 2);
   assign on_lock       = b_locked && (b_phase == b_lock_phase);
-  assign bit_sum_added = b_symbol_count[1] ? b_bit_sum + 10'(sum_quarter) : b_bit_sum - 10'(sum_quarter);
 
   logic              c_valid;
   logic [2:0]        c_stream;
@@ -331,8 +367,9 @@ module ble_acquire (
   logic [3:0]        c_decisions;
   logic              c_on_lock;
   logic              c_boundary;
-  logic              c_coded_bit;
-  logic signed [9:0] c_bit_sum;
+  logic signed [9:0] c_bit_base;
+  logic signed [7:0] c_quarter;
+  logic              c_rising;         // the quarter is added, not subtracted
   logic              c_locked;
   logic [1:0]        c_confirmed;
   logic [1:0]        c_lock_phase;
@@ -352,8 +389,9 @@ module ble_acquire (
       c_decisions    <= '0;
       c_on_lock      <= 1'b0;
       c_boundary     <= 1'b0;
-      c_coded_bit    <= 1'b0;
-      c_bit_sum      <= '0;
+      c_bit_base     <= '0;
+      c_quarter      <= '0;
+      c_rising       <= 1'b0;
       c_locked       <= 1'b0;
       c_confirmed    <= '0;
       c_lock_phase   <= '0;
@@ -371,14 +409,9 @@ module ble_acquire (
       c_decisions    <= (b_phase == b_timing) ? {b_decisions[2:0], !b_sum[9]} : b_decisions;
       c_on_lock      <= on_lock;
       c_boundary     <= (b_symbol_count == 2'd3);
-      c_coded_bit    <= bit_sum_added[9];
-      if (!on_lock) begin
-        c_bit_sum <= b_bit_sum;
-      end else if (b_symbol_count == 2'd3) begin
-        c_bit_sum <= '0;
-      end else begin
-        c_bit_sum <= bit_sum_added;
-      end
+      c_bit_base     <= b_bit_sum;
+      c_quarter      <= sum_quarter;
+      c_rising       <= b_symbol_count[1];
       c_locked       <= b_locked;
       c_confirmed    <= b_confirmed;
       c_lock_phase   <= b_lock_phase;
@@ -388,7 +421,24 @@ module ble_acquire (
     end
   end
 
-  // STAGE D: preamble quality and detection
+  // STAGE D: coded-bit sum, preamble quality and detection
+  // The coded-bit sum is added here, a stage after the symbol sum, so that the
+  // two adders do not share one cycle.
+  logic signed [9:0] bit_sum_added;
+  logic signed [9:0] bit_sum_kept;
+
+  assign bit_sum_added = c_rising ? c_bit_base + 10'(c_quarter) : c_bit_base - 10'(c_quarter);
+
+  always_comb begin
+    if (!c_on_lock) begin
+      bit_sum_kept = c_bit_base;
+    end else if (c_boundary) begin
+      bit_sum_kept = '0;
+    end else begin
+      bit_sum_kept = bit_sum_added;
+    end
+  end
+
   logic signed [8:0] quality_next;
   logic              pattern_edge;
 
@@ -483,8 +533,8 @@ module ble_acquire (
       d_quality      <= quality_next;
       d_decisions    <= c_decisions;
       d_shift        <= shift_next;
-      d_coded_bit    <= c_coded_bit;
-      d_bit_sum      <= c_bit_sum;
+      d_coded_bit    <= bit_sum_added[9];
+      d_bit_sum      <= bit_sum_kept;
       d_locked       <= c_locked;
       d_confirmed    <= c_confirmed;
       d_lock_phase   <= c_lock_phase;

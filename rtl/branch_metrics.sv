@@ -91,28 +91,25 @@ module branch_metrics #(
   logic [SLOTS-1:0]       stream_match;
   logic [5:0]             clamped;
 
-  assign live = pending & slot_run & ~alloc_hit;
+  // A slot in its allocation cycle is not busy yet, so slot_run already keeps
+  // it out of the sample stage.
+  assign live = pending & slot_run;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_select
     assign servable[s] = live[s] && (skip[s] || (buffered[s] ? (fill[s] != 3'(BUFFER_DEPTH)) : !blocked[s]));
     assign replayable[s] = slot_run[s] && (phase[s] == PHASE_BLOCK2) && (fill[s] != '0) && !blocked[s];
-    assign stream_match[s] = slot_run[s] && (slot_stream[s] == bsm_stream) && !alloc_hit[s];
+    assign stream_match[s] = slot_run[s] && (slot_stream[s] == bsm_stream);
   end
 
   // Lowest set bit, kept one-hot so the per-slot updates need no decoder.
+  // Each bit looks at all lower bits at once rather than through a chain.
   logic [SLOTS-1:0] live_pick;
   logic [SLOTS-1:0] replay_pick;
 
   always_comb begin
-    logic live_lower;
-    logic replay_lower;
-    live_lower = 1'b0;
-    replay_lower = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      live_pick[s] = servable[s] && !live_lower;
-      replay_pick[s] = replayable[s] && !replay_lower;
-      live_lower = live_lower || servable[s];
-      replay_lower = replay_lower || replayable[s];
+      live_pick[s] = servable[s] && ((servable & ((SLOTS'(1) << s) - SLOTS'(1))) == '0);
+      replay_pick[s] = replayable[s] && ((replayable & ((SLOTS'(1) << s) - SLOTS'(1))) == '0);
     end
   end
 
@@ -174,7 +171,12 @@ module branch_metrics #(
   logic [5:0] replay_sample;
   logic [SLOTS-1:0][BUFFER_DEPTH-1:0][5:0] buffer;
 
-  assign replay_sample = buffer[replay_slot][read_pointer[replay_slot]];
+  always_comb begin
+    replay_sample = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      replay_sample = replay_sample | ({6{replay_pick[s]}} & buffer[s][read_pointer[s]]);
+    end
+  end
 
   logic [SLOTS-1:0] op_pick;
   logic             pick_skip;
@@ -341,6 +343,7 @@ module branch_metrics #(
   logic [3:0]       t_s8;
   logic             t_first;
   logic             t_last;
+  logic             t_forward;     // the accumulate stage writes this slot next
   logic [3:0][4:0]  t_trajectory;
   logic [7:0][12:0] t_start;
   logic             t_clock;
@@ -355,8 +358,10 @@ module branch_metrics #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_valid <= 1'b0;
+      t_forward <= 1'b0;
     end else begin
       t_valid <= p1_valid && !alloc_hit[p1_slot];
+      t_forward <= t_valid && !alloc_hit[t_slot] && (p1_slot == t_slot);
     end
   end
 
@@ -375,7 +380,7 @@ module branch_metrics #(
 
   // The S=8 step is four times longer, so its products are divided by four
   // and both rates share the accumulator width and the final scaling.
-  logic [7:0][9:0]  product;
+  logic [3:0][9:0]  product;
   logic [SLOTS-1:0] t_select;
 
   for (genvar h = 0; h < 4; h++) begin : g_product
@@ -383,7 +388,6 @@ module branch_metrics #(
 
     assign full = 10'($signed(t_sample) * $signed(t_trajectory[h]));
     assign product[h] = t_s8[h] ? {{2{full[9]}}, full[9:2]} : full;
-    assign product[7-h] = -product[h];
   end
 
   always_comb begin
@@ -392,17 +396,36 @@ module branch_metrics #(
   end
 
   // ACCUMULATE STAGE
-  // The one-hot slot select and the first-sample flag are registered once per
-  // hypothesis, so each copy steers only thirteen bits of the bank multiplexer.
+  // The bank word is selected a stage ahead of the adder. A sample of the slot
+  // that the adder wrote on the previous edge takes the copy of that sum
+  // instead, so no multiplexer sits behind the adder.
   logic                        p2_valid;
   logic [SLOTS-1:0]            p2_write;
-  logic [7:0][SLOTS-1:0]       p2_select;
-  logic [7:0]                  p2_first;
   logic [4:0]                  p2_slot;
   logic                        p2_last;
-  logic [7:0][9:0]             p2_product;
-  logic [7:0][12:0]            p2_start;
+  logic                        p2_forward;
+  logic [3:0][9:0]             p2_product;
+  logic [7:0][12:0]            p2_base;
   logic                        p2_clock;
+  logic [SLOTS-1:0][7:0][12:0] bank;
+  logic [7:0][12:0]            sum;
+  logic [7:0][12:0]            last_sum;
+  logic [7:0][12:0]            addend;
+  logic [7:0][12:0]            t_base;
+  logic                        last_clock;
+
+  for (genvar h = 0; h < 8; h++) begin : g_base
+    logic [12:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        selected = selected | ({13{t_select[s]}} & bank[s][h]);
+      end
+    end
+
+    assign t_base[h] = t_first ? t_start[h] : selected;
+  end
 
   clock_gate u_p2_gate (
     .clk         (clk),
@@ -419,32 +442,47 @@ module branch_metrics #(
     end
   end
 
-  (* keep *) always_ff @(posedge p2_clock) begin
+  always_ff @(posedge p2_clock) begin
     p2_write <= t_select;
-    p2_select <= {8{t_select}};
-    p2_first <= {8{t_first}};
     p2_slot <= t_slot;
     p2_last <= t_last;
+    p2_forward <= t_forward && !t_first;
     p2_product <= product;
-    p2_start <= t_start;
+    p2_base <= t_base;
   end
 
-  logic [SLOTS-1:0][7:0][12:0] bank;
-  logic [7:0][12:0]            sum;
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (p2_valid),
+    .test_enable (scan_en),
+    .gclk        (last_clock)
+  );
 
-  for (genvar h = 0; h < 8; h++) begin : g_sum
-    logic [12:0] selected;
-    logic [12:0] base;
+  always_ff @(posedge last_clock) begin
+    last_sum <= sum;
+  end
 
-    always_comb begin
-      selected = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        selected = selected | ({13{p2_select[h][s]}} & bank[s][h]);
-      end
-    end
+  assign addend = p2_forward ? last_sum : p2_base;
 
-    assign base = p2_first[h] ? p2_start[h] : selected;
-    assign sum[h] = base + {{3{p2_product[h][9]}}, p2_product[h]};
+  // The accumulator adds in two halves and picks the upper half by the carry
+  // of the lower one. The pick is AND-OR so that synthesis keeps both upper sums.
+  function automatic logic [12:0] split_add(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
+    logic [7:0] low;
+    logic [5:0] high_plain;
+    logic [5:0] high_carry;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry_in);
+    high_plain = a[12:7] + b[12:7];
+    high_carry = a[12:7] + b[12:7] + 6'd1;
+    split_add = {({6{low[7]}} & high_carry) | ({6{!low[7]}} & high_plain), low[6:0]};
+  endfunction
+
+  // Hypothesis 7-h is the mirror of h, so its product is subtracted.
+  for (genvar h = 0; h < 4; h++) begin : g_sum
+    logic [12:0] term;
+
+    assign term = {{3{p2_product[h][9]}}, p2_product[h]};
+    assign sum[h] = split_add(addend[h], term, 1'b0);
+    assign sum[7-h] = split_add(addend[7-h], ~term, 1'b1);
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_bank

@@ -31,7 +31,9 @@ module discriminator (
 
   // Both directions are added in parallel and the sign of y picks one, to keep
   // the high-fanout sign off the carry chains. The sign comes from two register
-  // copies, one for x and z and one for y.
+  // copies, one for x and z and one for y. The pick is written as AND-OR
+  // because synthesis folds a multiplexer of a sum and a difference back into
+  // one adder with the sign on its carry chain.
   function automatic vector_t rotate(vector_t v, int shift, logic signed [12:0] angle,
                                      logic turn_xz, logic turn_y);
     vector_t down;
@@ -42,9 +44,9 @@ module discriminator (
     up.x   = v.x - (v.y >>> shift);
     up.y   = v.y + (v.x >>> shift);
     up.z   = v.z - angle;
-    rotate.x = turn_xz ? up.x : down.x;
-    rotate.y = turn_y  ? up.y : down.y;
-    rotate.z = turn_xz ? up.z : down.z;
+    rotate.x = ({14{turn_xz}} & up.x) | ({14{!turn_xz}} & down.x);
+    rotate.y = ({14{turn_y}} & up.y) | ({14{!turn_y}} & down.y);
+    rotate.z = ({13{turn_xz}} & up.z) | ({13{!turn_xz}} & down.z);
   endfunction
 
   // VALID PIPELINE

@@ -116,6 +116,8 @@ module packet_tracker
   logic       emit_data;
 
   context_t       ctx_state [CTX];
+  logic [CTX-1:0] job_hot;     // job_ctx one-hot
+  logic [CTX-1:0] store_hot;   // context written in this ENG_STORE cycle
   logic [CTX-1:0] pending;
   logic [2:0]     status_bits [CTX];
 
@@ -235,6 +237,24 @@ module packet_tracker
   assign pend_bits = close_now ? {1'b1, work.trunc, 1'b0}
                                : {1'b0, work.trunc, crc_good && !work.trunc};
 
+  // The status is registered once before it is copied into its context, so
+  // the CRC check does not drive every context's status register.
+  logic           status_set;
+  logic [2:0]     status_set_bits;
+  logic [CTX-1:0] status_set_hot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_set      <= 1'b0;
+      status_set_bits <= '0;
+      status_set_hot  <= '0;
+    end else begin
+      status_set      <= pend_set;
+      status_set_bits <= pend_bits;
+      status_set_hot  <= job_hot;
+    end
+  end
+
   // WORD OUTPUT
   logic [3:0]  header_stream;
   logic [1:0]  header_phy;
@@ -269,7 +289,7 @@ module packet_tracker
     engine_offer = 1'b0;
     if (eng_state == ENG_EMIT) begin
       if (emit_header) begin
-        engine_offer = !pending[job_ctx];
+        engine_offer = !(|(pending & job_hot));
       end else begin
         engine_offer = work.visible && !work.trunc;
       end
@@ -286,10 +306,16 @@ module packet_tracker
   assign pw_last  = !engine_offer;
 
   // ENGINE
-  logic       store_enable;
   logic [5:0] channel_index;
+  context_t   ctx_read;
 
-  assign store_enable  = (eng_state == ENG_STORE);
+  always_comb begin
+    ctx_read = '0;
+    for (int c = 0; c < CTX; c++) begin
+      ctx_read = ctx_read | ({$bits(context_t){job_hot[c]}} & ctx_state[c]);
+    end
+  end
+
   assign channel_index = cfg_channel[6 * job_stream +: 6];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -297,6 +323,8 @@ module packet_tracker
       eng_state      <= ENG_IDLE;
       job_op         <= OP_DATA;
       job_ctx        <= '0;
+      job_hot        <= '0;
+      store_hot      <= '0;
       job_zb         <= 1'b0;
       job_bits       <= '0;
       job_left       <= '0;
@@ -329,12 +357,19 @@ module packet_tracker
       ev_abort       <= close_now || (eng_state == ENG_EXEC && job_op == OP_ABORT);
 
       fe_in_reset_q <= fe_in_reset;
+      store_hot     <= '0;
+
+      // The length fields are read only with len_valid, so they load every
+      // cycle and only the valid flag waits for the header.
+      len_slot  <= job_ctx;
+      len_bytes <= length_now;
 
       case (eng_state)
         ENG_IDLE: begin
           if (take_kill) begin
             job_op     <= OP_KILL;
             job_ctx    <= 5'(SLOTS) + 5'(kill_pick);
+            job_hot    <= CTX'(1) << (SLOTS + int'(kill_pick));
             job_zb     <= 1'b1;
             job_left   <= '0;
             job_stream <= {1'b0, kill_pick};
@@ -348,6 +383,7 @@ module packet_tracker
               default:  job_op <= OP_ABORT;
             endcase
             job_ctx    <= tb_slot;
+            job_hot    <= CTX'(1) << tb_slot;
             job_zb     <= 1'b0;
             job_bits   <= tb_data;
             job_left   <= (tb_kind == TB_DATA) ? tb_bits : 5'd0;
@@ -361,6 +397,7 @@ module packet_tracker
           end else if (take_sym) begin
             job_op     <= OP_SYMBOL;
             job_ctx    <= 5'(SLOTS) + 5'(sym_stream);
+            job_hot    <= CTX'(1) << (SLOTS + int'(sym_stream));
             job_zb     <= 1'b1;
             job_bits   <= {12'h000, sym_symbol};
             job_left   <= 5'd4;
@@ -375,7 +412,7 @@ module packet_tracker
         end
 
         ENG_LOAD: begin
-          work      <= ctx_state[job_ctx];
+          work      <= ctx_read;
           eng_state <= ENG_EXEC;
         end
 
@@ -402,6 +439,7 @@ module packet_tracker
               work.count   <= '0;
               work.length  <= '0;
               work.acc     <= '0;
+              store_hot    <= job_hot;
               eng_state    <= ENG_STORE;
             end
             OP_SYMBOL: begin
@@ -424,6 +462,7 @@ module packet_tracker
             end
             default: begin
               if (open_now) begin
+                store_hot <= job_hot;
                 eng_state <= ENG_STORE;
               end else begin
                 eng_state <= ENG_IDLE;
@@ -457,8 +496,6 @@ module packet_tracker
                 end
                 if (!job_zb) begin
                   len_valid <= 1'b1;
-                  len_slot  <= job_ctx;
-                  len_bytes <= length_now;
                 end
               end
             end
@@ -516,6 +553,7 @@ module packet_tracker
             ev_zb_ok      <= crc_good;
             ev_zb_fcs_err <= !crc_good;
           end
+          store_hot <= job_hot;
           eng_state <= ENG_STORE;
         end
 
@@ -539,15 +577,12 @@ module packet_tracker
   // CONTEXT REGISTERS
   for (genvar c = 0; c < CTX; c++) begin : g_context
     context_t state;
-    logic     here;
-
-    assign here = (job_ctx == 5'(c));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= '0;
       end else begin
-        if (store_enable && here) begin
+        if (store_hot[c]) begin
           state <= work;
         end
         if (h_in_reset) begin
@@ -572,9 +607,9 @@ module packet_tracker
         status      <= '0;
       end else if (h_in_reset) begin
         owes_status <= 1'b0;
-      end else if (pend_set && here) begin
+      end else if (status_set && status_set_hot[c]) begin
         owes_status <= 1'b1;
-        status      <= pend_bits;
+        status      <= status_set_bits;
       end else if (drain_offer && pw_ready && drain_ctx == 5'(c)) begin
         owes_status <= 1'b0;
       end

@@ -38,7 +38,7 @@ module slot_manager #(
   // TRELLIS EVENTS
   input  logic                  init_valid,
   input  logic [4:0]            init_slot,
-  input  logic                  step_valid,
+  input  logic                  step_valid,        // one cycle ahead of the step
   input  logic [4:0]            step_slot,
   input  logic                  ci_valid,
   input  logic [4:0]            ci_slot,
@@ -73,9 +73,11 @@ module slot_manager #(
   // A request is taken into this register and granted in the next cycle. The
   // branch-metric unit takes no sample in the two cycles after the request
   // moves, so the first sample behind it finds the slot allocated.
-  logic       pending_valid;
-  logic [2:0] pending_stream;
-  logic [3:0] pending_aa_tail;
+  logic             pending_valid;
+  logic [2:0]       pending_stream;
+  logic [3:0]       pending_aa_tail;
+  logic [SLOTS-1:0] pending_match;     // slot holds the pending request's stream
+  logic [SLOTS-1:0] alloc_hit;
 
   assign req_ready = !pending_valid;
   assign request_taken = (req_valid && !pending_valid) || pending_valid;
@@ -85,18 +87,23 @@ module slot_manager #(
       pending_valid <= 1'b0;
       pending_stream <= '0;
       pending_aa_tail <= '0;
+      pending_match <= '0;
     end else begin
       pending_valid <= req_valid && !pending_valid;
       if (req_valid && !pending_valid) begin
         pending_stream <= req_stream;
         pending_aa_tail <= req_aa_tail;
       end
+      // The stream compare is done as the request is taken. A slot allocated
+      // on that edge takes the previous request's stream.
+      for (int s = 0; s < SLOTS; s++) begin
+        pending_match[s] <= alloc_hit[s] ? (pending_stream == req_stream) : (stream[s] == req_stream);
+      end
     end
   end
 
   // ALLOCATION
   logic [SLOTS-1:0]      release_hit;
-  logic [SLOTS-1:0]      alloc_hit;
   logic                  alloc_q;
   logic [4:0]            alloc_slot_q;
   logic [SLOTS-1:0]      occupied;
@@ -121,11 +128,20 @@ module slot_manager #(
 
   assign occupied = busy & ~release_hit;
 
+  // Slots of the stream are counted in groups of four and the group counts
+  // are added, to keep the count shallow.
+  localparam int GROUPS = (SLOTS + 3) / 4;
+
   always_comb begin
-    stream_count = '0;
+    logic [GROUPS-1:0][2:0] group_count;
+    same_stream = occupied & pending_match;
+    group_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      same_stream[s] = occupied[s] && (stream[s] == pending_stream);
-      stream_count = stream_count + COUNT_BITS'(same_stream[s]);
+      group_count[s / 4] = group_count[s / 4] + 3'(same_stream[s]);
+    end
+    stream_count = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      stream_count = stream_count + COUNT_BITS'(group_count[g]);
     end
   end
 
@@ -162,19 +178,35 @@ module slot_manager #(
   assign alloc_valid = alloc_q;
   assign alloc_slot = alloc_slot_q;
 
+  // STEP REGISTER
+  // Steps are announced a cycle early and registered one-hot, so no slot
+  // decodes the step number in the cycle that its state changes.
+  logic [SLOTS-1:0] step_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_hit <= '0;
+    end else begin
+      step_hit <= '0;
+      if (step_valid) begin
+        step_hit[step_slot] <= 1'b1;
+      end
+    end
+  end
+
   // LENGTH REGISTER
-  logic             length_event;
-  logic [4:0]       length_slot;
+  logic [SLOTS-1:0] length_hit;
   logic [7:0]       length_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_event <= 1'b0;
-      length_slot <= '0;
+      length_hit <= '0;
       length_bytes <= '0;
     end else begin
-      length_event <= len_valid;
-      length_slot <= len_slot;
+      length_hit <= '0;
+      if (len_valid) begin
+        length_hit[len_slot] <= 1'b1;
+      end
       length_bytes <= len_bytes;
     end
   end
@@ -184,7 +216,6 @@ module slot_manager #(
   // need no hold multiplexer.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic init_hit;
-    logic step_hit;
     logic len_hit;
     logic ci_hit;
     logic identity_clock;
@@ -201,8 +232,7 @@ module slot_manager #(
     assign steps[s] = steps_q;
 
     assign init_hit = init_valid && (init_slot == 5'(s));
-    assign step_hit = step_valid && (step_slot == 5'(s));
-    assign len_hit = length_event && (length_slot == 5'(s)) && busy[s];
+    assign len_hit = length_hit[s] && busy[s];
     assign ci_hit = ci_valid && (ci_slot == 5'(s));
 
     // End and deadline checks of this slot. The step count reaches the end
@@ -220,8 +250,8 @@ module slot_manager #(
     assign last_step = {9'(bytes) + 9'd5, 3'b010};
     assign reach = steps_q >= last_step;
     assign exact = steps_q == last_step;
-    assign end_hit = block2[s] && known && (step_hit ? reach : (len_hit && reach && !exact));
-    assign deadline_hit = step_hit && block2[s] && !known && (steps_q >= LENGTH_DEADLINE - 12'd1);
+    assign end_hit = block2[s] && known && (step_hit[s] ? reach : (len_hit && reach && !exact));
+    assign deadline_hit = step_hit[s] && block2[s] && !known && (steps_q >= LENGTH_DEADLINE - 12'd1);
 
     // Identity
     clock_gate u_identity_gate (
@@ -251,7 +281,7 @@ module slot_manager #(
     // Step count of the current block
     clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (alloc_hit[s] || ci_hit || step_hit),
+      .enable      (alloc_hit[s] || ci_hit || step_hit[s]),
       .test_enable (scan_en),
       .gclk        (step_clock)
     );

@@ -75,7 +75,8 @@ module traceback #(
 
   // TRACEBACK TRIGGERS
   // Step events arrive at most every second cycle and carry the step count
-  // already advanced, so one shared evaluation serves every engine.
+  // already advanced, so one shared evaluation serves every engine. The slot's
+  // context is registered first and compared in the next cycle.
   logic        trigger_valid;
   logic [4:0]  trigger_slot;
   logic        trigger_ci;
@@ -85,20 +86,41 @@ module traceback #(
   logic        trigger_best8;
   logic        late_final;
   logic [4:0]  late_slot;
+  logic        event_seen;
+  logic [4:0]  event_seen_slot;
+  logic        event_seen_best8;
   logic [11:0] event_steps;
+  logic [7:0]  event_len;
   logic [11:0] event_total;
   logic        event_block2;
   logic        event_len_known;
   logic [11:0] len_steps;
   logic [11:0] len_end;
 
-  assign event_steps = slot_steps[event_slot];
-  assign event_block2 = slot_block2[event_slot];
-  assign event_len_known = slot_len_known[event_slot];
-  assign event_total = {1'b0, slot_len[event_slot], 3'b000} + 12'd40;
-
   assign len_steps = slot_steps[len_slot];
   assign len_end = {1'b0, len_bytes, 3'b000} + 12'd43;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_seen <= 1'b0;
+      event_seen_slot <= '0;
+      event_seen_best8 <= 1'b0;
+      event_steps <= '0;
+      event_len <= '0;
+      event_block2 <= 1'b0;
+      event_len_known <= 1'b0;
+    end else begin
+      event_seen <= event_valid;
+      event_seen_slot <= event_slot;
+      event_seen_best8 <= event_best8;
+      event_steps <= slot_steps[event_slot];
+      event_len <= slot_len[event_slot];
+      event_block2 <= slot_block2[event_slot];
+      event_len_known <= slot_len_known[event_slot];
+    end
+  end
+
+  assign event_total = {1'b0, event_len, 3'b000} + 12'd40;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,9 +134,9 @@ module traceback #(
       late_final <= 1'b0;
       late_slot <= '0;
     end else begin
-      trigger_valid <= event_valid;
-      trigger_slot <= event_slot;
-      trigger_best8 <= event_best8;
+      trigger_valid <= event_seen;
+      trigger_slot <= event_seen_slot;
+      trigger_best8 <= event_seen_best8;
       trigger_ci <= !event_block2 && (event_steps == 12'd5);
       trigger_record <= event_block2 && (event_steps == 12'd43);
 

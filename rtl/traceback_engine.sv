@@ -28,7 +28,7 @@ module traceback_engine #(
   input  logic [4:0]      late_slot,
 
   // TRELLIS
-  input  logic            plan_valid,
+  input  logic            plan_valid,         // three edges ahead of the write
   input  logic [4:0]      plan_slot,
   input  logic [5:0]      plan_row,
 
@@ -76,10 +76,14 @@ module traceback_engine #(
   logic [3:0]      want;
   logic [3:0][2:0] want_task;
 
+  // A final pass that finds every bit sent becomes END. The check is made per
+  // slot, ahead of the task select: 16 x chunk >= 8 x length + 40.
   for (genvar l = 0; l < 4; l++) begin : g_want
     logic live;
+    logic all_sent;
 
     assign live = (l < LOCAL) && slot_busy[l] && !closed[l];
+    assign all_sent = {1'b0, chunk[l], 1'b0} >= ({2'b00, slot_len[l]} + 10'd5);
 
     always_comb begin
       want[l] = 1'b0;
@@ -96,7 +100,7 @@ module traceback_engine #(
           want_task[l] = TASK_WINDOW;
         end else if (final_pending[l]) begin
           want[l] = 1'b1;
-          want_task[l] = TASK_FINAL;
+          want_task[l] = all_sent ? TASK_END : TASK_FINAL;
         end
       end
     end
@@ -147,9 +151,6 @@ module traceback_engine #(
         pick_reads = 6'd48;
       end
       TASK_FINAL: begin
-        if (pick_first >= pick_total) begin
-          pick_task = TASK_END;
-        end
         pick_row = pick_total[5:0] + 6'd2;
         pick_reads = pick_left[5:0] + 6'd3;
         if (pick_left < 12'd16) begin
@@ -163,7 +164,8 @@ module traceback_engine #(
   end
 
   // READ ISSUE
-  // A read never addresses the row that port A writes on the same edge.
+  // A read never addresses the row that port A writes on the same edge. The
+  // write plan is registered here, two edges ahead of its write.
   logic [1:0]  state;
   logic [2:0]  task_kind;
   logic [1:0]  task_slot;
@@ -172,9 +174,23 @@ module traceback_engine #(
   logic [5:0]  reads_left;
   logic        collision;
   logic        issue;
+  logic        plan_here;
+  logic [1:0]  plan_local;
+  logic [5:0]  plan_local_row;
 
-  assign collision = plan_valid && (plan_slot >= 5'(BASE)) && (plan_slot < 5'(BASE + 4)) &&
-                     (plan_slot[1:0] == task_slot) && (plan_row == read_row);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_here <= 1'b0;
+      plan_local <= '0;
+      plan_local_row <= '0;
+    end else begin
+      plan_here <= plan_valid && (plan_slot >= 5'(BASE)) && (plan_slot < 5'(BASE + 4));
+      plan_local <= plan_slot[1:0];
+      plan_local_row <= plan_row;
+    end
+  end
+
+  assign collision = plan_here && (plan_local == task_slot) && (plan_local_row == read_row);
   assign issue = (state == STATE_RUN) && (reads_left != '0) && !collision;
 
   // READ PIPELINE
@@ -273,7 +289,9 @@ module traceback_engine #(
   logic        task_aborted;
   logic [15:0] data_mask;
 
-  assign output_free = !out_valid || out_take;
+  // The message register takes a new message only when empty, so the port
+  // handshake stays out of the task control.
+  assign output_free = !out_valid;
   assign ci_reserved = chunk_bits[1];
   assign task_aborted = slot_abort[task_slot] && (task_kind != TASK_ABORT);
   assign data_mask = 16'hFFFF >> (5'd16 - task_count);
@@ -346,11 +364,17 @@ module traceback_engine #(
     logic trigger_hit;
     logic late_hit;
     logic emit_hit;
+    logic chunk_hit;
 
     assign alloc_hit = alloc_valid && (alloc_slot == 5'(BASE + l));
     assign trigger_hit = trigger_valid && (trigger_slot == 5'(BASE + l));
     assign late_hit = late_final && (late_slot == 5'(BASE + l));
     assign emit_hit = emit && (task_slot == 2'(l)) && !task_aborted;
+
+    // A window or final pass ends without the indicator grant, so its chunk
+    // count is kept off that path.
+    assign chunk_hit = (state == STATE_EMIT) && output_free && !task_aborted && (task_slot == 2'(l)) &&
+                       ((task_kind == TASK_WINDOW) || (task_kind == TASK_FINAL));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -388,19 +412,20 @@ module traceback_engine #(
         end
 
         // Completed tasks
-        if (emit_hit) begin
-          case (task_kind)
-            TASK_ABORT: closed[l] <= 1'b1;
-            TASK_END: closed[l] <= 1'b1;
-            TASK_CI: ci_pending[l] <= 1'b0;
-            default: chunk[l] <= chunk[l] + 8'd1;
-          endcase
+        if (emit_hit && ((task_kind == TASK_ABORT) || (task_kind == TASK_END))) begin
+          closed[l] <= 1'b1;
+        end
+        if (emit_hit && (task_kind == TASK_CI)) begin
+          ci_pending[l] <= 1'b0;
+        end
+        if (chunk_hit) begin
+          chunk[l] <= chunk[l] + 8'd1;
         end
 
         // Window count
-        if (trigger_hit && trigger_window && !(emit_hit && (task_kind == TASK_WINDOW))) begin
+        if (trigger_hit && trigger_window && !(chunk_hit && (task_kind == TASK_WINDOW))) begin
           windows[l] <= windows[l] + 2'd1;
-        end else if (!(trigger_hit && trigger_window) && emit_hit && (task_kind == TASK_WINDOW)) begin
+        end else if (!(trigger_hit && trigger_window) && chunk_hit && (task_kind == TASK_WINDOW)) begin
           windows[l] <= windows[l] - 2'd1;
         end
       end

@@ -421,6 +421,7 @@ module zb_correlator
   logic              at_64;
   logic              at_65;
   logic signed [9:0] window_value_read;
+  logic              window_above_read;
   logic [3:0]        window_symbol_read;
   logic [1:0]        window_position_read;
   logic [3:0]        length_low_read;
@@ -440,6 +441,7 @@ module zb_correlator
       at_64                <= 1'b0;
       at_65                <= 1'b0;
       window_value_read    <= '0;
+      window_above_read    <= 1'b0;
       window_symbol_read   <= '0;
       window_position_read <= '0;
       length_low_read      <= '0;
@@ -457,6 +459,7 @@ module zb_correlator
       at_64                <= (count[best_stream_window] == 7'd63);
       at_65                <= (count[best_stream_window] == 7'd64);
       window_value_read    <= window_value[best_stream_window];
+      window_above_read    <= (11'(window_value[best_stream_window]) >= threshold);
       window_symbol_read   <= window_symbol[best_stream_window];
       window_position_read <= window_position[best_stream_window];
       length_low_read      <= length_low[best_stream_state];
@@ -494,7 +497,7 @@ module zb_correlator
     emit_last            = 1'b0;
     sfd_found            = 1'b0;
     symbol               = window_symbol_read;
-    symbol_above         = (11'(window_value_read) >= threshold);
+    symbol_above         = window_above_read;
     length               = '0;
 
     if (at_63) begin
