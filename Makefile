@@ -29,6 +29,49 @@ route:
 final:
 	$(ORFS) finish
 
+# ECO
+# Timing repair on the routed and extracted database, written as a flow
+# variant of its own, whose final report and GDS the flow then makes as usual.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/eureka_demod/eco
+ECO = $(ORFS) FLOW_VARIANT=eco
+.PHONY: eco
+eco: final
+	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	$(ECO) EUREKA_ROUTED_DIR=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO) do-6_report do-gds
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, because with both corners
+# loaded the fast view takes the slow corner's clock-to-output.
+VIEWS = $(BUILD)/views
+.PHONY: views
+views: eco
+	mkdir -p $(VIEWS)
+	$(ECO) do-generate_abstract CORNERS=fast
+	$(ECO) do-generate_abstract CORNERS=slow
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/eureka_demod.gds
+	cp $(ECO_RESULTS)/eureka_demod.lef $(VIEWS)/eureka_demod.lef
+	cp $(ECO_RESULTS)/eureka_demod_slow.lib $(ECO_RESULTS)/eureka_demod_fast.lib $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/eureka_demod.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/eureka_demod.spef
+	for mode in func shift capture; do cp constraints/$$mode.sdc $(VIEWS)/eureka_demod_$$mode.sdc; done
+	DATABASE=$(ECO_RESULTS)/6_final.odb PINS=$(VIEWS)/eureka_demod_pins.csv $(OPENROAD) scripts/write_pin_order.tcl
+
+# SIGN-OFF
+# The whole sign-off run, then the project's own checks on the final netlist.
+.PHONY: signoff own-checks
+signoff: views
+	status=0; \
+	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) || status=1; \
+	RESULTS=$(ECO_RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks:
+	RESULTS=$(ECO_RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh
+
 # PLACED DESIGN
 clock-trial: place
 	RESULTS=$(RESULTS) $(OPENROAD) flow/clock_trial.tcl
@@ -42,9 +85,13 @@ layout-picture:
 	python3 scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
 
 # OWN SIMULATIONS
-.PHONY: controller-sim four-state scan-shift
+.PHONY: controller-sim four-state scan-shift clock-report
 controller-sim:
 	bash scripts/run_clock_controller_sim.sh
+
+# Insertion, skew and utilization of the clocked database, every mode and corner.
+clock-report:
+	BUILD_DIR=$(BUILD)/clock_report bash scripts/clock_report.sh $(RESULTS)/4_cts.odb
 
 four-state:
 	bash scripts/run_four_state_sim.sh $(RESULTS)/1_2_yosys.v

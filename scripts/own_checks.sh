@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The project's own checks on the final netlist and database, after sign-off.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+RESULTS=${RESULTS:-build/flow/results/ihp-sg13g2/eureka_demod/base}
+OUT=${BUILD:-build}/own_checks
+mkdir -p "$OUT"
+NETLIST=$RESULTS/6_final.v
+failed=0
+: > "$OUT/summary.txt"
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$OUT/summary.txt"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), log in $OUT/$name.log" | tee -a "$OUT/summary.txt"
+    failed=$((failed + 1))
+  fi
+}
+
+# SIMULATIONS ON THE FINAL NETLIST
+check scan_shift env BUILD_DIR="$OUT/scan_shift" bash scripts/run_scan_shift_sim.sh "$NETLIST"
+check four_state env BUILD_DIR="$OUT/four_state" bash scripts/run_four_state_sim.sh "$NETLIST"
+check controller_netlist env BUILD_DIR="$OUT/controller" bash scripts/run_clock_controller_sim.sh --netlist "$NETLIST"
+
+# CLOCK TREES AND UTILIZATION
+# The flow's extraction has one RC corner, so both timing corners read it.
+mkdir -p "$OUT/spef"
+ln -sf "$(realpath "$RESULTS/6_final.spef")" "$OUT/spef/slow.spef"
+ln -sf "$(realpath "$RESULTS/6_final.spef")" "$OUT/spef/fast.spef"
+check clock_report env BUILD_DIR="$OUT/clock_report" bash scripts/clock_report.sh \
+  --record "$OUT/clock_report.csv" --pending "$OUT/clock_pending.txt" "$RESULTS/6_final.odb" "$OUT/spef"
+
+echo "own checks: $failed failed" | tee -a "$OUT/summary.txt"
+test "$failed" -eq 0
