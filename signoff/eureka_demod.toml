@@ -2,10 +2,15 @@ include = "signoff/eureka_demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the ECO stage's; -D variant=base judges the routed
+# database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/eureka_demod/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/eureka_demod/$variant/6_final.gds"
 
 # MODES
 [[mode]]
