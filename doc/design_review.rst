@@ -80,7 +80,9 @@ specification. S2 and R8 are still open.
        at the junction. Channels at least 60 um.
      - first placement run (no global-route overflow at the band and channel
        mouths) and placed timing of the add-compare-select cycle
-     - first placement ran (``runs/``). The global route has not run
+     - the global route of run 6 has no overflow on any layer (usage
+       Metal2 56%, Metal3 52%, Metal4 15%, Metal5 10%), and detailed routing
+       ended with no violation (``runs/first_route.rst``)
    * - R6
      - A stream carries one decodable packet at a time. Ordinary traffic
        then fills at most eight slots, and two slots per stream leave ``SLOTS`` =
@@ -112,12 +114,15 @@ specification. S2 and R8 are still open.
      - medium
      - Each mode and domain is budgeted on a separate path (controller 0.5 ns,
        ``scan_clk`` trunk 0.7 ns, tree 1.3 ns), with ``scan_clk`` entering at
-       the north-west gap on a buffered trunk. Open: the trial still misses
-       (``clk_trl`` 3.16 ns in ``func``, 3.09 ns in ``shift``) and needs a
-       trunk of its own and a stronger controller gate and mux.
+       the north-west gap on a buffered trunk. Open: the trees still miss
+       (``clk_trl`` 3.32 ns in ``func``, 3.20 ns in ``shift`` after the run-6
+       tree). The tree builder's delay buffers, which lift the ungated
+       registers to the units' gated branches, cost about 0.5 ns
+       (``runs/clock_tree_options.rst``).
      - clock-tree trial on the first placement, then the insertion and skew
        script in each mode after each tree
-     - open. ``clk_trl`` insertion 3.16 ns in the trial
+     - open. ``clk_trl`` insertion 3.32 ns after the run-6 tree, 3.24 ns
+       with repeaters every 400 um (``scripts/clock_report.sh``)
    * - R9
      - Slot state is about 2,900 flops against 1,900 planned, which grows
        the core by about 0.13 mm2 and left no width for the east channel.

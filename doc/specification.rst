@@ -13,10 +13,12 @@ valid/ready port, and configuration and counters sit behind an AHB-Lite slave.
 The block is one flat level, ``eureka_demod``, in IHP SG13G2, built with
 OpenROAD-flow-scripts. It is signed off in the ``func``, ``shift`` and
 ``capture`` modes at the slow (1.08 V, 125 C) and fast corners with 5% OCV. At
-``SLOTS`` = 16 it holds about 32,000 cells and seven SRAM macros. We keep it
-flat because one level of this size places and routes in a few hours, each
-clock tree stays inside one insertion budget and no partition interface needs
-a separate budget.
+``SLOTS`` = 16 it holds about 63,000 logic cells, twice the 32,000 planned
+(see Size), and seven SRAM macros. We keep it flat because one level of this
+size places and routes in a few hours, each clock tree stays inside one
+insertion budget and no partition interface needs a separate budget. Being
+flat, the block needs no timing script across partitions: sign-off times the
+whole netlist at once.
 
 The ports, packet words and registers, with the ordering rules seen from
 outside, are specified in the interface document (``interface.rst``).

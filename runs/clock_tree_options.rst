@@ -80,5 +80,34 @@ Findings:
   late) and 0.07 ns off ``clk_fe`` (2.63 to 2.56 ns, now within the cap) at
   the same skew, and became the flow setting.
 
-The remaining miss needs the gated branches to be shallower, or a trunk of
-our own with the gated branches fed early; neither was tried yet.
+The units' clock gates (158 ``sg13g2_slgcp_1`` cells driving 6,295
+registers, up to 316 each behind ``u_bmu.u_p2_gate``) are where the latest
+registers sit: with ``-no_insertion_delay`` the ``u_bmu.p2_*`` registers
+arrive at 3.70 ns. A trial script split every gate into copies of at most
+eight registers each, placed among them (667 copies, and 277 buffers on
+the enable nets from ``repair_design``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates split, repeaters every 400 um
+     - ``u_pkt`` register (ns)
+     - latest register (ns)
+     - SRAM clock pins (ns)
+   * - with delay buffers (133)
+     - 2.915
+     - 3.13 (the controller's own flops, balanced up to the tree)
+     - 2.83 to 2.99
+   * - ``-no_insertion_delay``
+     - not read
+     - 2.89 (``u_bmu.bank``, gated)
+     - 2.18 to 2.33
+
+Splitting takes 0.08 ns off the balanced tree, too little for its 944 extra
+cells, so the script was not kept. Even unbalanced, a gated register sits
+0.5 ns behind an ungated one (the gate cell and its weak drive), and the
+legs ahead of the tree (pin 0.29 ns, two buffers on the raw clock 0.34 ns,
+gate and mux 0.80 ns) take 1.43 ns of the 2.7 ns. Closing R8 needs those legs
+shortened as well: a strong buffer at the clock pin, the controller's gate
+and mux sized up or replaced by a stronger cell, and gated branches fed from
+an earlier tap of the tree.
