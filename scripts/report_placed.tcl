@@ -8,6 +8,14 @@ read_sdc constraints/$::env(MODE).sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
+# Ideal clocks unless the tree is built and PROPAGATED is set.
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+  puts "clocks propagated"
+} else {
+  puts "clocks ideal"
+}
+
 # SLACK BY CLOCK
 # Paths are grouped by their capturing clock. TNS counts the worst path of
 # each failing endpoint, up to 20,000 endpoints a clock.
