@@ -812,8 +812,10 @@ Test ports
    * - ``func``
      - 0
      - any
-     - radio clocks and ``hclk``. ``scan_en``, ``scan_in`` and the pulse
-       counts are ignored and ``scan_out`` is low
+     - radio clocks and ``hclk``. ``scan_in`` and the pulse counts are
+       ignored and ``scan_out`` is low. ``scan_en`` must be held low: the
+       clock controllers ignore it, but it reaches the scan enable of every
+       flop and the test enable of every clock gate
    * - ``shift``
      - 1
      - 1
