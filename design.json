@@ -95,6 +95,8 @@
       "+test=workload",
       "+test=stress",
       "+test=saturate",
+      "+test=replay",
+      "+test=thresholds",
       "+test=backpressure",
       "+test=reset_each",
       "+test=reset_all",

@@ -1471,6 +1471,16 @@ module eureka_demod_tb;
       fail($sformatf("a read in the third hclk edge after hresetn returns %08h, expected the ID", ahb_result[2]));
     if (ahb_result[3] != 32'h0000_07FF)
       fail($sformatf("CTRL reads %08h: a write in the first edge after hresetn was taken", ahb_result[3]));
+
+    // hresetn drops pending snapshots, so no snapshot shows as pending before the next SNAPSHOT write
+    ahb_queue.delete();
+    for (int k = 0; k < 16; k++)
+      ahb_queue.push_back(op_read(REG_STATUS));
+    ahb_execute();
+    for (int k = 0; k < 16; k++)
+      if (ahb_result[k][1])
+        fail($sformatf("STATUS reads %08h %0d cycles after hresetn: a snapshot is pending with none written",
+                       ahb_result[k], k + 4));
     ahb_release();
   endtask
 
@@ -1569,6 +1579,15 @@ module eureka_demod_tb;
       wait_settled(20_000.0);
     end
     note($sformatf("single resets done at bus line %0d", bus_line));
+
+    // once more clk_trl alone, while a packet is open at the port, so the host side
+    // closes it with an aborted status word
+    while (open_contexts() == 0 && bus_line < 23_000)
+      #1000.0;
+    if (open_contexts() == 0)
+      fail("no packet opens at the port for the second clk_trl reset");
+    note($sformatf("clk_trl reset with %0d packets open at the port", open_contexts()));
+    reset_alone(TRL);
 
     drain(200_000.0);
     report_missing();
@@ -1844,6 +1863,8 @@ module eureka_demod_tb;
     end
 
     note("hclk reset");
+    // one more snapshot, so the request toggles stand at their other level when hresetn comes
+    take_snapshot();
     host_reset_with_access();
     for (int a = 0; a < 1024; a++)
       model[a] = register_reset(12'(4 * a));
@@ -1877,6 +1898,8 @@ module eureka_demod_tb;
       "saturate": run_case("saturate");
       "rates": run_case("rates");
       "lengths": run_case("lengths");
+      "replay": run_case("replay");
+      "thresholds": run_case("thresholds");
       "backpressure": run_backpressure();
       "reset_each": run_reset_each();
       "reset_all": run_reset_all();
