@@ -343,7 +343,7 @@ module branch_metrics #(
   logic [3:0]       t_s8;
   logic             t_first;
   logic             t_last;
-  logic             t_forward;     // the accumulate stage writes this slot next
+  logic             t_forward;     // the accumulate stage writes this slot next, not a first sample
   logic [3:0][4:0]  t_trajectory;
   logic [7:0][12:0] t_start;
   logic             t_clock;
@@ -361,7 +361,7 @@ module branch_metrics #(
       t_forward <= 1'b0;
     end else begin
       t_valid <= p1_valid && !alloc_hit[p1_slot];
-      t_forward <= t_valid && !alloc_hit[t_slot] && (p1_slot == t_slot);
+      t_forward <= t_valid && !alloc_hit[t_slot] && (p1_slot == t_slot) && (p1_position != 5'd0);
     end
   end
 
@@ -396,23 +396,18 @@ module branch_metrics #(
   end
 
   // ACCUMULATE STAGE
-  // The bank word is selected a stage ahead of the adder. A sample of the slot
-  // that the adder wrote on the previous edge takes the copy of that sum
-  // instead, so no multiplexer sits behind the adder.
+  // The bank word is selected a stage ahead of the adder. A step of the slot
+  // that the adder writes on the same edge takes the adder's sum instead.
   logic                        p2_valid;
   logic [SLOTS-1:0]            p2_write;
   logic [4:0]                  p2_slot;
   logic                        p2_last;
-  logic                        p2_forward;
   logic [3:0][9:0]             p2_product;
   logic [7:0][12:0]            p2_base;
   logic                        p2_clock;
   logic [SLOTS-1:0][7:0][12:0] bank;
   logic [7:0][12:0]            sum;
-  logic [7:0][12:0]            last_sum;
-  logic [7:0][12:0]            addend;
   logic [7:0][12:0]            t_base;
-  logic                        last_clock;
 
   for (genvar h = 0; h < 8; h++) begin : g_base
     logic [12:0] selected;
@@ -424,7 +419,7 @@ module branch_metrics #(
       end
     end
 
-    assign t_base[h] = t_first ? t_start[h] : selected;
+    assign t_base[h] = t_forward ? sum[h] : (t_first ? t_start[h] : selected);
   end
 
   clock_gate u_p2_gate (
@@ -446,43 +441,14 @@ module branch_metrics #(
     p2_write <= t_select;
     p2_slot <= t_slot;
     p2_last <= t_last;
-    p2_forward <= t_forward && !t_first;
     p2_product <= product;
     p2_base <= t_base;
   end
 
-  clock_gate u_last_gate (
-    .clk         (clk),
-    .enable      (p2_valid),
-    .test_enable (scan_en),
-    .gclk        (last_clock)
-  );
-
-  always_ff @(posedge last_clock) begin
-    last_sum <= sum;
-  end
-
-  assign addend = p2_forward ? last_sum : p2_base;
-
-  // The accumulator adds in two halves and picks the upper half by the carry
-  // of the lower one. The pick is AND-OR so that synthesis keeps both upper sums.
-  function automatic logic [12:0] split_add(input logic [12:0] a, input logic [12:0] b, input logic carry_in);
-    logic [7:0] low;
-    logic [5:0] high_plain;
-    logic [5:0] high_carry;
-    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry_in);
-    high_plain = a[12:7] + b[12:7];
-    high_carry = a[12:7] + b[12:7] + 6'd1;
-    split_add = {({6{low[7]}} & high_carry) | ({6{!low[7]}} & high_plain), low[6:0]};
-  endfunction
-
   // Hypothesis 7-h is the mirror of h, so its product is subtracted.
   for (genvar h = 0; h < 4; h++) begin : g_sum
-    logic [12:0] term;
-
-    assign term = {{3{p2_product[h][9]}}, p2_product[h]};
-    assign sum[h] = split_add(addend[h], term, 1'b0);
-    assign sum[7-h] = split_add(addend[7-h], ~term, 1'b1);
+    assign sum[h] = p2_base[h] + {{3{p2_product[h][9]}}, p2_product[h]};
+    assign sum[7-h] = p2_base[7-h] - {{3{p2_product[h][9]}}, p2_product[h]};
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_bank

@@ -73,8 +73,9 @@ module traceback_engine #(
   logic [3:0]      best8_at_43;
   logic [3:0]      best8_last;
 
-  logic [3:0]      want;
-  logic [3:0][2:0] want_task;
+  logic [3:0]       want;
+  logic [3:0][2:0]  want_task;
+  logic [3:0][11:0] left;         // unsent block-2 bits of the slot
 
   // A final pass that finds every bit sent becomes END. The check is made per
   // slot, ahead of the task select: 16 x chunk >= 8 x length + 40.
@@ -84,6 +85,7 @@ module traceback_engine #(
 
     assign live = (l < LOCAL) && slot_busy[l] && !closed[l];
     assign all_sent = {1'b0, chunk[l], 1'b0} >= ({2'b00, slot_len[l]} + 10'd5);
+    assign left[l] = ({1'b0, slot_len[l], 3'b000} + 12'd40) - {chunk[l], 4'b0000};
 
     always_comb begin
       want[l] = 1'b0;
@@ -133,7 +135,7 @@ module traceback_engine #(
 
   assign pick_first = {chunk[pick], 4'b0000};
   assign pick_total = {1'b0, slot_len[pick], 3'b000} + 12'd40;
-  assign pick_left = pick_total - pick_first;
+  assign pick_left = left[pick];
 
   always_comb begin
     pick_task = want_task[pick];
