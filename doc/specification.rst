@@ -621,10 +621,18 @@ indicator from a register after the traceback arbiter and the length from a
 register on entry. The end and deadline checks run per slot from the slot's
 own step count and length, so the step event needs no shared multiplexer. In
 ``u_bmu`` the trajectory table output is registered ahead of the products,
-and the one-hot slot select and first-sample flag of the accumulate stage are
-kept once per hypothesis, so no copy steers more than 13 bank bits. Before
-this, single registers (``u_bmu.awake``, ``p2_select``, ``p2_first``) steered
-up to 966 endpoints and lost 3.1 to 3.3 ns after placement.
+and the slot's bank word is selected one stage before the accumulate, with
+the adder's sum forwarded when the same slot is written on that edge, so the
+sum passes one multiplexer. The step event reaches ``u_slot`` one cycle early
+from ``u_acs`` and is registered there one-hot, so step counts change on the
+same edge as before. The traceback triggers compare a registered slot context
+one cycle after the step event, and an engine's message register takes a
+message only when it is empty, which costs one idle cycle per message. In
+``u_pkt`` one-hot registers of the open job drive the context write enables
+and the context read. None of these cycles is seen at a port, and the
+throughput is unchanged. Before this, single registers (``u_bmu.awake``,
+``p2_select``, ``p2_first``, ``u_pkt.job_ctx``) steered up to 966 endpoints
+and lost up to 3.3 ns after placement.
 
 The trellis units with their SRAMs synthesize to about 22,200 cells at
 ``SLOTS`` = 16. With ideal wires and ``repair_design`` the worst slack at
