@@ -1791,6 +1791,16 @@ every packet open at the port must be closed within 3 us of the release.
      - the saturate case whole, at full amplitude with long runs. An
        assertion in the design checks that no compared pair of candidates
        differs by 512 or more
+   * - ``replay``
+     - the replay case whole. Three packets end FEC block 1 zero, one and
+       two samples after the TERM2 of a packet on the same survivor SRAM, so
+       their coding indicators wait for its final traceback and up to three
+       block-2 samples a slot are held and replayed. Every packet exact
+   * - ``thresholds``
+     - the thresholds case whole, with ``PREAMBLE_THRESHOLD`` 0x6C and
+       ``ZB_THRESHOLD`` 0x76, 4 to 6 steps below the levels at which packets
+       are lost (0x74 and 0x7C), BLE packets starting on each of the four
+       sample phases. Every packet exact
    * - ``backpressure``
      - the lengths case to bus line 28,000, with ``pkt_ready`` low from line
        8,000 to 26,500. Each packet is exact, truncated (header, a prefix of
@@ -1808,7 +1818,8 @@ every packet open at the port must be closed within 3 us of the release.
        quarter ``clk_smp`` period (sample FIFO and its synchronizers), 8 of
        ``fe_rst_n`` and ``trl_rst_n`` stepped by half a ``clk_fe`` period
        (FIFO into ``clk_trl``), 6 of ``fe_rst_n``, ``trl_rst_n`` and
-       ``hresetn`` at 1 to 11 ``hclk`` cycles after a configuration write.
+       ``hresetn`` at 1 to 11 ``hclk`` cycles after a configuration write,
+       and one more ``clk_trl`` reset while a packet is open at the port.
        At least 5 later packets, all exact
    * - ``reset_all``
      - random register writes, snapshots and stalls over the rates traffic,
@@ -1822,7 +1833,17 @@ every packet open at the port must be closed within 3 us of the release.
        and BUSY, transfers held by ``hready`` low, ``STATUS[0]`` around a
        load, three back-to-back writes, ``SNAPSHOT`` rules, each domain reset
        alone in ``STATUS[4:2]`` with a snapshot skipping it, ``hresetn`` with
-       accesses in its first three edges
+       accesses in its first three edges and ``STATUS[1]`` low for 16 cycles
+       after it
+
+A second bench of the same top (``tb/eureka_demod_test_tb.sv``) runs at RTL
+only, because the RTL has no scan path. ``capture`` loads pulse counts 0 to 3
+into both controllers, shifts on ``scan_clk`` and checks that the reset pins
+act directly in test mode. ``fifo_full`` holds ``clk_trl`` in capture until
+the FIFO into ``clk_trl`` fills, and a slot request must then be dropped and
+counted. Its ``func_scan_en`` run, which toggles ``scan_en`` with
+``test_mode`` low, fails because the unit clock gates open, and is not in the
+run list.
 
 ``+test=rates`` and ``+test=lengths`` play those cases alone. They are not in
 the sign-off list, because ``reset_all`` and ``reset_each`` already play them
