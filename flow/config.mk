@@ -25,6 +25,12 @@ export FAST_LIB_FILES = $(PLATFORM_HOME)/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_PM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_DEC)_slow_1p08V_125C.lib
 
+# CELLS
+# Repair builds its fanout trees from the weakest buffer it may use, and after
+# run 7 chains of five sg13g2_buf_1 (0.2 to 0.44 ns each) stood on the worst
+# clk_trl path, so the weakest buffer is left out.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
