@@ -72,6 +72,34 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - not run
      - not read
 
+   * - run 7
+     - f40143d (retimed after run 6)
+     - clock tree and timing repair
+     - -0.43 (clk_trl), -0.38 (clk_fe), +0.66 (hclk)
+     - -26.5
+     - +0.06 (flow's figure)
+     - not run
+     - not run
+     - 1.926 with macros
+   * - run 8
+     - f40143d, ``sg13g2_buf_1`` left out
+     - clock tree and timing repair
+     - -0.49 (clk_trl), -0.17 (clk_fe), +1.01 (hclk)
+     - -6.1
+     - +0.06 (flow's figure)
+     - not run
+     - not run
+     - 1.946 with macros
+   * - run 9
+     - 15f260d (frozen), ``sg13g2_buf_1`` left out
+     - clock tree and timing repair
+     - -0.02 (clk_trl), +0.10 (clk_fe), +1.50 (hclk)
+     - -0.14
+     - +0.06 (flow's figure)
+     - not run
+     - not run
+     - 1.942 with macros
+
 Records:
 
 - ``first_synthesis.rst``: cell count and the choice of SLOTS
@@ -79,3 +107,7 @@ Records:
 - ``clock_tree_trial.rst``: insertion delay against the R8 budget
 - ``repair_after_tree.rst``: what the repair left and why (real v4)
 - ``fanout_restructuring.rst``: the RTL fanout fixes and what they gained (runs 5 and 6)
+- ``clock_tree_options.rst``: tree builder options and a gate split against R8
+- ``first_route.rst``: global and detailed routing of run 6
+- ``retiming_after_run6.rst``: the RTL retiming and run 7
+- ``weakest_buffer.rst``: ``sg13g2_buf_1`` out of repair, and the frozen RTL (runs 8 and 9)
