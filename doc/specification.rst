@@ -1479,6 +1479,12 @@ The outline follows the synthesized size and ``SLOTS``, because the script
 finds macros, pins and channels by query and places ``ceil(SLOTS/4)``
 survivor macros.
 
+RTL freeze. The RTL is frozen as of commit 15f260d. A later RTL change needs a
+report line, a review finding or a failing test as its reason. For the frozen
+RTL the floorplan script measured 1,317,115 um2 of cells after the scan swap,
+which at 53% and 1.4:1 gives a core of 2,118.72 x 1,515.78 um and a die of
+2,137.92 x 1,538.46 um (run 9).
+
 A macro blocks Metal1 to Metal4 over its whole area (the macro's Metal4 supply
 stripes fill the rest), Metal5 runs east to west and TopMetal1 carries the
 grid, so no signal crosses a macro from north to south. The pin edge of each
