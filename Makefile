@@ -30,8 +30,10 @@ final:
 	$(ORFS) finish
 
 # ECO
-# Timing repair on the routed and extracted database, written as a flow
-# variant of its own, whose final report and GDS the flow then makes as usual.
+# Timing and antenna repair on the routed and extracted database, written as a
+# flow variant of its own, whose final report and GDS the flow then makes as
+# usual. On run 6 the repair crashed inside the tool (runs/eco_attempts.rst),
+# so the views and sign-off below take the routed base database.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/eureka_demod/eco
 ECO = $(ORFS) FLOW_VARIANT=eco
 .PHONY: eco
@@ -48,17 +50,17 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 # loaded the fast view takes the slow corner's clock-to-output.
 VIEWS = $(BUILD)/views
 .PHONY: views
-views: eco
+views: final
 	mkdir -p $(VIEWS)
-	$(ECO) do-generate_abstract CORNERS=fast
-	$(ECO) do-generate_abstract CORNERS=slow
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/eureka_demod.gds
-	cp $(ECO_RESULTS)/eureka_demod.lef $(VIEWS)/eureka_demod.lef
-	cp $(ECO_RESULTS)/eureka_demod_slow.lib $(ECO_RESULTS)/eureka_demod_fast.lib $(VIEWS)/
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/eureka_demod.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/eureka_demod.spef
+	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/6_final.gds $(VIEWS)/eureka_demod.gds
+	cp $(RESULTS)/eureka_demod.lef $(VIEWS)/eureka_demod.lef
+	cp $(RESULTS)/eureka_demod_slow.lib $(RESULTS)/eureka_demod_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/eureka_demod.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/eureka_demod.spef
 	for mode in func shift capture; do cp constraints/$$mode.sdc $(VIEWS)/eureka_demod_$$mode.sdc; done
-	DATABASE=$(ECO_RESULTS)/6_final.odb PINS=$(VIEWS)/eureka_demod_pins.csv $(OPENROAD) scripts/write_pin_order.tcl
+	DATABASE=$(RESULTS)/6_final.odb PINS=$(VIEWS)/eureka_demod_pins.csv $(OPENROAD) scripts/write_pin_order.tcl
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final netlist.
@@ -66,11 +68,11 @@ views: eco
 signoff: views
 	status=0; \
 	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) || status=1; \
-	RESULTS=$(ECO_RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
-	RESULTS=$(ECO_RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh
+	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh
 
 # PLACED DESIGN
 clock-trial: place

@@ -125,5 +125,7 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 # Both are static while the radio and fabric clocks run; the bound is the
 # tester's scan_clk period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_fe clk_trl hclk}]
+# scan_clk runs no register in func, so these inputs have no hold relation.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_smp clk_fe clk_trl hclk}]
 # scan_out needs no bound here: each chain end is gated by test_mode, which
 # the case analysis above holds low.

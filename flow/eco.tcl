@@ -41,9 +41,14 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Fill comes out so that repair has room; decap is not put back, because
 # after routing its Metal1 can break M1.b.
+# Repair sees placement estimates for every net and runs before any global
+# route, because with global routing started it asked for route trees that a
+# routed database does not hold (RSZ-0074 on run 6).
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -verbose
+estimate_parasitics -placement
+# Buffer removal is skipped: on run 6 it crashed the repair (signal 11 in
+# Resizer::stitchTrees, reached from UnbufferMove).
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -84,8 +89,10 @@ puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
 
 # ROUTE THE CHANGES
 # Antennas are repaired here rather than after the first detailed route,
-# because fill leaves no room for diodes until it comes out.
-global_route -end_incremental
+# because fill leaves no room for diodes until it comes out. The global route
+# gives guides to the nets whose wires were removed.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
 repair_antennas -iterations 5
 check_placement -verbose
 set diode_nets 0

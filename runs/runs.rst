@@ -111,3 +111,5 @@ Records:
 - ``first_route.rst``: global and detailed routing of run 6
 - ``retiming_after_run6.rst``: the RTL retiming and run 7
 - ``weakest_buffer.rst``: ``sg13g2_buf_1`` out of repair, and the frozen RTL (runs 8 and 9)
+- ``eco_attempts.rst``: the ECO stage on run 6, stopped by the tool four times
+- ``first_signoff.rst``: the whole sign-off run of run 6

@@ -2,10 +2,9 @@ include = "signoff/eureka_demod.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the ECO stage's; -D variant=base judges the routed
-# database before it.
+# The routed base database is judged; -D variant=eco judges the ECO stage's.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"
@@ -39,6 +38,11 @@ from = ["*.wr_gray", "*.rd_gray"]
 reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fe2trl.u_fifo.rd_bin[4]", "u_fe2trl.u_fifo.wr_bin[4]", "u_smp_fifo.rd_bin[3]", "u_trl2h.u_fifo.rd_bin[4]", "u_trl2h.u_fifo.wr_bin[4]"]
+reason = "top bit of a Gray FIFO pointer, which synthesis merges with the equal top bit of the binary count and names after it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*.mem"]
 reason = "FIFO words are read only behind the synchronized write pointer, which passes them two cycles after they were written"
@@ -54,9 +58,22 @@ from = ["u_regs.u_fe_shadow.hold", "u_regs.u_trl_shadow.hold", "u_regs.u_smp_sna
 reason = "hold registers stay stable from the request toggle until its acknowledge returns, and are taken only on the synchronized toggle"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["*_rst_n_s", "hresetn_s", "*in_reset*", "*reset_seen*"]
-reason = "domain reset states seen from the other side of a FIFO or from the registers"
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_smp.stage[1]", "u_rst_fe.stage[1]", "u_fe2trl.u_trl_rst.stage[1]"]
+reason = "a domain's synchronized reset clears the far side of its FIFO through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_fe_pulses", "test_trl_pulses"]
+reason = "the tester sets the pulse counts before scan_en falls and holds them through the capture, and each controller loads them on its synchronized fall of scan_en"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "one fast domain pulses per pattern, and scan_out is strobed only in shift, so each chain end holds its captured value until the next shift"
 
 [[crossing]]
 scheme = "reset"
@@ -69,6 +86,12 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["smp_rst_n", "fe_rst_n", "trl_rst_n", "hresetn"]
 reason = "under test the synchronizers are bypassed and the tester holds every reset pin steady through shift and capture"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has no wait states and never errs, so hreadyout is tied high and hresp low"
 
 # SCAN
 [[inserted]]
