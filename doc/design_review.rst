@@ -66,9 +66,10 @@ specification. S2 and R8 are still open.
      - ``signoff run --early``, full sign-off in ``shift`` and
        ``capture``, clock-controller simulation with ``scan_en`` toggling in
        ``func``
-     - the controller simulation passes its 10 checks, and the early
-       sign-off passes sdc, constrained and exceptions. The full sign-off is
-       still to come
+     - the controller simulation passes its 10 checks on the RTL and on
+       run 6's final netlist. The whole sign-off of run 6 passes sdc,
+       constrained and exceptions in all three modes at both corners
+       (``runs/first_signoff.rst``)
    * - R5
      - Macros block Metal1 to Metal4, Metal5 runs east to west and TopMetal1
        is the grid, and nothing crosses a macro north to south. In the
@@ -121,8 +122,10 @@ specification. S2 and R8 are still open.
        (``runs/clock_tree_options.rst``).
      - clock-tree trial on the first placement, then the insertion and skew
        script in each mode after each tree
-     - open. ``clk_trl`` insertion 3.32 ns after the run-6 tree, 3.24 ns
-       with repeaters every 400 um (``scripts/clock_report.sh``)
+     - open. ``clk_trl`` 3.24 ns in ``func`` and ``capture`` and
+       ``scan_clk`` 2.90 ns at ``clk_trl`` in ``shift`` on run 6 routed and
+       extracted, 3.35 ns after the run-9 tree (``scripts/clock_report.sh``).
+       ``clk_fe``, ``hclk`` and ``clk_smp`` are within 2.7 ns
    * - R9
      - Slot state is about 2,900 flops against 1,900 planned, which grows
        the core by about 0.13 mm2 and left no width for the east channel.
@@ -188,16 +191,16 @@ Results of the covering runs so far:
    * - run
      - result
    * - clock-controller simulation
-     - passes its 10 checks on the RTL. The netlist run is still to come
+     - passes its 10 checks on the RTL and on run 6's final netlist
    * - ``signoff run --early``
      - passes sdc, constrained and exceptions on the placed database (42
        exceptions over 19,706 endpoints)
    * - first synthesis
      - about 63,000 logic cells and 13,953 flops, twice the estimate of R9
        but within the size check. The core grows to 3.13 mm2
-   * - first placement
-     - global placement overflow estimate 8.2% of tiles. The global route
-       that judges the band and channel mouths has not run
+   * - first placement and route
+     - global placement overflow estimate 8.2% of tiles. Run 6's global
+       route has no overflow, and detailed routing no violation
    * - clock-tree trial
      - ``clk_trl`` 3.16 ns in ``func`` and 3.09 ns in ``shift`` against
        2.7 ns. The ``clk_fe`` tree is 0.07 ns over its 1.3 ns share, ``hclk``

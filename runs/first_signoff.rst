@@ -9,8 +9,9 @@ final netlist. The ECO stage did not run through (``runs/eco_attempts.rst``).
 
 Checks that passed: design, bench (16 items), coverage, size, placement,
 equiv, parasitics, grid, corners, power, macros, constrained, clocks,
-exceptions, sdc, lvs (the SRAMs as the kit's black boxes) and ir (static,
-fed over the TopMetal1 pins). Their pending rows came out with this run.
+exceptions, sdc, routing (no router marker, open or short), lvs (the SRAMs
+as the kit's black boxes) and ir (0.12% on each rail, static, fed over the
+TopMetal1 pins). Their pending rows came out with this run.
 
 Checks that failed, with their figures:
 
