@@ -93,6 +93,11 @@ what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "the AHB-Lite slave has no wait states and never errs, so hreadyout is tied high and hresp low"
 
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "every access is a word access at haddr[11:2], and only htrans[1] tells a transfer from IDLE or BUSY"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
