@@ -44,10 +44,24 @@ Checks that failed, with their figures:
        bit and named after it, the synchronized resets that clear the far side
        of a FIFO, the test pulse counts, and the fast chain ends at
        ``scan_out`` in capture. Entries for each were added after the run
+   * - rtl
+     - 8,590 of 13,241 registers' next states, 3,811 resets and 188 of 1,554
+       macro inputs differ from the RTL as the check reads it, with 449 RTL
+       registers unpaired (``u_acs.op0_kind``, the engines' ``out_count``).
+       ``equiv`` against the synthesized netlist passes, and the gate-level
+       runs pass, so the difference lies between the RTL as the check reads
+       it and the synthesis; the cause is not found yet
    * - structure
      - ``hreadyout`` and ``hresp`` are constant and six AHB inputs unread, as
        the interface specifies; the outputs are now listed under
        ``[[allow]]``
+
+Still running when this record was written: two of the six extra-rule DRC
+decks (the main front, back and wells decks and the other four found no
+marker), the goals, the planted faults and the record. The gate-level run
+logs of ``gatesim`` (nine runs from four starts on the synthesized and the
+final netlist, 72 logs) all end in ``BENCH PASS``, read from the logs before
+the check printed its verdict.
 
 Own checks on the final netlist (``scripts/own_checks.sh``): the scan shift
 simulation flushed all eight chains, the four-state simulation found no
