@@ -9,8 +9,9 @@ final netlist. The ECO stage did not run through (``runs/eco_attempts.rst``).
 
 Checks that passed: design, bench (16 items), coverage, size, placement,
 equiv, parasitics, grid, corners, power, macros, constrained, clocks,
-exceptions, sdc, routing (no router marker, open or short), lvs (the SRAMs
-as the kit's black boxes) and ir (0.12% on each rail, static, fed over the
+exceptions, sdc, goals, routing (no router marker, open or short), drc (main
+and extra rules, density not checked), lvs (the SRAMs as the kit's black
+boxes) and ir (0.12% on each rail, static, fed over the
 TopMetal1 pins). Their pending rows came out with this run.
 
 Checks that failed, with their figures:
@@ -56,9 +57,8 @@ Checks that failed, with their figures:
        the interface specifies; the outputs are now listed under
        ``[[allow]]``
 
-Still running when this record was written: two of the six extra-rule DRC
-decks (the main front, back and wells decks and the other four found no
-marker), the goals, the planted faults and the record. The gate-level run
+Still running when this record was written: the planted faults and the
+record. The gate-level run
 logs of ``gatesim`` (nine runs from four starts on the synthesized and the
 final netlist, 72 logs) all end in ``BENCH PASS``, read from the logs before
 the check printed its verdict.

@@ -15,8 +15,8 @@ macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 **Status: not signed off.** The RTL is frozen (15f260d). The first full
 pass (run 6, the RTL before the freeze) is routed to GDS with no router
 violation, and a whole `signoff run` in all three modes at both corners has
-judged it except for two DRC decks, the goals, the planted faults and the
-record, which were still running when this README was written. Its misses
+judged it except for the planted faults and the record, which were still
+running when this README was written. DRC and LVS are clean. Its misses
 are listed in `signoff/pending` and below. The frozen RTL
 meets the placed-timing goal after the clock tree (run 9) but has not been
 routed yet.
@@ -43,7 +43,7 @@ testbench and sign-off configuration of 7bbbe38), extracted parasitics, and
 | starting utilization | 53% at 1.4:1 | core 2,118.72 x 1,515.78 um for the frozen RTL; 55.1% placed | run 9 |
 | cells | 64,000 (size check 96,000) | within the size check, about 63,000 logic cells and 13,950 flops | run 6 sign-off, `runs/first_synthesis.rst` |
 | static IR drop | 2% per rail | 0.12% on VDD and on VSS | run 6 sign-off |
-| DRC | clean | no marker in the main decks and four of six extra-rule decks; two were still running | run 6 sign-off |
+| DRC | clean | clean, main and extra rules (density not checked; SRAMs as the kit's black boxes) | run 6 sign-off |
 | LVS | clean | clean (the SRAMs as the kit's black boxes) | run 6 sign-off |
 | antennas | clean | 8 nets (ratio up to 319 against 200) | run 6 sign-off |
 | router violations | none | none, and no open or short | run 6 sign-off |
@@ -71,8 +71,9 @@ Closed:
   Liberty per corner, netlist, SPEF, SDC per mode, pin order).
 - Placed timing within 5% of every period in `func` and `capture` (run 9).
 - The first whole `signoff run` on a routed GDS (run 6) in all modes at both
-  corners (all checks but the last DRC decks, goals, faults and record
-  reported), and the project's own checks on its final netlist.
+  corners (all checks but the planted faults and the record reported): DRC,
+  LVS, IR drop, routing, grid, power and equivalence pass. The project's own
+  checks ran on its final netlist.
 
 Open (each with its figure in `signoff/pending`):
 - Routed timing of run 6 (`runs/first_signoff.rst`): the one-cycle
