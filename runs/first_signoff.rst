@@ -57,11 +57,13 @@ Checks that failed, with their figures:
        the interface specifies; the outputs are now listed under
        ``[[allow]]``
 
-Still running when this record was written: the planted faults and the
-record. The gate-level run
-logs of ``gatesim`` (nine runs from four starts on the synthesized and the
-final netlist, 72 logs) all end in ``BENCH PASS``, read from the logs before
-the check printed its verdict.
+The run ended ``SIGNOFF FAIL`` only because pending rows written before it
+stood under checks that then passed; those rows are gone. Gate-level
+simulation (nine runs from three random starts and all ones, on the
+synthesized and the final netlist), the planted faults and the record pass
+too, and ``--record`` wrote ``runs/signoff.csv`` (17 figures, among them
+121,851 synthesized cells, a 3.19 mm2 core, 3,928 mm of wire and 108 mW in
+the workload). The mutants check on this older RTL caught 25 of 30.
 
 Own checks on the final netlist (``scripts/own_checks.sh``): the scan shift
 simulation flushed all eight chains, the four-state simulation found no

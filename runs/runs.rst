@@ -113,3 +113,4 @@ Records:
 - ``weakest_buffer.rst``: ``sg13g2_buf_1`` out of repair, and the frozen RTL (runs 8 and 9)
 - ``eco_attempts.rst``: the ECO stage on run 6, stopped by the tool four times
 - ``first_signoff.rst``: the whole sign-off run of run 6
+- ``signoff.csv``: the main figures of that run, written by ``signoff run --record``

@@ -15,8 +15,7 @@ macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 **Status: not signed off.** The RTL is frozen (15f260d). The first full
 pass (run 6, the RTL before the freeze) is routed to GDS with no router
 violation, and a whole `signoff run` in all three modes at both corners has
-judged it except for the planted faults and the record, which were still
-running when this README was written. DRC and LVS are clean. Its misses
+judged it: DRC and LVS are clean. Its misses
 are listed in `signoff/pending` and below. The frozen RTL
 meets the placed-timing goal after the clock tree (run 9) but has not been
 routed yet.
@@ -71,8 +70,8 @@ Closed:
   Liberty per corner, netlist, SPEF, SDC per mode, pin order).
 - Placed timing within 5% of every period in `func` and `capture` (run 9).
 - The first whole `signoff run` on a routed GDS (run 6) in all modes at both
-  corners (all checks but the planted faults and the record reported): DRC,
-  LVS, IR drop, routing, grid, power and equivalence pass. The project's own
+  corners: DRC, LVS, IR drop, routing, grid, power, equivalence, gate-level
+  simulation and the planted faults pass (`runs/signoff.csv`). The project's own
   checks ran on its final netlist.
 
 Open (each with its figure in `signoff/pending`):
