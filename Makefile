@@ -81,10 +81,12 @@ clock-trial: place
 check-floorplan:
 	RESULTS=$(RESULTS) bash scripts/check_floorplan.sh
 
-# A small picture of the placed floorplan for the README and runs/.
+# A small picture of the placed floorplan, coloured by unit, for the README.
+# It is drawn with the KLayout Python module, which the flow's own Python has.
+PYTHON_EXE ?= python3
 layout-picture:
 	DATABASE=$(RESULTS)/3_place.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
-	python3 scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
 
 # OWN SIMULATIONS
 .PHONY: controller-sim four-state scan-shift clock-report

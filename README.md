@@ -10,7 +10,7 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-![Placed layout: path-metric SRAMs on the north edge, survivor SRAMs on the east edge, clock controllers and muxes in green](runs/placed.png)
+![Placed layout of run 9 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs with their read and write registers on the north edge, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
 
 **Status: not signed off.** The RTL is frozen (15f260d). The first full
 pass (run 6, the RTL before the freeze) is routed to GDS with no router
