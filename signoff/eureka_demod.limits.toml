@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000; the size check allows 1.5 times this
+cells = 64000                      # the first synthesis at SLOTS = 16 gave about 63,000 cells against the
+                                   # estimate of 32,000; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2                    # static, per rail
@@ -104,3 +105,13 @@ max = 288.5
 [[goal]]
 figure = "bench_busy_slots"            # all eight BLE streams decoding in the sustained workload
 min = 8
+
+# OUTLINE
+# The frozen RTL at 53% starting utilization and 1.4:1 gives a die of
+# 2,137.92 x 1,538.46 um (3,289,104 um2). The bounds leave 3% either way for
+# the RTL changes that review findings still ask for; the outline itself is
+# always derived at 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 3190000
+max = 3388000
