@@ -533,14 +533,83 @@ Add-compare-select (``u_acs``):
   ``8 * earlier_bit + code_state``.
 - Path metrics are 10 bits, 160 bits per slot: states 0 to 5 in ``u_pm0``,
   6 to 11 in ``u_pm1``, 12 to 15 in ``u_pm2``, row = slot.
-- A step of one slot is issued every second cycle. The SRAMs read the slot's
-  metric word on an even edge, the word is registered at the macro pins on the
-  next edge, the sixteen add-compare-select units run in exactly one cycle from
-  the registered branch and path metrics to the write register, and the write
-  is issued on the following odd edge. Reads and writes therefore alternate.
+- A step can be issued every second cycle. The metric word travels between the
+  macros and the array in registered legs of one cycle each, and the sixteen
+  add-compare-select units run in exactly one cycle from registers beside the
+  array to the write register beside the array.
 - The scheduler never issues a slot whose previous write has not landed.
 - The sixteen decision bits of a step go to port A of the slot's survivor
   SRAM.
+
+Step pipeline. Edge D registers the scheduler's decision. Decisions are taken
+only before even edges, so the SRAMs sample reads on odd edges and writes on
+even edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - edge
+     - registered
+     - placed
+   * - D
+     - decision and read command
+     - scheduler
+   * - D+1
+     - read sampled by the SRAMs, branch metrics from the step queue into
+       ``metric_hold``
+     - at the step queue
+   * - D+2
+     - ``read_metric`` from the SRAM data outputs
+     - at the path-metric macro pins
+   * - D+3
+     - ``array_metric``, ``branch`` and ``branch_delta``
+     - beside the array
+   * - D+4
+     - ``write_metric`` and ``write_decision``, the add-compare-select result
+     - beside the array
+   * - D+5
+     - ``store_data`` (the seed word for a new slot) and the path-metric write
+       command, ``store_decision`` and the port A write command
+     - at the path-metric and survivor macro pins
+   * - D+6
+     - write sampled by the SRAMs, step event
+     -
+
+- Each leg takes one cycle between adjacent edges: macro pins to the array,
+  array to write register, write register back to the pins. Only the seed
+  multiplexer ahead of ``store_data`` sits on a leg, and no leg needs a
+  multicycle exception.
+- Two stages between the write register and the SRAMs keep the write command
+  on an odd edge. A single stage would put it on an even edge, where read
+  commands are registered.
+- The step queue pops its head at D+1. The branch metrics wait in
+  ``metric_hold`` so that the array register takes them together with the
+  path-metric word, and the next step, decided at D+2 at the earliest, cannot
+  overwrite them in this step's add-compare-select cycle.
+- A slot decided at D may be read again from a decision at D+6, after its
+  write has landed. The decisions at D+2 and D+4 pass it over for steps and
+  for seeding. In those cycles the slot is in op stages 1 and 3, which the
+  scheduler keeps as one register with a bit per slot. One slot therefore
+  steps at most once per six cycles, against the one step per 288 cycles that
+  it needs at S=2. The step queue is served in order, so a head whose slot was
+  decided in either of the last two decisions leaves its decision cycle idle.
+  Two steps of one slot back to back (the block-2 replay) then cost two idle
+  decisions, four cycles. In the worst order the trellis still takes one step
+  every six cycles, against one per 18 cycles needed at ``SLOTS`` = 16 and one
+  per 14.4 at ``SLOTS`` = 20.
+- Seeding is decided like a step but issues no read. The seed word enters
+  ``store_data`` at D+5 and is written at D+6, so the slot's first step reads
+  it at D+7 at the earliest.
+- ``step_valid`` is high in the cycle after D+3, and ``u_slot`` registers it
+  one-hot, so the step count advances at D+5, one edge before the write. The
+  port A write plan (``plan_valid``, ``plan_slot``, ``plan_row``) is valid in
+  the same cycle, three edges ahead of the write at D+6, and an engine holds
+  back any port B read that would sample that row at D+6.
+- The step event is registered at D+6, when the step's decisions are in the
+  survivor SRAM, and the trigger takes the advanced step count on the next
+  edge. ``event_best8`` comes from ``write_metric``, which holds the step's
+  word until D+6.
 
 Metrics compare modulo 1024, which is exact as long as two compared
 candidates differ by less than 512. The budget section derives the bound.
@@ -594,10 +663,8 @@ Trellis details:
 - A new slot is seeded without a read: 0 for the start state ``{aa_tail[0],
   aa_tail[3:1]}`` and 256 for the others. Compared candidates then differ by
   at most 508 in the first four steps and 315 afterwards, and an assertion
-  checks both bounds on every unit in every step.
-- A slot decided at edge D reads at D+1, has its word at the pins at D+2, its
-  result at D+3 and its writes at D+4. It is excluded from the decision at
-  D+2.
+  checks both bounds on every unit in every step, in the cycle from D+3 to
+  D+4.
 - Window ``k`` runs from block-2 step ``16k + 47`` when ``k`` = 0 or the
   length is known and ``16k + 48`` is at most ``N = 40 + 8L``. The final
   traceback runs from step ``N + 2`` after the last window. The block-2 step

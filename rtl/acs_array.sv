@@ -69,8 +69,9 @@ module acs_array #(
   endfunction
 
   // ISSUE TURN
-  // Reads are issued on even edges and writes on odd edges. A decision is
-  // registered on the odd edge before its read.
+  // Read commands are registered on even edges and write commands on odd
+  // edges, so the SRAM samples reads on odd edges and writes on even ones.
+  // Decisions are taken only in the cycle before an even edge.
   logic turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,7 +90,6 @@ module acs_array #(
   logic [3:0]  op0_start;
   logic [1:0]  op1_kind;
   logic [4:0]  op1_slot;
-  logic [SLOTS-1:0] op1_hot;     // op1_slot one-hot, zero without an operation
   logic [5:0]  op1_row;
   logic        op1_early;
   logic [3:0]  op1_start;
@@ -100,7 +100,16 @@ module acs_array #(
   logic [3:0]  op2_start;
   logic [1:0]  op3_kind;
   logic [4:0]  op3_slot;
+  logic [5:0]  op3_row;
+  logic        op3_early;
   logic [3:0]  op3_start;
+  logic [1:0]  op4_kind;
+  logic [4:0]  op4_slot;
+  logic [5:0]  op4_row;
+  logic [3:0]  op4_start;
+  logic [1:0]  op5_kind;
+  logic [4:0]  op5_slot;
+  logic [SLOTS-1:0] in_flight;   // slots of op1 and op3 in a decision cycle
 
   logic [SLOTS-1:0] init_request;
   logic             init_found;
@@ -111,10 +120,10 @@ module acs_array #(
   logic [3:0]       pick_tail;
   logic [11:0]      pick_steps;
 
-  // A slot still in flight has its write on the next odd edge, after the read
-  // that this decision would issue. Seeding goes ahead of steps, lowest slot
-  // first.
-  assign init_request = slot_init & ~op1_hot;
+  // A slot decided at edge D writes at D+6, so the decisions at D+2 and D+4
+  // must pass it over. Those two decisions find it in op1 and op3. Seeding
+  // goes ahead of steps, lowest slot first.
+  assign init_request = slot_init & ~in_flight;
   assign init_found = |init_request;
 
   always_comb begin
@@ -126,7 +135,7 @@ module acs_array #(
     end
   end
 
-  assign head_ready = metric_valid && !((op1_kind != OP_NONE) && (op1_slot == metric_slot));
+  assign head_ready = metric_valid && !in_flight[metric_slot];
   assign pick_slot = init_found ? init_pick : metric_slot;
   assign pick_tail = slot_aa_tail[init_pick];   // used by seeding only
   assign pick_steps = slot_steps[pick_slot];
@@ -154,7 +163,6 @@ module acs_array #(
       op0_start <= '0;
       op1_kind <= OP_NONE;
       op1_slot <= '0;
-      op1_hot <= '0;
       op1_row <= '0;
       op1_early <= 1'b0;
       op1_start <= '0;
@@ -165,7 +173,16 @@ module acs_array #(
       op2_start <= '0;
       op3_kind <= OP_NONE;
       op3_slot <= '0;
+      op3_row <= '0;
+      op3_early <= 1'b0;
       op3_start <= '0;
+      op4_kind <= OP_NONE;
+      op4_slot <= '0;
+      op4_row <= '0;
+      op4_start <= '0;
+      op5_kind <= OP_NONE;
+      op5_slot <= '0;
+      in_flight <= '0;
     end else begin
       op0_kind <= pick_kind;
       op0_slot <= pick_slot;
@@ -174,10 +191,6 @@ module acs_array #(
       op0_start <= {pick_tail[0], pick_tail[3], pick_tail[2], pick_tail[1]};
       op1_kind <= op0_kind;
       op1_slot <= op0_slot;
-      op1_hot <= '0;
-      if (op0_kind != OP_NONE) begin
-        op1_hot[op0_slot] <= 1'b1;
-      end
       op1_row <= op0_row;
       op1_early <= op0_early;
       op1_start <= op0_start;
@@ -188,38 +201,49 @@ module acs_array #(
       op2_start <= op1_start;
       op3_kind <= op2_kind;
       op3_slot <= op2_slot;
+      op3_row <= op2_row;
+      op3_early <= op2_early;
       op3_start <= op2_start;
+      op4_kind <= op3_kind;
+      op4_slot <= op3_slot;
+      op4_row <= op3_row;
+      op4_start <= op3_start;
+      op5_kind <= op4_kind;
+      op5_slot <= op4_slot;
+      in_flight <= '0;
+      if (op0_kind != OP_NONE) begin
+        in_flight[op0_slot] <= 1'b1;
+      end
+      if (op2_kind != OP_NONE) begin
+        in_flight[op2_slot] <= 1'b1;
+      end
     end
   end
 
   assign init_valid = (op0_kind == OP_INIT);
   assign init_slot = op0_slot;
   assign metric_pop = (op0_kind == OP_STEP) || (op0_kind == OP_DISCARD);
-  assign step_valid = (op1_kind == OP_STEP);
-  assign step_slot = op1_slot;
-  assign plan_valid = (op1_kind == OP_STEP);
-  assign plan_slot = op1_slot;
-  assign plan_row = op1_row;
+  assign step_valid = (op3_kind == OP_STEP);
+  assign step_slot = op3_slot;
+  assign plan_valid = (op3_kind == OP_STEP);
+  assign plan_slot = op3_slot;
+  assign plan_row = op3_row;
 
-  // BRANCH METRIC REGISTER
-  // Both predecessors of a state differ only in the previous coded bit, so
-  // each unit compares hypotheses h and h^4 and eight differences cover all.
-  logic [7:0][5:0] branch;
-  logic [7:0][6:0] branch_delta;
-  logic            branch_clock;
+  // BRANCH METRIC HOLD
+  // The step queue pops its head one edge after the decision. The metrics wait
+  // here until the array register takes them with the path-metric word.
+  logic [7:0][5:0] metric_hold;
+  logic            hold_clock;
 
-  clock_gate u_branch_gate (
+  clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (op0_kind == OP_STEP),
     .test_enable (scan_en),
-    .gclk        (branch_clock)
+    .gclk        (hold_clock)
   );
 
-  always_ff @(posedge branch_clock) begin
-    branch <= metric;
-    for (int h = 0; h < 8; h++) begin
-      branch_delta[h] <= {1'b0, metric[h]} - {1'b0, metric[h ^ 4]};
-    end
+  always_ff @(posedge hold_clock) begin
+    metric_hold <= metric;
   end
 
   // PATH-METRIC READ REGISTER
@@ -239,6 +263,30 @@ module acs_array #(
     read_metric <= {pm_rdata[2][39:0], pm_rdata[1][59:0], pm_rdata[0][59:0]};
   end
 
+  // ARRAY REGISTERS
+  // The metric word takes a whole cycle from the macro pins to the array.
+  // Both predecessors of a state differ only in the previous coded bit, so
+  // each unit compares hypotheses h and h^4 and eight differences cover all.
+  logic [15:0][9:0] array_metric;
+  logic [7:0][5:0]  branch;
+  logic [7:0][6:0]  branch_delta;
+  logic             array_clock;
+
+  clock_gate u_array_gate (
+    .clk         (clk),
+    .enable      (op2_kind == OP_STEP),
+    .test_enable (scan_en),
+    .gclk        (array_clock)
+  );
+
+  always_ff @(posedge array_clock) begin
+    array_metric <= read_metric;
+    branch <= metric_hold;
+    for (int h = 0; h < 8; h++) begin
+      branch_delta[h] <= {1'b0, metric_hold[h]} - {1'b0, metric_hold[h ^ 4]};
+    end
+  end
+
   // ADD-COMPARE-SELECT
   logic [15:0][9:0] next_metric;
   logic [15:0]      decision;
@@ -251,8 +299,8 @@ module acs_array #(
     localparam logic [2:0] HYP_B = hypothesis(FROM_B, u[2]);
 
     acs_unit u_unit (
-      .metric_a     (read_metric[FROM_A]),
-      .metric_b     (read_metric[FROM_B]),
+      .metric_a     (array_metric[FROM_A]),
+      .metric_b     (array_metric[FROM_B]),
       .branch_a     (branch[HYP_A]),
       .branch_b     (branch[HYP_B]),
       .branch_delta (branch_delta[HYP_A]),
@@ -272,8 +320,8 @@ module acs_array #(
     assign magnitude = difference[u][9] ? -difference[u] : difference[u];
 
     always @(posedge clk) begin
-      if (rst_n && (op2_kind == OP_STEP)) begin
-        assert (magnitude <= (op2_early ? 10'd508 : 10'd315))
+      if (rst_n && (op3_kind == OP_STEP)) begin
+        assert (magnitude <= (op3_early ? 10'd508 : 10'd315))
           else $error("candidate spread %0d in add-compare-select unit %0d", magnitude, u);
       end
     end
@@ -286,7 +334,7 @@ module acs_array #(
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (op2_kind == OP_STEP),
+    .enable      (op3_kind == OP_STEP),
     .test_enable (scan_en),
     .gclk        (write_clock)
   );
@@ -300,17 +348,44 @@ module acs_array #(
   logic [15:0][9:0] seed_metric;
 
   for (genvar u = 0; u < 16; u++) begin : g_seed
-    assign seed_metric[u] = (op3_start == 4'(u)) ? 10'd0 : SEED_METRIC;
+    assign seed_metric[u] = (op4_start == 4'(u)) ? 10'd0 : SEED_METRIC;
+  end
+
+  // STORE REGISTERS
+  // Write data is registered again at the macro pins, so the word takes a
+  // whole cycle back from the array. Two stages keep the write on an odd edge.
+  logic [15:0][9:0] store_data;
+  logic [15:0]      store_decision;
+  logic             store_clock;
+  logic             decision_clock;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      ((op4_kind == OP_STEP) || (op4_kind == OP_INIT)),
+    .test_enable (scan_en),
+    .gclk        (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    store_data <= (op4_kind == OP_INIT) ? seed_metric : write_metric;
+  end
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (op4_kind == OP_STEP),
+    .test_enable (scan_en),
+    .gclk        (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
+    store_decision <= write_decision;
   end
 
   // SRAM COMMANDS
-  logic [15:0][9:0] store_metric;
-
-  assign store_metric = (op3_kind == OP_INIT) ? seed_metric : write_metric;
-  assign pm_wdata[0] = {4'b0, store_metric[5:0]};
-  assign pm_wdata[1] = {4'b0, store_metric[11:6]};
-  assign pm_wdata[2] = {24'b0, store_metric[15:12]};
-  assign dec_wdata = write_decision;
+  assign pm_wdata[0] = {4'b0, store_data[5:0]};
+  assign pm_wdata[1] = {4'b0, store_data[11:6]};
+  assign pm_wdata[2] = {24'b0, store_data[15:12]};
+  assign dec_wdata = store_decision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,17 +400,19 @@ module acs_array #(
       pm_addr <= 6'(pick_slot);
       dec_enable <= '0;
     end else begin
-      pm_enable <= (op2_kind == OP_STEP) || (op2_kind == OP_INIT);
+      pm_enable <= (op4_kind == OP_STEP) || (op4_kind == OP_INIT);
       pm_write <= 1'b1;
-      pm_addr <= 6'(op2_slot);
+      pm_addr <= 6'(op4_slot);
       for (int d = 0; d < NUM_DEC; d++) begin
-        dec_enable[d] <= (op2_kind == OP_STEP) && (op2_slot[4:2] == 3'(d));
+        dec_enable[d] <= (op4_kind == OP_STEP) && (op4_slot[4:2] == 3'(d));
       end
-      dec_addr <= {op2_slot[1:0], op2_row};
+      dec_addr <= {op4_slot[1:0], op4_row};
     end
   end
 
   // STEP EVENTS
+  // The event is registered on the edge that the writes land. The write
+  // register still holds this step's word until that edge.
   logic [9:0] state_gap;
 
   assign state_gap = write_metric[8] - write_metric[0];
@@ -346,8 +423,8 @@ module acs_array #(
       event_slot <= '0;
       event_best8 <= 1'b0;
     end else begin
-      event_valid <= (op3_kind == OP_STEP);
-      event_slot <= op3_slot;
+      event_valid <= (op5_kind == OP_STEP);
+      event_slot <= op5_slot;
       event_best8 <= state_gap[9];
     end
   end
