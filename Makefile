@@ -63,7 +63,6 @@ views: final
 	DATABASE=$(RESULTS)/6_final.odb PINS=$(VIEWS)/eureka_demod_pins.csv $(OPENROAD) scripts/write_pin_order.tcl
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final netlist.
 .PHONY: signoff own-checks
 signoff: views
 	status=0; \
@@ -88,12 +87,11 @@ layout-picture:
 	DATABASE=$(RESULTS)/3_place.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
 
-# OWN SIMULATIONS
+# OWN CHECKS
 .PHONY: controller-sim four-state scan-shift clock-report
 controller-sim:
 	bash scripts/run_clock_controller_sim.sh
 
-# Insertion, skew and utilization of the clocked database, every mode and corner.
 clock-report:
 	BUILD_DIR=$(BUILD)/clock_report bash scripts/clock_report.sh $(RESULTS)/4_cts.odb
 

@@ -4,8 +4,13 @@ Eureka-DEMOD design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults they could show. Findings R1 to R9 come from the first review and S1 to
-S4 from the second, after the first fixes. The fixes are part of the
-specification. S2 and R8 are still open.
+S4 from the second, after the first fixes. Their fixes are part of the
+specification.
+
+Findings C1 to C13 came out of the first routed layout and its whole sign-off
+(run 6) and the checks around it. They are being closed now, and the result
+column says how far each has got. A fix that changes the architecture, as C1
+does, gets the same review before it lands.
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +120,13 @@ specification. S2 and R8 are still open.
      - medium
      - Each mode and domain is budgeted on a separate path (controller 0.5 ns,
        ``scan_clk`` trunk 0.7 ns, tree 1.3 ns), with ``scan_clk`` entering at
-       the north-west gap on a buffered trunk. Open: the trees still miss
-       (``clk_trl`` 3.32 ns in ``func``, 3.20 ns in ``shift`` after the run-6
-       tree). The tree builder's delay buffers, which lift the ungated
-       registers to the units' gated branches, cost about 0.5 ns
-       (``runs/clock_tree_options.rst``).
+       the north-west gap on a buffered trunk.
      - clock-tree trial on the first placement, then the insertion and skew
        script in each mode after each tree
-     - open. ``clk_trl`` 3.24 ns in ``func`` and ``capture`` and
-       ``scan_clk`` 2.90 ns at ``clk_trl`` in ``shift`` on run 6 routed and
-       extracted, 3.35 ns after the run-9 tree (``scripts/clock_report.sh``).
-       ``clk_fe``, ``hclk`` and ``clk_smp`` are within 2.7 ns
+     - open, continued as C2. ``clk_trl`` misses in every run so far. The
+       tree builder's delay buffers, which lift the ungated registers to the
+       units' gated branches, cost about 0.5 ns
+       (``runs/clock_tree_options.rst``)
    * - R9
      - Slot state is about 2,900 flops against 1,900 planned, which grows
        the core by about 0.13 mm2 and left no width for the east channel.
@@ -160,7 +161,7 @@ specification. S2 and R8 are still open.
        is in the specification, but the tracking is not built.
      - test plan case: a 255-byte S=8 packet at +50 ppm and at -50 ppm of
        symbol clock error
-     - not run
+     - not run, continued as C8
    * - S3
      - Resetting one side of a Gray-pointer FIFO left the live side's pointer
        in place. After release the reset side read old entries again (21
@@ -181,6 +182,138 @@ specification. S2 and R8 are still open.
        and reloads all shadows of that domain.
      - bench runs ``reset_each`` and ``regs``
      - both pass
+   * - C1
+     - Routed with extracted wires, the one-cycle add-compare-select from
+       ``u_acs.read_metric`` to ``write_metric`` misses setup by 2.27 ns
+       (1,308 endpoints, TNS -400 ns), though it read about 0 after
+       placement. The 160-bit word crosses up to two legs of about 800 um
+       inside that cycle.
+     - high
+     - Transport cycles between the SRAM pins and the array. The read word is
+       registered at the pins and again beside the array, and the new metrics
+       beside the array and again at the pins. A slot's next read still waits
+       for its write.
+     - routed setup of the next whole sign-off, bench runs ``workload`` and
+       ``saturate``
+     - open
+   * - C2
+     - ``clk_trl`` insertion is 3.24 ns in ``func`` and ``capture`` and
+       2.90 ns from ``scan_clk`` in ``shift`` (run 6, routed), 3.35 ns after
+       run 9's tree, against 2.7 ns. Ahead of the tree the pin leg, two tree
+       buffers, the controller gate and the mux take 1.43 ns.
+     - high
+     - Clock-root design. The controller's own flops go on a side branch so
+       that the pin reaches the gate directly, gate and mux drive the root
+       strongly, and the unit clock gates are cloned down to the leaf clusters
+       so that balancing needs no delay chain.
+     - ``scripts/clock_report.sh`` in every mode at both corners, after the
+       tree and on the routed database
+     - open
+   * - C3
+     - The ``rtl`` check of run 6 finds 8,590 of 13,241 registers whose next
+       state differs from the RTL, and 449 RTL registers unpaired. It read
+       the checkout's RTL, retimed since, against a layout of the older RTL
+       of 3b08cfa.
+     - medium
+     - Judge the check again on a layout of the frozen RTL, and trace any
+       difference that remains.
+     - ``rtl`` and ``equiv`` checks of the next whole sign-off
+     - open
+   * - C4
+     - ``u_pm1``'s ``A_DOUT`` drives up to 88.7 fF against 64 fF, because the
+       read registers sit away from the pins. Two gated-clock buffers
+       (``clkbuf_0_u_acs.branch_clock``, ``clkbuf_0_u_bmu.f2_clock``) drive
+       16 sinks against the kit's fanout limit of 8. The same run shows four
+       pins at 2.60 ns slew against 2.51 ns and 15 test ports without a
+       buffer before their logic (run 6).
+     - medium
+     - Read registers placed at the SRAM pins, as the first transport stage
+       of C1. Gated branches built with the tree's fanout limit of 8, as part
+       of C2. No fix is planned yet for the slew and port-buffer items.
+     - ``electrical`` check of the next whole sign-off
+     - open
+   * - C5
+     - Eight nets on Metal4 break the antenna rule, with a ratio up to 318.5
+       against 200 (run 6). The flow left them to the ECO stage after fill,
+       and that stage stops inside the tool.
+     - medium
+     - Diodes are inserted after detailed routing and before fill, in the
+       main flow.
+     - ``antenna`` check of the next whole sign-off
+     - open
+   * - C6
+     - Test-mode timing of run 6. In ``shift``, setup -0.56 ns from
+       ``u_ctl_fe.remaining`` to its own gate, output hold -0.34 ns on 55
+       ``pkt_data`` outputs and removal -0.03 ns on ``trl_rst_n``. In
+       ``func``, recovery -0.08 ns from ``u_rst_fe``. The same run also has
+       hold misses from ``test_trl_pulses`` into ``u_ctl_trl.remaining``
+       (-0.74 ns in ``capture``, -0.14 ns in ``shift`` at the fast corner)
+       and at ``u_pm1``'s ``A_DIN`` in ``shift`` (-0.09 ns).
+     - medium
+     - Each at its cause with the constraints unchanged: the controller's
+       gate enable straight from a flop, output paths that cannot change
+       inside the hold window, and reset synchronizers placed at their
+       domains. No fix is planned yet for the pulse-count and ``A_DIN`` hold
+       misses.
+     - ``slack`` check in ``shift`` and ``capture`` at both corners, and the
+       controller and four-state simulations if the controller changes
+     - open
+   * - C7
+     - The crossing entries for 14 crossings in ``func`` and 16 in
+       ``capture``, and the ``[[allow]]`` rows for ``hreadyout``, ``hresp``
+       and six unread AHB inputs, were added after run 6's sign-off and have
+       not been judged.
+     - medium
+     - None needed in the design. The entries are judged in the next whole
+       run.
+     - ``crossings`` and ``structure`` checks of the next whole sign-off
+     - open
+   * - C8
+     - S2. Symbol-timing tracking is not built.
+     - high
+     - Early/late tracking in each slot, as the specification states.
+     - the S2 test plan case
+     - not run
+   * - C9
+     - The discriminator's 16-bit offset accumulator wraps for a mean input
+       beyond about 31 LSB, so a large carrier offset makes the offset
+       estimate jump to the other sign.
+     - low
+     - The accumulator saturates, and the specification states its range.
+     - a bench case with a large constant offset
+     - open
+   * - C10
+     - Stream 11, the spare, is discriminated but nothing reads its result,
+       so its history and offset cells serve no function.
+     - low
+     - Spare samples are accepted on the bus and dropped before the
+       discriminator.
+     - a bench case with tag 11 on the bus, and the synthesized cell count
+     - open
+   * - C11
+     - The workload gives each BLE stream one long S=2 packet, so slot
+       release and reallocation are not in ``slot_cycles_per_bit``.
+     - medium
+     - The workload is rebuilt with back-to-back S=2 packets on all eight BLE
+       streams and the three 802.15.4 streams busy.
+     - bench run ``workload`` (``slot_cycles_per_bit``, ``busy_slots``)
+     - open
+   * - C12
+     - The mutants check catches 23 of 30 against a bar of 26 (control 15 of
+       20, bar 14).
+     - medium
+     - A better test through the ports for each survivor. A survivor that no
+       port test can catch stays listed with its reason. The design is not
+       changed for a mutant.
+     - ``mutants`` check
+     - open
+   * - C13
+     - The layout picture draws every standard cell in one colour, so the
+       floorplan cannot be judged against the data flow.
+     - low
+     - Cells coloured by unit from their instance names, with a legend.
+     - ``make layout-picture`` on runs 6 and 9
+     - open
 
 Results of the covering runs so far:
 
@@ -205,12 +338,15 @@ Results of the covering runs so far:
      - ``clk_trl`` 3.16 ns in ``func`` and 3.09 ns in ``shift`` against
        2.7 ns. The ``clk_fe`` tree is 0.07 ns over its 1.3 ns share, ``hclk``
        and ``clk_smp`` are met
-   * - first clock tree with repair
-     - ``clk_trl`` 3.11 ns and ``clk_fe`` 2.27 ns. Setup repair stopped at
-       -3.32 ns (in ``u_bmu``), hold closed
+   * - trees of runs 6 and 9
+     - ``clk_trl`` 3.24 ns routed in run 6 and 3.35 ns placed in run 9.
+       ``scan_clk`` at ``clk_fe`` 2.88 ns in run 9. The others are within
+       2.7 ns
+   * - whole sign-off of run 6
+     - DRC, LVS, IR drop (0.12%), routing, grid, power, equivalence,
+       gate-level simulation and the planted faults pass. Slack, electrical,
+       antenna, crossings, structure and rtl fail (C1 to C7)
    * - bench runs
-     - every run passes on the RTL of commit 3b08cfa
-       (``signoff run --only lock,design,bench``): ``workload``,
-       ``stress``, ``saturate``, ``backpressure``, ``reset_each``,
-       ``reset_all`` and ``regs``. The workload gives ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8.
-       The runs take about 51 s together against the 40 s aim
+     - all nine runs pass on the frozen RTL (the CI function run on
+       7bbbe38), with ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8.
+       They take 53 s together against the 40 s aim

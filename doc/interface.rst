@@ -712,6 +712,11 @@ Where requests meet
        flight may never reach the domain
    * - two writes to one register in consecutive transfers
      - the second wins
+   * - an AHB write to a configuration register while its domain is in
+       reset
+     - the register takes the value at once. The domain receives it with the
+       reload at the end of its reset, together with every other register of
+       that domain
    * - a counter read while the counter counts
      - returns the last snapshot, or 0 while the snapshot of its domain is in
        flight. An event up to the copy edge is in the snapshot and an event at
@@ -730,12 +735,30 @@ Where requests meet
      - header does not fit: the packet is dropped whole. Data word does not
        fit: it and later data words are dropped and the status word says
        ``truncated``. Both are counted in ``CNT_TRUNCATED``
+   * - a ``CTRL`` write that disables a stream with a packet in flight
+     - a BLE packet keeps its slot, which takes no samples while the stream
+       is disabled and goes on decoding from the samples that follow when it
+       is enabled again. The packet's data is then not defined, though its
+       words keep their formats. For an 802.15.4 stream the correlator
+       returns to its search, and the open context is closed with an aborted
+       status word when the next packet of that stream starts or ``clk_fe``
+       is reset. Software that needs every packet whole disables a stream
+       only between its packets
    * - a read and a write of one path-metric SRAM
      - not in one cycle. Reads are issued on even edges and writes on odd
        edges, and a slot's next step is not issued before its write lands
    * - port A and port B of a survivor SRAM on one row
      - not in one cycle. The traceback keeps 16 rows between itself and
        the writer
+   * - a reset of one domain while the others run
+     - the other domains' handshakes complete, no word is split and no port
+       is left offering a word that cannot move. Each port's behaviour is
+       given under Ports during and after reset
+   * - both pulse counts non-zero in one capture pattern
+     - both controllers give their pulses, and a value crossing between
+       ``clk_fe`` and ``clk_trl`` may then be captured while it changes, so
+       the pattern's result at those crossings is not defined. The tester sets
+       at most one count
 
 
 Ports during and after reset

@@ -1535,22 +1535,22 @@ the core at 53% utilization and 1.4:1, snapped to the site (0.48 um) and row
 (3.78 um) grid. The macros take 381,550 um2 (3 x 784.48 x 64.36 plus 4 x
 419.95 x 136.97). The plan estimated 940,000 um2 of cells and a core of 2.49
 mm2 (1,870 x 1,335 um). The first synthesis gave about 63,000 logic cells and
-13,953 flops, about twice the estimate but within the size check, with
-1,278,000 um2 of cells after the scan swap in the latest run:
+13,953 flops, about twice the estimate but within the size check. For the
+frozen RTL the script measured 1,317,115 um2 of cells after the scan swap
+(run 9):
 
-- core = (1,278,000 + 381,550) / 0.53 = 3.13 mm2,
-- width = sqrt(3.13 mm2 x 1.4) = 2,094 um, height = 1,497 um,
-- die = core plus 9.6 um each side in x and 11.34 um in y.
+- core = (1,317,115 + 381,550) / 0.53 = 3.21 mm2,
+- width = sqrt(3.21 mm2 x 1.4) = 2,118 um and height = 1,513 um, which the
+  grid snaps to 2,118.72 x 1,515.78 um,
+- die = core plus 9.6 um each side in x and 11.34 um in y, 2,137.92 x
+  1,538.46 um.
 
 The outline follows the synthesized size and ``SLOTS``, because the script
 finds macros, pins and channels by query and places ``ceil(SLOTS/4)``
 survivor macros.
 
 RTL freeze. The RTL is frozen as of commit 15f260d. A later RTL change needs a
-report line, a review finding or a failing test as its reason. For the frozen
-RTL the floorplan script measured 1,317,115 um2 of cells after the scan swap,
-which at 53% and 1.4:1 gives a core of 2,118.72 x 1,515.78 um and a die of
-2,137.92 x 1,538.46 um (run 9).
+report line, a review finding or a failing test as its reason.
 
 A macro blocks Metal1 to Metal4 over its whole area (the macro's Metal4 supply
 stripes fill the rest), Metal5 runs east to west and TopMetal1 carries the
@@ -1568,8 +1568,9 @@ Data flows west to east.
   about 800 um in its one-cycle budget and the branch metrics come straight up
   from the BMU.
 - North-west: the gap west of ``u_pm0`` holds the test pins and the
-  ``scan_clk`` trunk. It is what the width leaves, 2,094 - 2 x 784.48 - 60 =
-  465 um at the latest size, and the script stops if it falls under 100 um.
+  ``scan_clk`` trunk. It is what the width leaves, 2,118.72 - 2 x 784.48 -
+  60 = 489.8 um for the frozen RTL, and the script stops if it falls under
+  100 um.
 - West, under the path-metric row: ``u_smp`` at the sample pins, then
   ``u_disc``, ``u_acq`` and ``u_corr``, with no macros.
 - Centre, under the open half of the band: the read side of ``u_fe2trl``,
@@ -1578,13 +1579,14 @@ Data flows west to east.
   facing pairs (even index R0 over odd index MX). Each pair has an 80 um band
   for its two traceback engines, and pairs are 60 um apart.
 - South-east: ``u_pkt``, ``u_trl2h`` and ``u_regs`` against the AHB and
-  packet pins, which take the about 170 um of east edge below the survivor
+  packet pins, which take the about 410 um of east edge below the survivor
   column.
 
 Macros are placed on the 5 nm grid and fixed, so the macro placer skips them.
 Rows are cut at a 20 um halo, and each channel between macros gets a soft
-blockage. In the first placement the 110 um band is only lightly filled, so
-the path-metric registers are not yet where the plan puts them.
+blockage. In runs 6 and 9 the 110 um band was only lightly filled and the read
+registers sat away from the SRAM pins, which loads ``u_pm1``'s outputs beyond
+the kit's limit (design review, C4).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1607,8 +1609,9 @@ the path-metric registers are not yet where the plan puts them.
      - test ports (23)
      - in the north-west gap
 
-Pins use Metal2 on the north and south edges and Metal3 and Metal5 on the
-east and west edges, at 1 um minimum spacing. No pin sits where a macro is
+Pins use Metal2 on the north and south edges and Metal3 or Metal5 on the
+east and west edges, at 1 um minimum spacing. The placer chose Metal3 for
+every east and west pin in runs 6 and 9. No pin sits where a macro is
 flush with the edge. The packet port is not kept in order, because an ordered
 pin group crashed the flow's pin placement step.
 
@@ -1629,12 +1632,14 @@ Power grid
   The block is one level, and the whole 2% belongs to it, measured from its
   TopMetal1 pins.
 
-Drop estimate at 50 mW over 2.4 mm2 and 1.2 V. A rail carries 62 nA per um,
-so a 75.6 um span fed at both ends drops 62e-9 x 0.307 x 75.6^2 / 8 =
-0.01 mV. The via stack to TopMetal1 (four levels of about five 20 ohm cuts)
-adds 0.08 mV at a crossing and the SRAM straps less than 1 mV. All of it is
-far below 24 mV, so the pitches follow routing, not drop. The figure is an
-estimate until the ``ir`` check of sign-off runs on the workload's power.
+Drop estimate at the workload's 108 mW over the 3.19 mm2 core of run 6 and
+1.2 V. A rail carries about 107 nA per um, so a 75.6 um span fed at both ends
+drops 107e-9 x 0.307 x 75.6^2 / 8 = 0.02 mV. The via stack to TopMetal1 (four
+levels of about five 20 ohm cuts) adds 0.13 mV at a crossing and the SRAM
+straps less than 1 mV. All of it is far below 24 mV, so the pitches follow
+routing, not drop. Run 6's sign-off measured 1.46 mV (0.12%) on each rail,
+static, fed over the TopMetal1 pins. The power behind it is taken at the
+typical corner only, so the figure is an estimate.
 
 
 Test
@@ -1648,13 +1653,13 @@ Eight scan chains, each inside one clock domain, need no lockup latch:
 
    * - chains
      - domain
-     - flops per chain (latest run), ``scan_in`` and ``scan_out`` bits
+     - flops per chain (run 9), ``scan_in`` and ``scan_out`` bits
    * - 0, 1
      - ``clk_fe``
-     - 2,315, bits 0 and 1
+     - 2,363 and 2,364, bits 0 and 1
    * - 2 to 5
      - ``clk_trl``
-     - 1,905, bits 2 to 5
+     - 2,003 on bit 2 and 2,004 on bits 3 to 5
    * - 6
      - ``hclk``
      - 429, bit 6
@@ -1668,7 +1673,7 @@ Eight scan chains, each inside one clock domain, need no lockup latch:
   one at most.
 - A chain whose last flop takes its D from a port, a tie or another domain (a
   synchronizer's first stage) ends on the last flop that does not.
-- The longest chain (2,315 flops) shifts in 92.6 us at 25 MHz.
+- The longest chain (2,364 flops) shifts in 94.6 us at 25 MHz.
 - The controllers' flops are left off the chains.
 - ``scan_out`` is tied low in the RTL. Stitching replaces each tie by an AND
   gate of the chain's last flop and ``test_mode``, and the scan ports are
@@ -1676,7 +1681,7 @@ Eight scan chains, each inside one clock domain, need no lockup latch:
   chains end on flops without a reset, whose unknown state would otherwise
   show at the port in ``func``.
 - Clock gates take ``scan_en`` as their test enable, so gated flops
-  shift.
+  shift. For the same reason ``scan_en`` must be held low in ``func``.
 - In test mode each ``reset_sync`` passes its pin and resets are controlled
   by the tester.
 

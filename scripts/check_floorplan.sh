@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Holds the placed design and the flow settings to the floorplan and scan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 RESULTS=${RESULTS:-build/flow/results/ihp-sg13g2/eureka_demod/base}

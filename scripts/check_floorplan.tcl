@@ -189,8 +189,8 @@ foreach {name file} {FASTROUTE_TCL fastroute.tcl} {
 }
 
 # SCAN CHAINS
-# Each chain runs from its scan_in bit to its scan_out bit inside one domain;
-# the chains of a domain differ in length by one flop at most.
+# Each chain stays inside one domain, and the chains of a domain differ in
+# length by one flop at most.
 set roots {clk_fe_root clk_fe_root clk_trl_root clk_trl_root clk_trl_root clk_trl_root hclk_root clk_smp_root}
 
 proc clock_root {inst roots} {

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Holds the globally placed design to the constraints of every mode.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 status=0

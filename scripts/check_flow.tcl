@@ -9,8 +9,6 @@ set block [ord::get_db_block]
 set failures 0
 
 # CONSTRAINTS
-# Every query in the mode's SDC must find its object, and every endpoint and
-# register must be timed.
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 read_sdc $constraints/$::env(MODE).sdc
 check_setup -verbose -unconstrained_endpoints -no_clock -loops

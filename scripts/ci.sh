@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Checks run on every landing: sign-off of function and constraints, the
-# controller simulation, the flow through global placement and the floorplan rules.
-# The function checks and the flow run side by side on their own cores.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -49,7 +46,7 @@ wait $flow_pid
 cat build/ci/function_group.log build/ci/flow_group.log
 
 # VERDICT
-# signoff exits 0 on PASS, OPEN and PARTIAL; anything else fails its step.
+# signoff exits 0 on PASS, OPEN and PARTIAL, and anything else fails its step.
 passed=0
 failed=0
 failures=()

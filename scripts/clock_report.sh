@@ -1,9 +1,4 @@
 #!/bin/bash
-# Clock insertion, skew and placed utilization of a clocked database, in every
-# mode at the slow and fast corners.
-#   scripts/clock_report.sh [--record FILE] [--pending FILE] DATABASE [SPEF_DIR]
-# SPEF_DIR must hold slow.spef and fast.spef. Without it the parasitics are estimated.
-# Exits 1 on a miss and on anything that could not be measured.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,7 +52,6 @@ done
 DATABASE=$(realpath "$DATABASE")
 
 # MEASURE
-# One openroad session for each mode and corner, two at a time.
 measure() {
   local mode=$1 corner=$2
   local spef=""

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# The project's own checks on the final netlist and database, after sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 RESULTS=${RESULTS:-build/flow/results/ihp-sg13g2/eureka_demod/base}

@@ -1,14 +1,10 @@
 #!/bin/bash
-# Four-state simulation of a netlist from power-up, in Icarus Verilog.
-#   scripts/run_four_state_sim.sh [NETLIST]
-# Exits 1 when an output is unknown after reset, a read fails, or the run does not finish.
 set -u
 cd "$(dirname "$0")/.."
+source scripts/netlist_sim.sh
 
 NETLIST=${1:-build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v}
 BUILD=${BUILD_DIR:-build/four_state_sim}
-CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
 
 if [ ! -f "$NETLIST" ]; then
@@ -16,24 +12,8 @@ if [ ! -f "$NETLIST" ]; then
   exit 1
 fi
 
-# CELL MODELS
-# The kit's flops are zero-delay, so a flop behind a clock gate could take its
-# driver's new value in the same time step. Give every flop output 100 ps.
-awk '
-  /^module / { flop = ($2 ~ /^sg13g2_s?df/) }
-  flop && /^[ \t]*buf \((Q|Q_N),/ { sub(/buf \(/, "buf #0.1 (") }
-  { print }
-' "$CELLS/sg13g2_stdcell.v" > "$BUILD/cells.v"
-
 # COMPILE
-iverilog -g2012 -gno-specify -DFUNCTIONAL -o "$BUILD/four_state_tb.vvp" -s four_state_tb \
-  tb/four_state_tb.sv "$NETLIST" "$BUILD/cells.v" "$CELLS/sg13g2_udp.v" \
-  "$SRAMS/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$SRAMS/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$BUILD/iverilog.log" 2>&1
-status=$?
-grep -v "sorry: ifnone with an edge-sensitive path" "$BUILD/iverilog.log" | head -20
-if [ $status -ne 0 ]; then
+if ! compile_netlist_bench four_state_tb tb/four_state_tb.sv "$NETLIST" "$BUILD"; then
   echo "FAIL four_state: compile of $NETLIST"
   exit 1
 fi

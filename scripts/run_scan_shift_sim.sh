@@ -1,14 +1,9 @@
 #!/bin/bash
-# Scan shift simulation of a stitched netlist, in Icarus Verilog.
-#   scripts/run_scan_shift_sim.sh [NETLIST]
-# Without an argument the netlist is written from the placed database.
-# Exits 1 when a chain is broken, its length differs from the netlist's, or the run does not finish.
 set -u
 cd "$(dirname "$0")/.."
+source scripts/netlist_sim.sh
 
 BUILD=${BUILD_DIR:-build/scan_shift_sim}
-CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
 
 # NETLIST
@@ -31,7 +26,6 @@ if [ ! -f "$NETLIST" ]; then
 fi
 
 # CHAINS IN THE NETLIST
-# Walk each chain from its scan_out bit back through buffers and SCD pins.
 python3 - "$NETLIST" > "$BUILD/netlist_chains.txt" <<'EOF'
 import re
 import sys
@@ -90,24 +84,8 @@ longest=$(awk '$1 == "chain" && $4 > max { max = $4 } END { print max + 0 }' "$B
 cycles=$((longest + 300))
 [ $cycles -lt 2600 ] && cycles=2600
 
-# CELL MODELS
-# The kit's flops are zero-delay, so a flop behind a clock gate could take its
-# driver's new value in the same time step. Give every flop output 100 ps.
-awk '
-  /^module / { flop = ($2 ~ /^sg13g2_s?df/) }
-  flop && /^[ \t]*buf \((Q|Q_N),/ { sub(/buf \(/, "buf #0.1 (") }
-  { print }
-' "$CELLS/sg13g2_stdcell.v" > "$BUILD/cells.v"
-
 # COMPILE
-iverilog -g2012 -gno-specify -DFUNCTIONAL -o "$BUILD/scan_shift_tb.vvp" -s scan_shift_tb \
-  tb/scan_shift_tb.sv "$NETLIST" "$BUILD/cells.v" "$CELLS/sg13g2_udp.v" \
-  "$SRAMS/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$SRAMS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$SRAMS/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$SRAMS/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  > "$BUILD/iverilog.log" 2>&1
-status=$?
-grep -v "sorry: ifnone with an edge-sensitive path" "$BUILD/iverilog.log" | head -20
-if [ $status -ne 0 ]; then
+if ! compile_netlist_bench scan_shift_tb tb/scan_shift_tb.sv "$NETLIST" "$BUILD"; then
   echo "FAIL scan_shift: compile of $NETLIST"
   exit 1
 fi
