@@ -78,7 +78,7 @@ set_false_path -hold -from [get_clocks clk_trl_pulse] -to [get_clocks scan_clk]
 # the pulses end; the bound is that clock's period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks scan_clk] -to [get_clocks {clk_fe_pulse clk_trl_pulse clk_fe clk_trl}]
 # Unrelated clocks have no hold relation
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_fe_pulse clk_trl_pulse}]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_fe_pulse clk_trl_pulse clk_fe clk_trl}]
 
 # TEST PATHS
 # The chain ends of the fast domains reach scan_out, which the tester strobes

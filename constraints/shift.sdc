@@ -45,3 +45,4 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 # Only the controllers' own flops see the radio clocks here. The pulse counts
 # they load are static during shift; the bound is the tester's scan_clk period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks scan_clk] -to [get_clocks {clk_fe clk_trl}]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_fe clk_trl}]

@@ -55,7 +55,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
@@ -72,15 +72,13 @@ export HOLD_SLACK_MARGIN = 0.06
 export SETUP_SLACK_MARGIN = 0.02
 
 # ROUTING
-# Timing is repaired after the tree and again by the ECO stage on the routed and
-# extracted database, so global routing runs without a repair of its own.
+# Timing is repaired again with global-route parasitics: run 6 read the
+# add-compare-select at -0.37 ns after the tree with placement parasitics and
+# -1.22 ns on global-route parasitics, from weak drivers on long wires.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-# Decap and fill leave no room for diodes after detailed routing, so antennas
-# are repaired at global route and again by the ECO stage, after fill comes out.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS

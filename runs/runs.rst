@@ -99,6 +99,15 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - not run
      - not run
      - 1.942 with macros
+   * - run 10
+     - 15f260d, timing-driven placement, SRAM pin registers, repair at global route
+     - global route and its repair
+     - +0.06 (clk_trl), +0.10 (clk_fe), +1.81 (hclk), global-route parasitics
+     - 0.00
+     - +0.06 (fast corner)
+     - none
+     - not run
+     - not read
 
 Records:
 
@@ -113,4 +122,5 @@ Records:
 - ``weakest_buffer.rst``: ``sg13g2_buf_1`` out of repair, and the frozen RTL (runs 8 and 9)
 - ``eco_attempts.rst``: the ECO stage on run 6, stopped by the tool four times
 - ``first_signoff.rst``: the whole sign-off run of run 6
+- ``acs_routed_setup.rst``: the add-compare-select stage by stage on run 6, and run 10
 - ``signoff.csv``: the main figures of that run, written by ``signoff run --record``
