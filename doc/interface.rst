@@ -74,7 +74,8 @@ West edge, sample bus (25 inputs):
      - in
      - 4
      - ``clk_smp``
-     - stream: 0 to 7 BLE, 8 to 10 802.15.4, 11 spare, 12 to 15 dropped
+     - stream: 0 to 7 BLE, 8 to 10 802.15.4, 11 spare (dropped), 12 to 15
+       dropped and counted
    * - ``smp_valid``
      - in
      - 1
@@ -290,8 +291,9 @@ high. The front end sends the twelve tags in round-robin order 0, 1, ..., 11,
 one word per cycle. A full bus carries 48 Msps and a stream's consecutive
 samples are 12 words apart. The bus rule is that two samples of one stream
 are never closer than 8 words apart. Words with tags 12 to 15 are dropped and
-counted in ``CNT_TAG_DROP``. Words that the sample FIFO cannot take are
-dropped and counted in ``CNT_OVERFLOW``.
+counted in ``CNT_TAG_DROP``. Words with tag 11, the spare stream, are dropped
+and counted nowhere. Words with tags 0 to 10 that the sample FIFO cannot take
+are dropped and counted in ``CNT_OVERFLOW``.
 
 The bus must keep running after a packet ends. A packet is closed only
 after the trellis has taken the samples that follow its last symbol, so a bus
@@ -780,8 +782,8 @@ lasts at least 100 ns with the domain's clock running.
    * - sample bus
      - words are ignored during ``smp_rst_n``. During ``fe_rst_n`` and until
        the write side of the sample FIFO leaves reset (two ``clk_smp`` edges
-       after ``fe_rst_n`` rises) words are dropped and counted in
-       ``CNT_OVERFLOW``
+       after ``fe_rst_n`` rises) words with tags 0 to 10 are dropped and
+       counted in ``CNT_OVERFLOW``
      - the word on the third rising ``clk_smp`` edge after the pin rises is
        taken
    * - AHB-Lite

@@ -3,8 +3,8 @@ Eureka-DEMOD specification
 
 Eureka-DEMOD takes twelve channelized streams from the radio front end and
 demodulates eight BLE Coded PHY channels and three 802.15.4 channels of one
-16 MHz sub-band at the same time. The twelfth stream is a spare, which is
-discriminated and then discarded. BLE packets share one 16-state trellis that
+16 MHz sub-band at the same time. The twelfth stream is a spare, whose words
+are taken from the bus and dropped. BLE packets share one 16-state trellis that
 decodes up to ``SLOTS`` packets at once (16 by default, 12 to 20 accepted).
 802.15.4 packets are decoded by a chip-sequence correlator. One packet tracker
 checks both kinds and hands them to the link layer as 32-bit words on a
@@ -42,13 +42,13 @@ synchronized handshake.
      - main storage
    * - ``u_smp``
      - ``clk_smp``
-     - registers the bus, drops words with tags 12 to 15, writes the sample
+     - registers the bus, drops words with tags 11 to 15, writes the sample
        FIFO ``u_smp_fifo``
      - 8 x 24-bit FIFO
    * - ``u_disc``
      - ``clk_fe``
      - per-stream frequency discriminator with offset removal
-     - 12 x 20-bit history, 12 offset accumulators
+     - 11 x 20-bit history, 11 offset accumulators
    * - ``u_acq``
      - ``clk_fe``
      - BLE preamble detection and coded access-address search on eight
@@ -199,13 +199,16 @@ Sample capture (``u_smp``, ``clk_smp``)
 
 - ``smp_i``, ``smp_q``, ``smp_tag`` and ``smp_valid`` are registered at the
   pins with no logic in front.
-- A registered word with tag 0 to 11 is offered to ``u_smp_fifo`` in the next
+- A registered word with tag 0 to 10 is offered to ``u_smp_fifo`` in the next
   cycle as ``{tag, i, q}``. There is no holding register, so a word that finds
   the FIFO refusing is dropped.
+- A word with tag 11 (the spare stream) is taken and dropped in the same
+  register stage. No counter sees it, and the discriminator keeps no history
+  or offset for it, because nothing in the block reads the spare.
 - ``ev_tag_drop`` pulses for each word with tag 12 to 15 and
-  ``ev_smp_overflow`` for each dropped word with a known tag, both two
+  ``ev_smp_overflow`` for each dropped word with tag 0 to 10, both two
   ``clk_smp`` cycles after the word is on the pins. While the ``clk_fe`` side
-  holds the FIFO in reset, every known word counts as an overflow.
+  holds the FIFO in reset, every word with tag 0 to 10 counts as an overflow.
 
 Discriminator (``u_disc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,10 +245,10 @@ I*Qp``, and ``atan2(cross, dot)`` is the phase step:
    * - 20
      - angle rounded to ``pi/128`` and saturated (``raw``)
    * - 21 to 23
-     - offset read and subtracted, ``disc_freq`` saturated, accumulator
-       updated
+     - offset read and subtracted, ``disc_freq`` saturated, accumulator sum
+       formed
    * - 24
-     - ``disc_valid`` high for one cycle
+     - ``disc_valid`` high for one cycle, accumulator limited and written
 
 Arctangent:
 
@@ -270,7 +273,8 @@ run of equal BLE symbols gives +-16 and 802.15.4 chips give +-32.
 
 Offset removal. Each stream has a 16-bit accumulator ``acc``, reset to 0. For
 each sample ``offset = (acc + 512) >>> 10``, ``difference = raw - offset``,
-``disc_freq = sat8(difference)`` and ``acc += difference``:
+``disc_freq = sat8(difference)`` and ``acc = min(32255, max(-32256, acc +
+difference))``:
 
 - The estimate is the mean of ``raw`` over a time constant of 1,024 samples
   of the stream (256 us). A +-40 kHz offset is 2.56 LSB per sample, and after
@@ -286,12 +290,15 @@ each sample ``offset = (acc + 512) >>> 10``, ``difference = raw - offset``,
   bits have zero mean. A run of ``n`` equal symbols at S=2 moves the estimate
   by about ``n/16`` LSB, and the SHR (512 samples of symbol 0, mean about
   3 LSB) by about 1 LSB, well inside the correlator's quantizer step of 8.
-- ``acc`` settles at 1,024 times the mean of ``raw`` and stays in range while
-  that mean is within about +-31 LSB. A steady BLE symbol at the largest
-  offset is 18.6 LSB. A steadier input, such as a tone more than about
-  490 kHz from the channel centre, wraps it.
+- ``acc`` settles at 1,024 times the mean of ``raw``. Its limits put the
+  offset at -31 and +31 LSB and keep ``acc + 512`` inside 16 bits. A steady
+  BLE symbol at the largest offset is 18.6 LSB, well inside. A mean beyond
+  31 LSB, such as a tone more than about 480 kHz from the channel centre,
+  holds ``acc`` at its limit, and ``disc_freq`` then carries the excess
+  (``sat8(raw - 31)`` for a positive mean). The estimate recovers as soon as
+  the mean moves back inside, without a reset.
 
-The twelve 20-bit histories and twelve accumulators sit behind 24 clock gates,
+The eleven 20-bit histories and eleven accumulators sit behind 22 clock gates,
 each enabled for the stream being written.
 
 BLE acquisition (``u_acq``)
@@ -524,7 +531,8 @@ Branch metrics (``u_bmu``):
 - A slot accumulates the sample times eight Gaussian pulse trajectories, one
   for each hypothesis of previous symbol and two coded symbols.
 - A finished step is scaled to eight 6-bit metrics and held for the trellis.
-- A step spans 8 samples at S=2 and 32 at S=8.
+- A step spans 8 samples at S=2 and 32 at S=8, one fewer after an early
+  timing adjust (see symbol timing below).
 
 Add-compare-select (``u_acs``):
 
@@ -711,13 +719,60 @@ A unit testbench with an ideal discriminator passes at ``SLOTS`` of 12, 16 and
 20 for S=2 and S=8, lengths 0 to 29, 37 and 255, both last CRC bits,
 back-to-back packets on one stream and reserved indicators.
 
-Symbol timing over a long packet. Symbol timing is fixed by the preamble. A
-255-byte S=8 packet lasts about 17 ms, and a symbol clock error of 50 ppm
-moves the timing by 0.85 us (3.4 samples) by its end, which destroys the
-correlation of the 0011 and 1100 patterns. The rule is that each slot tracks
-its symbol timing through the packet (early/late, one sample at a time), so
-that a 255-byte S=8 packet with a symbol clock error of +-50 ppm decodes with
-a good CRC. The tracking is not yet in the design.
+Symbol timing over a long packet. The preamble sets the symbol timing, and
+each slot then tracks it through the packet. A 255-byte S=8 packet lasts
+about 17 ms, and a symbol clock error of 50 ppm moves the timing by 0.85 us
+(3.4 samples) by its end. A slot must decode a 255-byte S=8 packet with a
+good CRC at a symbol clock error of +50 ppm and of -50 ppm, where +50 ppm means
+that the transmitter's symbols are 50 ppm short. The same rule serves S=2 and
+S=8.
+
+Sign changes of the discriminator output fall on symbol boundaries, which
+lie between step positions ``4k - 1`` and ``4k`` when the step grid is right.
+Each slot therefore watches where the signs of its samples change and moves
+its grid by one sample when it has seen enough changes on one side:
+
+- A slot keeps the sign of its last accumulated sample and a 6-bit signed
+  timing count. Both are 0 at allocation, and the count saturates at -32
+  and +31.
+- Every accumulated sample of block 1 or block 2, live or replayed, whose
+  sign differs from the kept one votes by its step position ``p``:
+  ``p mod 4`` = 1 adds 1 to the count (the signal is late), ``p mod 4`` = 3
+  subtracts 1 (early), and 0 and 2 leave it. The sample's sign is then kept.
+  A sample is negative when it is below 0.
+- When the last sample of a block-2 step has been accumulated live, the count
+  including its vote is compared with the threshold of 16. At +16 or more the
+  slot drops its next sample, and at -16 or less its next step ends one
+  position early. Either adjust sets the count to 0. Below the threshold the
+  count carries on.
+- A dropped sample is taken from the sample stage but neither accumulated nor
+  voted, so the grid moves one sample later. An early step gets no sample at
+  its last position (31 at S=8, 7 at S=2) and finishes on position 30 or 6,
+  so the grid moves one sample earlier. Every hypothesis has the same
+  trajectory magnitude at the last position, so the missing product favours
+  none. The number of steps does not change.
+- Block-1 steps make no adjust. The count and the kept sign carry across the
+  rate switch, and held samples vote in order when they are replayed.
+- A step whose last sample came from the replay buffer makes no adjust either,
+  and the count carries on. An adjust therefore happens only with the replay
+  buffer empty, so the dropped sample is always the next one in time.
+
+The detector and the adjust sit in ``u_bmu`` one stage after the sample is
+accumulated: the slot's count and kept sign are selected by the registered
+slot number, the count is updated and compared, and the slot's skip flag or
+short-step flag is set in the same cycle. After a live sample the slot's next
+sample is accumulated two cycles later at the earliest, so the flags are
+always in time. Each slot adds eight flops (sign, count and short-step flag).
+
+Votes come only from sign changes a whole sample off the boundary, so the
+grid is left alone while it is within about half a sample, and noise votes on
+both sides cancel in the count. In the model (255-byte S=8 packets, four per
+point at 0, +-50 and +-200 ppm) a threshold of 8 let noise move the grid and
+lose packets at 9 dB SNR, while 16 held every packet down to 7.4 dB (noise
+sigma 120 at amplitude 400). A vote on the magnitudes of the two samples at a
+boundary change was tried first and dropped. A bias of a few hundredths of a
+sample made it move the grid back and forth more than 100 times per packet,
+because one-sample steps cannot settle on a fraction.
 
 
 Traceback
@@ -1711,6 +1766,9 @@ The reference model comes before the RTL. It is plain Python with numpy, in
 - ``receiver.py`` is a floating-point receiver with known timing: a
   discriminator, offset estimation from the preamble, an 8-state Viterbi
   decoder with TERM1 and TERM2 termination, and 802.15.4 symbol correlation.
+  BLE block 2 is read with the slots' symbol timing rule, run on the rounded
+  and clamped samples. The model has no replay buffer, so it checks for an
+  adjust at the end of every block-2 step.
 - ``make_cases.py`` writes the stimulus cases into ``tests/cases/``, reads
   them back, decodes every packet with the receiver and exits 1 on any
   mismatch. Generation is deterministic. With ``--corrupt`` it damages stream
@@ -1735,8 +1793,10 @@ Stimulus conventions:
 - Bursts start on any whole sample, so all four sample phases of a BLE symbol
   occur. Each burst ramps up and down over 8 samples, and a BLE burst adds two
   unmodulated symbols before the preamble and after TERM2.
-- Samples fall on the symbol grid with no fractional timing offset and no
-  symbol clock error.
+- Samples fall on the symbol grid with no fractional timing offset. A BLE
+  packet may set a symbol clock error (``ppm`` of ``BlePacket``, 0 by
+  default), and its symbols are then stretched against the samples from
+  symbol 0 on.
 
 .. list-table::
    :header-rows: 1
@@ -1992,7 +2052,16 @@ Unit testbenches already run:
 
 Long-packet case. A 255-byte S=8 packet with a symbol clock error of +50 ppm
 and one of -50 ppm must decode with a good CRC. It covers the symbol timing
-rule of the trellis section and is open until timing tracking is built.
+rule of the trellis section. In the model, at 33 dB SNR and four packets per
+point, the tracked receiver decodes every packet at +50 and -50 ppm. Without
+tracking the floating-point receiver decodes them too when the grid starts
+exactly on the symbol boundary, because the S=8 pattern still gives the right
+sign at 0.85 symbols of drift, and it loses every packet when the grid starts
+one sample off in the direction of the drift. The RTL without tracking is
+weaker: on a case with packets on the symbol grid it lost the +50 ppm packet
+(data wrong from word 55 or 56 of 65) and a +100 ppm one, and kept the -50 ppm
+packet. With tracking it decoded 255-byte packets at S=8 (+50, -50, 0 and
++100 ppm) and S=2 (+50 and -50 ppm), all exact.
 
 Scripts besides the bench:
 

@@ -192,6 +192,7 @@ class BlePacket:
     ci: int = None
     bad_crc: bool = False
     amplitude: float = 400.0
+    ppm: float = 0.0        # symbol clock error of the transmitter
 
     @property
     def coding_indicator(self):
@@ -327,13 +328,19 @@ def zb_record_from_psdu(stream, psdu):
 # GFSK MODULATOR
 # Vol 6, Part A, 3.1: GFSK, BT = 0.5, modulation index 0.5, a 1 is a positive deviation.
 # The phase pulse is integrated on a fine grid and read at the four sample instants per symbol.
-def gfsk_pulse(bt=0.5, index=0.5, oversample=64, span=4):
+def gfsk_phase_pulse(bt=0.5, oversample=64, span=4):
+    """Normalized phase of one symbol on a grid of `oversample` points per symbol from -span."""
     sigma = math.sqrt(math.log(2.0)) / (2.0 * math.pi * bt)
     grid = np.arange(-span * oversample, (span + 1) * oversample + 1) / oversample
     frequency = np.array([0.5 * (math.erf(t / (math.sqrt(2.0) * sigma))
                                  - math.erf((t - 1.0) / (math.sqrt(2.0) * sigma))) for t in grid])
     phase = np.cumsum(frequency) / oversample
     phase /= phase[-1]
+    return phase
+
+
+def gfsk_pulse(bt=0.5, index=0.5, oversample=64, span=4):
+    phase = gfsk_phase_pulse(bt, oversample, span)
     step = oversample // SAMPLES_PER_SYMBOL
     at_samples = phase[::step]
     increments = np.diff(np.concatenate(([0.0], at_samples)))
@@ -341,6 +348,11 @@ def gfsk_pulse(bt=0.5, index=0.5, oversample=64, span=4):
 
 
 GFSK_INCREMENTS, GFSK_LEAD = gfsk_pulse()
+
+# The same pulse on the fine grid, for a transmitter whose symbol clock is off.
+GFSK_FINE = 64
+GFSK_FINE_INCREMENTS = math.pi * 0.5 * np.diff(np.concatenate(([0.0], gfsk_phase_pulse(oversample=GFSK_FINE))))
+GFSK_FINE_LEAD = 4 * GFSK_FINE
 
 
 def gfsk_phase(symbols):
@@ -350,6 +362,24 @@ def gfsk_phase(symbols):
     impulses[::SAMPLES_PER_SYMBOL] = levels
     steps = np.convolve(impulses, GFSK_INCREMENTS)
     return np.cumsum(steps[GFSK_LEAD:GFSK_LEAD + len(impulses)])
+
+
+def gfsk_phase_drifted(symbols, ppm, lead):
+    """Phase at each sample when the symbol clock runs `ppm` fast, symbol `lead / 4` on sample `lead`.
+
+    The phase is built on the fine grid and read at each sample's instant on the transmitter's
+    time axis, so the burst has as many samples as fit before its last symbol ends.
+    """
+    rate = 1.0 + ppm * 1e-6
+    levels = np.array([0.0 if s is None else 2.0 * s - 1.0 for s in symbols])
+    impulses = np.zeros(len(levels) * GFSK_FINE)
+    impulses[::GFSK_FINE] = levels
+    steps = np.convolve(impulses, GFSK_FINE_INCREMENTS)
+    fine = np.cumsum(steps[GFSK_FINE_LEAD:GFSK_FINE_LEAD + len(impulses)])
+    per_sample = GFSK_FINE // SAMPLES_PER_SYMBOL
+    count = lead + int(((len(fine) - 1) / per_sample - lead) / rate) + 1
+    instants = (lead + (np.arange(count) - lead) * rate) * per_sample
+    return np.interp(instants, np.arange(len(fine)), fine)
 
 
 # O-QPSK MODULATOR
@@ -393,12 +423,22 @@ class Burst:
     baseband: np.ndarray  # complex, envelope applied
 
 
-def ble_burst(stream, origin, symbols, amplitude_steps):
-    """A GFSK burst whose symbol 0 starts at sample `origin`; amplitude steps are by symbol."""
+def ble_burst(stream, origin, symbols, amplitude_steps, ppm=0.0):
+    """A GFSK burst whose symbol 0 starts at sample `origin`; amplitude steps are by symbol.
+
+    A symbol clock error of `ppm` (positive when the transmitter's symbols are short) stretches
+    the symbols against the samples from symbol 0 on.
+    """
     guard = [None] * GUARD_SYMBOLS
-    phase = gfsk_phase(guard + list(symbols) + guard)
     lead = GUARD_SYMBOLS * SAMPLES_PER_SYMBOL
-    steps = [(lead + SAMPLES_PER_SYMBOL * symbol, amplitude) for symbol, amplitude in amplitude_steps]
+    if ppm:
+        phase = gfsk_phase_drifted(guard + list(symbols) + guard, ppm, lead)
+        rate = 1.0 + ppm * 1e-6
+        steps = [(lead + round(SAMPLES_PER_SYMBOL * symbol / rate), amplitude)
+                 for symbol, amplitude in amplitude_steps]
+    else:
+        phase = gfsk_phase(guard + list(symbols) + guard)
+        steps = [(lead + SAMPLES_PER_SYMBOL * symbol, amplitude) for symbol, amplitude in amplitude_steps]
     steps[0] = (0, steps[0][1])
     baseband = envelope(len(phase), steps) * np.exp(1j * phase)
     return Burst(stream, origin - lead, baseband)

@@ -52,6 +52,70 @@ def symbol_soft(disc, first_sample, count):
     return window.reshape(count, SAMPLES_PER_SYMBOL).sum(axis=1)
 
 
+# SYMBOL TIMING TRACKING
+# The rule of the slots: an early/late vote at each sign change of the samples, a count that
+# saturates at COUNT_LIMIT, and one sample dropped or one step shortened at the end of a block-2
+# step whose count has reached TRACK_THRESHOLD.
+TRACK_THRESHOLD = 16
+COUNT_LIMIT = 31
+STEP_SAMPLES_S8 = 32
+STEP_SAMPLES_S2 = 8
+BLOCK1_STEPS = 5
+
+
+def timing_vote(previous, sample, position):
+    """+1 when the sign change into `sample` says the signal is late, -1 early, 0 neither."""
+    if (previous < 0) == (sample < 0):
+        return 0
+    phase = position % SAMPLES_PER_SYMBOL
+    return {1: 1, 3: -1}.get(phase, 0)
+
+
+def tracked_symbols(disc, request_sample, s8, block2_steps):
+    """Symbol sums of block 2 as a slot takes them, starting with the sample after the request.
+
+    Block 1 runs from sample `request_sample + 1` for five S=8 steps, then block 2 for
+    `block2_steps` steps at the packet's rate. Each step's symbols are summed over the samples
+    placed at their positions, so a shortened step has three samples in its last symbol.
+    """
+    samples = np.clip(np.rint(disc), -31, 31).astype(int)
+    length = STEP_SAMPLES_S8 if s8 else STEP_SAMPLES_S2
+    symbols = np.zeros(block2_steps * length // SAMPLES_PER_SYMBOL)
+    index = request_sample + 1
+    count = 0
+    previous = 0
+    skip = False
+    short = False
+    for step in range(BLOCK1_STEPS + block2_steps):
+        block2 = step >= BLOCK1_STEPS
+        last = (length if block2 else STEP_SAMPLES_S8) - (2 if short else 1)
+        position = 0
+        while position <= last:
+            if index >= len(disc):
+                raise ValueError(f"packet at sample {request_sample} runs past the end of the case")
+            if skip:
+                skip = False
+                index += 1
+                continue
+            if block2:
+                symbol = (step - BLOCK1_STEPS) * length // SAMPLES_PER_SYMBOL + position // SAMPLES_PER_SYMBOL
+                symbols[symbol] += disc[index]
+            vote = timing_vote(previous, samples[index], position)
+            count = max(-COUNT_LIMIT - 1, min(COUNT_LIMIT, count + vote))
+            previous = samples[index]
+            index += 1
+            position += 1
+        short = False
+        if block2:
+            if count >= TRACK_THRESHOLD:
+                skip = True
+                count = 0
+            elif count <= -TRACK_THRESHOLD:
+                short = True
+                count = 0
+    return symbols
+
+
 def coded_soft(symbols, s8):
     if not s8:
         return symbols
@@ -74,11 +138,12 @@ def ble_sync(samples, stream, aa_sample, config, hard=False):
         raise ValueError(f"stream {stream}: access address at sample {aa_sample} does not decode")
 
 
-def ble_receive(samples, stream, aa_sample, config, hard=False):
+def ble_receive(samples, stream, aa_sample, config, hard=False, track=True):
     """Decode the BLE packet whose coded access address starts at `aa_sample`.
 
     Returns the packet record, or None when the coding indicator is reserved (the block then
-    writes no words). Raises ValueError when the access address does not decode.
+    writes no words). Raises ValueError when the access address does not decode. Block 2 is read
+    with the slots' symbol timing tracking unless `track` is false.
     """
     disc = discriminate(samples)
     preamble = SAMPLES_PER_SYMBOL * len(BLE_PREAMBLE)
@@ -98,8 +163,13 @@ def ble_receive(samples, stream, aa_sample, config, hard=False):
     per_bit = 8 if s8 else 2
     block2_sample = aa_sample + SAMPLES_PER_SYMBOL * block1_symbols
 
+    request_sample = aa_sample + SAMPLES_PER_SYMBOL * 32 * 8
+
     def block2_soft(bits):
-        symbols = symbol_soft(disc, block2_sample, bits * per_bit)
+        if track:
+            symbols = tracked_symbols(disc, request_sample, s8, bits)
+        else:
+            symbols = symbol_soft(disc, block2_sample, bits * per_bit)
         return decide(coded_soft(symbols, s8), hard)
 
     # header first, with some look-ahead, for the length

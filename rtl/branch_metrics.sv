@@ -40,8 +40,10 @@ module branch_metrics #(
   localparam int BUFFER_DEPTH = 4;
   localparam int QUEUE_DEPTH  = 4;
 
+  localparam logic signed [5:0] TRACK_THRESHOLD = 6'sd16;
+
   // PER-SLOT SEQUENCE STATE
-  logic [SLOTS-1:0]       skip;          // first sample straddles the access address
+  logic [SLOTS-1:0]       skip;          // drop the next sample: after a request or a late adjust
   logic [SLOTS-1:0][4:0]  position;
   logic [SLOTS-1:0][1:0]  phase;
   logic [SLOTS-1:0][2:0]  block1_steps;
@@ -56,6 +58,11 @@ module branch_metrics #(
   logic [SLOTS-1:0]       buffered;
   logic [SLOTS-1:0]       alloc_hit;
 
+  // PER-SLOT TIMING STATE
+  logic [SLOTS-1:0]       short_step;     // the next step ends one position early
+  logic [SLOTS-1:0]       last_negative;  // sign of the last accumulated sample
+  logic [SLOTS-1:0][5:0]  timing_count;
+
   always_comb begin
     alloc_hit = '0;
     if (alloc_valid) begin
@@ -64,11 +71,13 @@ module branch_metrics #(
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_mode
-    logic long_step;
+    logic       long_step;
+    logic [4:0] last_position;
 
     assign long_step = (phase[s] == PHASE_BLOCK1) || slot_s8[s];
     assign mode[s] = long_step ? MODE_S8 : (first_block2[s] ? MODE_S2_FIRST : MODE_S2);
-    assign at_last[s] = long_step ? (position[s] == 5'd31) : (position[s] == 5'd7);
+    assign last_position = long_step ? 5'd31 : 5'd7;
+    assign at_last[s] = (position[s] == (short_step[s] ? last_position - 5'd1 : last_position));
 
     // A step is only finished when the queue is sure to have room for it.
     assign blocked[s] = at_last[s] && !room;
@@ -191,17 +200,27 @@ module branch_metrics #(
   assign op_slot = live_found ? live_slot : replay_slot;
   assign op_sample = live_found ? sample : replay_sample;
 
+  // Timing adjust from the table stage, for the slot in p1_select
+  logic             p1_valid;
+  logic [5:0]       p1_sample;
+  logic [SLOTS-1:0] p1_select;
+  logic [5:0]       count_next;
+  logic             adjust_late;
+  logic             adjust_early;
+
   // PER-SLOT SEQUENCE UPDATE
   for (genvar s = 0; s < SLOTS; s++) begin : g_sequence
     logic selected;
     logic accumulate_hit;
     logic push_hit;
     logic pop_hit;
+    logic timing_hit;
 
     assign selected = op_pick[s];
     assign accumulate_hit = op_accumulate && selected;
     assign push_hit = op_push && selected;
     assign pop_hit = op_replay && selected;
+    assign timing_hit = p1_valid && p1_select[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -213,6 +232,9 @@ module branch_metrics #(
         write_pointer[s] <= '0;
         read_pointer[s] <= '0;
         fill[s] <= '0;
+        short_step[s] <= 1'b0;
+        last_negative[s] <= 1'b0;
+        timing_count[s] <= '0;
       end else if (alloc_hit[s]) begin
         skip[s] <= 1'b1;
         position[s] <= '0;
@@ -222,6 +244,9 @@ module branch_metrics #(
         write_pointer[s] <= '0;
         read_pointer[s] <= '0;
         fill[s] <= '0;
+        short_step[s] <= 1'b0;
+        last_negative[s] <= 1'b0;
+        timing_count[s] <= '0;
       end else begin
         if (live_pick[s] && skip[s]) begin
           skip[s] <= 1'b0;
@@ -238,6 +263,22 @@ module branch_metrics #(
           end
           if (at_last[s] && (phase[s] == PHASE_BLOCK2)) begin
             first_block2[s] <= 1'b0;
+          end
+          if (at_last[s]) begin
+            short_step[s] <= 1'b0;
+          end
+        end
+
+        // Symbol timing, one cycle after the sample was accumulated. A dropped
+        // sample reuses the skip of the allocation.
+        if (timing_hit) begin
+          last_negative[s] <= p1_sample[5];
+          timing_count[s] <= (adjust_late || adjust_early) ? 6'd0 : count_next;
+          if (adjust_late) begin
+            skip[s] <= 1'b1;
+          end
+          if (adjust_early) begin
+            short_step[s] <= 1'b1;
           end
         end
 
@@ -285,26 +326,28 @@ module branch_metrics #(
   logic [4:0] pick_position;
   logic [1:0] pick_mode;
   logic       pick_last;
+  logic       pick_block2;
 
   always_comb begin
     pick_position = '0;
     pick_mode = '0;
     pick_last = 1'b0;
+    pick_block2 = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (op_pick[s]) begin
         pick_position = pick_position | position[s];
         pick_mode = pick_mode | mode[s];
         pick_last = pick_last | at_last[s];
+        pick_block2 = pick_block2 | (phase[s] == PHASE_BLOCK2);
       end
     end
   end
 
-  logic       p1_valid;
   logic [4:0] p1_slot;
-  logic [5:0] p1_sample;
   logic [4:0] p1_position;
   logic [1:0] p1_mode;
   logic       p1_last;
+  logic       p1_check;     // live last sample of a block-2 step
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,6 +357,7 @@ module branch_metrics #(
       p1_position <= '0;
       p1_mode <= '0;
       p1_last <= 1'b0;
+      p1_check <= 1'b0;
     end else begin
       p1_valid <= op_accumulate;
       p1_slot <= op_slot;
@@ -321,8 +365,51 @@ module branch_metrics #(
       p1_position <= pick_position;
       p1_mode <= pick_mode;
       p1_last <= pick_last;
+      p1_check <= op_accumulate && live_found && pick_last && pick_block2;
     end
   end
+
+  // TIMING DETECTOR
+  // A sign change between two accumulated samples falls on a symbol boundary
+  // when the step grid is right. One into symbol phase 1 says the signal is a
+  // sample late, one into phase 3 a sample early. Changes into phases 0 and 2
+  // do not vote.
+  logic             previous_negative;
+  logic [5:0]       count;
+  logic             crossing;
+  logic             vote_late;
+  logic             vote_early;
+
+  always_comb begin
+    p1_select = '0;
+    p1_select[p1_slot] = 1'b1;
+  end
+
+  always_comb begin
+    previous_negative = 1'b0;
+    count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      previous_negative = previous_negative | (p1_select[s] & last_negative[s]);
+      count = count | ({6{p1_select[s]}} & timing_count[s]);
+    end
+  end
+
+  assign crossing = (p1_sample[5] != previous_negative);
+  assign vote_late = crossing && (p1_position[1:0] == 2'd1);
+  assign vote_early = crossing && (p1_position[1:0] == 2'd3);
+
+  always_comb begin
+    count_next = count;
+    if (vote_late && (count != 6'h1F)) begin
+      count_next = count + 6'd1;
+    end
+    if (vote_early && (count != 6'h20)) begin
+      count_next = count - 6'd1;
+    end
+  end
+
+  assign adjust_late = p1_check && ($signed(count_next) >= TRACK_THRESHOLD);
+  assign adjust_early = p1_check && ($signed(count_next) <= -TRACK_THRESHOLD);
 
   logic [3:0][4:0]  trajectory;
   logic [3:0][9:0]  energy;

@@ -11,7 +11,7 @@ module discriminator (
   output logic [7:0]  disc_freq
 );
 
-  localparam int STREAMS = 12;
+  localparam int STREAMS = 11;   // tags 0 to 10, the spare never reaches the FIFO
 
   // CORDIC angles in units of pi/2048
   localparam logic signed [12:0] ATAN_0 = 13'sd512;
@@ -51,7 +51,7 @@ module discriminator (
 
   // VALID PIPELINE
   // valid[k] is high k cycles after in_valid, for the same sample.
-  logic [22:1] valid;
+  logic [23:1] valid;
 
   // READ PACING
   // One read per four cycles, because the multiplier serves a sample for four
@@ -433,7 +433,12 @@ module discriminator (
   // OFFSET REMOVAL
   // Each stream integrates its own output, so the offset estimate is round(acc/1024)
   // and the time constant is 1024 samples of that stream. A shorter constant
-  // cancels the signal itself in a long run of equal BLE symbols.
+  // cancels the signal itself in a long run of equal BLE symbols. The
+  // accumulator saturates where the offset reaches +-31, which also keeps
+  // acc + 512 inside 16 bits.
+  localparam logic signed [16:0] ACC_MAX = 17'sd32255;
+  localparam logic signed [16:0] ACC_MIN = -17'sd32256;
+
   logic signed [15:0] offset_acc [STREAMS];
   logic signed [15:0] acc_read;
   logic signed [15:0] acc_selected;
@@ -466,7 +471,6 @@ module discriminator (
   logic signed [9:0]  difference;
   logic signed [15:0] acc_held;
   logic [3:0]         tag_difference;
-  logic signed [15:0] acc_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -480,14 +484,39 @@ module discriminator (
     end
   end
 
-  assign acc_next = acc_held + 16'(difference);
+  // The sum is registered and limited on its way into the stream's
+  // accumulator, one cycle after the output, to keep the limit check out of
+  // the adder's stage. The stream's next sample reads it much later.
+  logic signed [16:0] acc_sum;
+  logic [3:0]         tag_sum;
+  logic signed [15:0] acc_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_sum <= '0;
+      tag_sum <= '0;
+    end else begin
+      acc_sum <= 17'(acc_held) + 17'(difference);
+      tag_sum <= tag_difference;
+    end
+  end
+
+  always_comb begin
+    if (acc_sum > ACC_MAX) begin
+      acc_next = 16'(ACC_MAX);
+    end else if (acc_sum < ACC_MIN) begin
+      acc_next = 16'(ACC_MIN);
+    end else begin
+      acc_next = acc_sum[15:0];
+    end
+  end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_offset
     logic gclk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid[22] && (tag_difference == 4'(s))),
+      .enable      (valid[23] && (tag_sum == 4'(s))),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
@@ -529,7 +558,7 @@ module discriminator (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[21:1], in_valid};
+      valid <= {valid[22:1], in_valid};
     end
   end
 

@@ -34,11 +34,17 @@ module smp_capture (
   end
 
   // TAG FILTER
-  logic known_tag;
+  // Words of the spare stream (tag 11) are taken and dropped here, and no
+  // counter sees them.
+  localparam logic [3:0] SPARE_TAG = 4'd11;
 
-  assign known_tag  = (bus_tag < 4'd12);
-  assign fifo_valid = bus_valid && known_tag;
-  assign fifo_data  = {bus_tag, bus_i, bus_q};
+  logic stream_tag;
+  logic unknown_tag;
+
+  assign stream_tag  = (bus_tag < SPARE_TAG);
+  assign unknown_tag = (bus_tag > SPARE_TAG);
+  assign fifo_valid  = bus_valid && stream_tag;
+  assign fifo_data   = {bus_tag, bus_i, bus_q};
 
   // EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,7 +52,7 @@ module smp_capture (
       ev_tag_drop     <= 1'b0;
       ev_smp_overflow <= 1'b0;
     end else begin
-      ev_tag_drop     <= bus_valid && !known_tag;
+      ev_tag_drop     <= bus_valid && unknown_tag;
       ev_smp_overflow <= fifo_valid && !fifo_ready;
     end
   end
