@@ -1,14 +1,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each clock controller and static mux moves to the centroid of the registers
-# that its tree drives, and its radio clock and reset pins move under it, so
-# that the pin leg stays short and the tree below starts at the middle.
+# Each clock controller and static mux moves to the centre of the bounding box
+# of the registers that its tree drives, which is where the tree builder starts
+# the tree and drags the root driver. Its radio clock and reset pins move under
+# it, so that the pin leg stays short and the controller's own logic is placed
+# beside it. The domain's reset synchronizer goes there too, so that the reset
+# tree it drives spreads from the middle of the domain rather than from one side.
 set controls {
-  clk_fe_root  {cells u_ctl_fe.* pins {clk_fe fe_rst_n}}
-  clk_trl_root {cells u_ctl_trl.* pins {clk_trl trl_rst_n}}
-  clk_smp_root {cells u_mux_smp.* pins {clk_smp smp_rst_n}}
-  hclk_root    {cells u_mux_h.* pins {}}
+  clk_fe_root  {cells {u_ctl_fe.* u_rst_fe.*} pins {clk_fe fe_rst_n}}
+  clk_trl_root {cells {u_ctl_trl.* u_rst_trl.*} pins {clk_trl trl_rst_n}}
+  clk_smp_root {cells {u_mux_smp.* u_rst_smp.*} pins {clk_smp smp_rst_n}}
+  hclk_root    {cells {u_mux_h.* u_rst_h.*} pins {}}
 }
 
 proc sink_root {inst roots} {
@@ -30,11 +33,9 @@ proc sink_root {inst roots} {
   return ""
 }
 
-# CENTROIDS
+# BOUNDING BOXES
 set roots [dict keys $controls]
 foreach root $roots {
-  dict set sum_x $root 0
-  dict set sum_y $root 0
   dict set count $root 0
 }
 foreach inst [$block getInsts] {
@@ -46,19 +47,25 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
+  if {[dict get $count $root] == 0} {
+    dict set box $root [list $x $y $x $y]
+  }
+  lassign [dict get $box $root] x_min y_min x_max y_max
+  dict set box $root [list [expr {min($x, $x_min)}] [expr {min($y, $y_min)}] [expr {max($x, $x_max)}] [expr {max($y, $y_max)}]]
   dict incr count $root
-  dict set sum_x $root [expr {[dict get $sum_x $root] + $x}]
-  dict set sum_y $root [expr {[dict get $sum_y $root] + $y}]
 }
 
 # MOVE
 foreach root $roots {
-  set x [expr {[dict get $sum_x $root] / [dict get $count $root]}]
-  set y [expr {[dict get $sum_y $root] / [dict get $count $root]}]
+  lassign [dict get $box $root] x_min y_min x_max y_max
+  set x [expr {($x_min + $x_max) / 2}]
+  set y [expr {($y_min + $y_max) / 2}]
   foreach inst [$block getInsts] {
-    if {[string match [dict get $controls $root cells] [$inst getName]]} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+    foreach pattern [dict get $controls $root cells] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
     }
   }
   set offset 0
@@ -67,6 +74,6 @@ foreach root $roots {
     place_pin -pin_name $pin -layer Metal2 -location [list $pin_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
     incr offset 10
   }
-  puts [format "Clock root %s: %d sinks, centroid (%.1f, %.1f) um" $root [dict get $count $root] \
+  puts [format "Clock root %s: %d sinks, box centre (%.1f, %.1f) um" $root [dict get $count $root] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

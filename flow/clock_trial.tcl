@@ -15,6 +15,7 @@ regexp {export CTS_ARGS = ([^\n]*)} $text -> cts_args
 if {[info exists ::env(TRIAL_CTS_ARGS)]} {
   set cts_args $::env(TRIAL_CTS_ARGS)
 }
+source flow/clock_tree.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]

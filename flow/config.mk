@@ -60,12 +60,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # CLOCK TREE
-# CTS_ARGS replaces every CTS_* setting, so the fanout limit of 8 is repeated
-# here. Repeaters every 400 um rather than 200 took 0.09 ns off clk_trl and
-# 0.07 ns off clk_fe in the tree trial on run 6, at the same skew.
+# The hook puts a leaf driver under every register and SRAM clock pin of the
+# fast domains and builds the pin legs and the scan_clk trunk itself. The tree
+# builder then works only on the four root nets, so it neither buffers the legs
+# nor hangs trees of its own below the clock gates. CTS_ARGS replaces every
+# CTS_* setting, so the fanout limit of 8 is repeated here. Repeaters every
+# 400 um rather than 200 took 0.09 ns off clk_trl and 0.07 ns off clk_fe in the
+# tree trial on run 6, and 600 um gave no more on run 9's placement.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
   -distance_between_buffers 400 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} \
-  -repair_clock_nets
+  -repair_clock_nets -clk_nets {clk_trl_root clk_fe_root clk_smp_root hclk_root}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.06
