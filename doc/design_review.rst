@@ -350,3 +350,73 @@ Results of the covering runs so far:
      - all nine runs pass on the frozen RTL (the CI function run on
        7bbbe38), with ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8.
        They take 53 s together against the 40 s aim
+
+Review of the transport-cycle change
+------------------------------------
+
+The C1 fix changes the trellis step of the architecture, so it had the same
+review: a reviewer who had only the requirements and the changed part of the
+specification worked these cases through it edge by edge. Edge D registers a
+decision, reads are sampled on D+1 and writes on D+6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 38
+
+   * - case
+     - result
+     - severity
+     - fix
+   * - read and write alternation on the single-port macros (read command at
+       D, write command at D+5, never on a decision edge)
+     - passes
+     -
+     -
+   * - the in-flight register at ``SLOTS`` = 17 to 20: the text called it 16
+       bits, and a step of slot 19 decided two cycles after the last would
+       read the word before its write and lose a step
+     - fault in the text
+     - medium
+     - the register has one bit per slot (``SLOTS`` bits in the RTL); the
+       text no longer gives a width
+   * - one slot twice back to back (block-2 replay), and two slots
+       alternating at the head
+     - passes; the text gave the cost of a pair as one idle decision
+     - low
+     - the throughput paragraph now gives two idle decisions (four cycles)
+       per pair and the worst case of one step in six cycles
+   * - a seed followed by the slot's first step, and a step and a seed of
+       different slots in either order
+     - passes
+     -
+     -
+   * - a step of slot s while an engine reads slot s's rows on port B
+     - passes: the write plan is still three edges ahead of the write
+     -
+     -
+   * - step event, step count and plan against the write
+     - passes, each relation shifted by two edges
+     -
+     -
+   * - which op kinds drive each late op-stage signal (a seed or a discard
+       reaching op 3 to op 5)
+     - gap in the text
+     - low
+     - the RTL drives ``step_valid``, ``plan_valid`` and the event from step
+       ops only, and the write command from steps and seeds
+   * - ``trl_rst_n`` in mid-pipeline, and ``fe_rst_n`` alone with a step in
+       flight
+     - passes
+     -
+     -
+   * - timing legs: pins to array, array to write register, write register
+       to pins, each one cycle between adjacent edges
+     - passes
+     -
+     -
+
+The bench does not bring one slot's steps within six cycles, nor a port A
+write and a port B read of one row on one edge, so the in-flight rule and the
+plan timing rest on this review and on reasoning. Temporary probes in a copy
+of the bench saw no slot decided within six cycles of its previous
+operation.
