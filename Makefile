@@ -40,7 +40,8 @@ ECO = $(ORFS) FLOW_VARIANT=eco
 eco: final
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_plan.tcl flow/eco.tcl
+	$(ECO) EUREKA_ROUTED_DIR=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_plan.tcl RUN_LOG_NAME_STEM=6_0_eco_plan run
 	$(ECO) EUREKA_ROUTED_DIR=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO) do-6_report do-gds
@@ -59,14 +60,24 @@ views: final
 	cp $(RESULTS)/eureka_demod_slow.lib $(RESULTS)/eureka_demod_fast.lib $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/eureka_demod.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/eureka_demod.spef
-	for mode in func shift capture; do cp constraints/$$mode.sdc $(VIEWS)/eureka_demod_$$mode.sdc; done
+	for mode in func shift capture; do \
+	  DATABASE=$(RESULTS)/6_final.odb SDC=constraints/$$mode.sdc OUTPUT=$(VIEWS)/eureka_demod_$$mode.sdc \
+	    $(OPENROAD) scripts/write_view_sdc.tcl > $(VIEWS)/write_$$mode.log || exit 1; \
+	done
 	DATABASE=$(RESULTS)/6_final.odb PINS=$(VIEWS)/eureka_demod_pins.csv $(OPENROAD) scripts/write_pin_order.tcl
+	for part in slow fast netlist; do \
+	  PART=$$part VIEWS=$(VIEWS) $(OPENROAD) scripts/read_back_views.tcl > $(VIEWS)/read_back_$$part.log || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/read_back_gds.py $(VIEWS)/eureka_demod.gds > $(VIEWS)/read_back_gds.log
+	grep -h "^LEF:\|^Liberty\|^Netlist:\|^GDS:" $(VIEWS)/read_back_*.log
 
 # SIGN-OFF
 .PHONY: signoff own-checks
 signoff: views
 	status=0; \
 	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) || status=1; \
+	cp $(BUILD)/signoff/eureka_demod/parasitics/slow_1p08V_125C.spef $(VIEWS)/eureka_demod_slow.spef || status=1; \
+	cp $(BUILD)/signoff/eureka_demod/parasitics/fast_1p32V_m40C.spef $(VIEWS)/eureka_demod_fast.spef || status=1; \
 	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
