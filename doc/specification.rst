@@ -1591,21 +1591,26 @@ the core at 53% utilization and 1.4:1, snapped to the site (0.48 um) and row
 419.95 x 136.97). The plan estimated 940,000 um2 of cells and a core of 2.49
 mm2 (1,870 x 1,335 um). The first synthesis gave about 63,000 logic cells and
 13,953 flops, about twice the estimate but within the size check. For the
-frozen RTL the script measured 1,317,115 um2 of cells after the scan swap
-(run 9):
+RTL frozen after the closure changes (transport cycles in the trellis step,
+symbol-timing tracking, the offset limit and the dropped spare stream) the
+script measured 1,359,143 um2 of cells after the scan swap (run 11):
 
-- core = (1,317,115 + 381,550) / 0.53 = 3.21 mm2,
-- width = sqrt(3.21 mm2 x 1.4) = 2,118 um and height = 1,513 um, which the
-  grid snaps to 2,118.72 x 1,515.78 um,
-- die = core plus 9.6 um each side in x and 11.34 um in y, 2,137.92 x
-  1,538.46 um.
+- core = (1,359,143 + 381,550) / 0.53 = 3.28 mm2,
+- width = sqrt(3.28 mm2 x 1.4) = 2,144 um and height = 1,532 um, which the
+  grid snaps to 2,144.64 x 1,534.68 um,
+- die = core plus 9.6 um each side in x and 11.34 um in y, 2,163.84 x
+  1,557.36 um (3.370 mm2).
+
+The RTL frozen before those changes (15f260d) measured 1,317,115 um2 and gave
+a die of 2,137.92 x 1,538.46 um, so the changes grew the die by 2.5%.
 
 The outline follows the synthesized size and ``SLOTS``, because the script
 finds macros, pins and channels by query and places ``ceil(SLOTS/4)``
 survivor macros.
 
-RTL freeze. The RTL is frozen as of commit 15f260d. A later RTL change needs a
-report line, a review finding or a failing test as its reason.
+RTL freeze. The RTL is frozen as of commit aacb0de, after the closure
+changes. A later RTL change needs a report line, a review finding or a
+failing test as its reason.
 
 A macro blocks Metal1 to Metal4 over its whole area (the macro's Metal4 supply
 stripes fill the rest), Metal5 runs east to west and TopMetal1 carries the
@@ -1619,12 +1624,13 @@ Data flows west to east.
 - ``u_pm1`` (MX) sits under ``u_pm2``, pins facing north, across a 110 um
   band that holds the read and write registers of all three path-metric
   macros. The add-compare-select array sits at the junction of ``u_pm0`` and
-  ``u_pm2``, where the band is open to the south, so no bit travels more than
-  about 800 um in its one-cycle budget and the branch metrics come straight up
-  from the BMU.
+  ``u_pm2``, where the band is open to the south, and the branch metrics come
+  straight up from the BMU. The word crosses the band in cycles of its own
+  (Trellis, step pipeline), so the add-compare-select cycle holds only the
+  array.
 - North-west: the gap west of ``u_pm0`` holds the test pins and the
   ``scan_clk`` trunk. It is what the width leaves, 2,118.72 - 2 x 784.48 -
-  60 = 489.8 um for the frozen RTL, and the script stops if it falls under
+  60 = 515.7 um for the frozen RTL, and the script stops if it falls under
   100 um.
 - West, under the path-metric row: ``u_smp`` at the sample pins, then
   ``u_disc``, ``u_acq`` and ``u_corr``, with no macros.
