@@ -1,3 +1,8 @@
+# The flow sources this hook inside a procedure, so the names that the
+# procedures below share are declared global first.
+global block db dbu gate_master leaf_master enable_master own_master match_master
+global repeater_master repeater_spacing leaf_size
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,19 +8,66 @@ source $::env(EUREKA_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
-set block [ord::get_db_block]
 
-# FILL OUT
-# Only plain fill comes out. Decap stays where it was placed before routing,
-# because placed after it its Metal1 can break M1.b.
-set removed 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr removed
+# EDIT PLACES
+# A delay cell for a macro pin goes beside the pin's driver, since no row
+# reaches into the macro's halo; every other edit stays where its cell is.
+set block [ord::get_db_block]
+proc edit_place {kind target} {
+  set block [ord::get_db_block]
+  if {$kind eq "resize"} {
+    return [[$block findInst $target] getLocation]
+  }
+  set iterm [$block findITerm $target]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      return [[$driver getInst] getLocation]
+    }
+  }
+  return [$inst getLocation]
+}
+set window [expr {15 * [$block getDbUnitsPerMicron]}]
+set near [dict create]
+set channel [open $::env(RESULTS_DIR)/eco_edits.tcl]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 3} {
+    lassign [edit_place [lindex $line 0] [lindex $line 1]] x y
+    set column [expr {$x / $window}]
+    set row [expr {$y / $window}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        dict set near [expr {$column + $dx}],[expr {$row + $dy}] 1
+      }
+    }
   }
 }
-puts "ECO: $removed fill cells removed"
+close $channel
+
+# FILL OUT
+# Plain fill comes out everywhere. Decap comes out only within about 15 to
+# 30 um of an edit, to give the placer room, and is not put back: placed after routing its
+# Metal1 can break M1.b.
+set removed_fill 0
+set removed_decap 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $name]} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+    continue
+  }
+  if {![string match sg13g2_decap_* $name]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[dict exists $near [expr {$x / $window}],[expr {$y / $window}]]} {
+    odb::dbInst_destroy $inst
+    incr removed_decap
+  }
+}
+puts "ECO: $removed_fill fill and $removed_decap decap cells removed"
 
 # CELLS BEFORE
 set before [dict create]
@@ -47,9 +94,12 @@ proc resize {instance master} {
 }
 
 proc delay {pin cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [edit_place delay $pin] x y
   regsub {/[^/]+$} $pin {} instance
-  set name [string map {. _ [ _ ] _ $ _ / _} $instance]
+  set name [string map {. _ [ _ ] _ $ _ / _} $pin]
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_$name -net_name eco_hold_net_$name
 }
 
