@@ -157,11 +157,11 @@ does, gets the same review before it lands.
        samples), and the correlation of the 0011 and 1100 patterns collapses
        at the end of the packet.
      - high
-     - Open. The rule that each slot tracks its symbol timing (early/late)
-       is in the specification, but the tracking is not built.
+     - Each slot tracks its symbol timing (early/late), built in aacb0de
+       under C8.
      - test plan case: a 255-byte S=8 packet at +50 ppm and at -50 ppm of
        symbol clock error
-     - not run, continued as C8
+     - continued as C8
    * - S3
      - Resetting one side of a Gray-pointer FIFO left the live side's pointer
        in place. After release the reset side read old entries again (21
@@ -195,20 +195,33 @@ does, gets the same review before it lands.
        for its write.
      - routed setup of the next whole sign-off, bench runs ``workload`` and
        ``saturate``
-     - open
+     - RTL fix in 1ce30a2, reviewed below, and bench runs pass. The flow
+       also places timing-driven, moves the SRAM pin registers and repairs
+       on global-route parasitics. Run 10 (15f260d, flow changes only) reads
+       +0.29 ns at global route against -1.22 ns in run 6
+       (``runs/acs_routed_setup.rst``). Routed result still to come
    * - C2
      - ``clk_trl`` insertion is 3.24 ns in ``func`` and ``capture`` and
        2.90 ns from ``scan_clk`` in ``shift`` (run 6, routed), 3.35 ns after
        run 9's tree, against 2.7 ns. Ahead of the tree the pin leg, two tree
        buffers, the controller gate and the mux take 1.43 ns.
      - high
-     - Clock-root design. The controller's own flops go on a side branch so
-       that the pin reaches the gate directly, gate and mux drive the root
-       strongly, and the unit clock gates are cloned down to the leaf clusters
-       so that balancing needs no delay chain.
+     - Clock-root design (``flow/clock_roots.tcl``,
+       ``flow/clock_tree.tcl``). Controllers and muxes sit at the centre of
+       their sinks' bounding box with the radio pin below. Pin legs and the
+       ``scan_clk`` trunk are ``sg13g2_buf_16`` chains, one every 600 um.
+       Every fast-domain register and SRAM clock pin has a leaf driver, with
+       the unit gates copied per cluster of eight. The controllers' flops
+       hang on their own ``sg13g2_buf_2`` off the tree, and the tree builder
+       works on the four root nets only. The budget per leg is in the
+       specification (Clock insertion delay).
      - ``scripts/clock_report.sh`` in every mode at both corners, after the
        tree and on the routed database
-     - open
+     - trial t7 on run 9's placement, placement parasitics: ``clk_trl``
+       2.43 ns in ``func`` and 2.64 ns in ``shift`` at the slow corner, every
+       clock within 2.7 ns and its skew limit in every mode at both corners,
+       no delay buffers, controller flops at 0.63 ns
+       (``runs/clock_root.rst``). Routed result still to come
    * - C3
      - The ``rtl`` check of run 6 finds 8,590 of 13,241 registers whose next
        state differs from the RTL, and 449 RTL registers unpaired. It read
@@ -231,16 +244,21 @@ does, gets the same review before it lands.
        of C1. Gated branches built with the tree's fanout limit of 8, as part
        of C2. No fix is planned yet for the slew and port-buffer items.
      - ``electrical`` check of the next whole sign-off
-     - open
+     - open. ``flow/sram_registers.tcl`` moves the SRAM pin registers to
+       their pins (224 in run 10), and every gated leaf now drives at most
+       eight sinks (C2). Not yet judged on a routed layout
    * - C5
      - Eight nets on Metal4 break the antenna rule, with a ratio up to 318.5
        against 200 (run 6). The flow left them to the ECO stage after fill,
        and that stage stops inside the tool.
      - medium
      - Diodes are inserted after detailed routing and before fill, in the
-       main flow.
+       main flow. Only decap cells are placed before detailed routing
+       (``flow/decap.tcl``), leaving the narrower gaps free for diodes. The
+       router's antenna repair then runs up to three passes, and fill comes
+       last.
      - ``antenna`` check of the next whole sign-off
-     - open
+     - built in the flow (d6b82f4). No layout has been routed with it yet
    * - C6
      - Test-mode timing of run 6. In ``shift``, setup -0.56 ns from
        ``u_ctl_fe.remaining`` to its own gate, output hold -0.34 ns on 55
@@ -250,14 +268,30 @@ does, gets the same review before it lands.
        (-0.74 ns in ``capture``, -0.14 ns in ``shift`` at the fast corner)
        and at ``u_pm1``'s ``A_DIN`` in ``shift`` (-0.09 ns).
      - medium
-     - Each at its cause with the constraints unchanged: the controller's
-       gate enable straight from a flop, output paths that cannot change
-       inside the hold window, and reset synchronizers placed at their
-       domains. No fix is planned yet for the pulse-count and ``A_DIN`` hold
-       misses.
+     - Causes, from the clock-root trials and run 10. The controller flop
+       sat behind 21 delay buffers (2.61 ns) while its gate was clocked at
+       0.55 ns. The ``hclk`` port registers were clocked well ahead of the
+       mean ``scan_clk`` arrival that the budgets count from. The reset
+       synchronizers hung late on the register tree. The pulse counts cross
+       from ``scan_clk`` to the raw radio clocks with a max-delay bound but
+       no hold exception. Fixes: the controller flops hang on their own
+       buffer off the tree, and the gate enable stays combinational. The
+       longest leg of the ``scan_clk`` trunk now ends at the ``hclk`` root,
+       which sets those registers near the mean. Every register sits at one
+       tree depth, and the reset synchronizers at their domains' centres.
+       ``capture.sdc`` and ``shift.sdc`` give ``scan_clk`` to ``clk_fe`` and
+       ``clk_trl`` a ``set_false_path -hold``, as ``func.sdc`` does, because
+       the counts are static during a pattern.
      - ``slack`` check in ``shift`` and ``capture`` at both corners, and the
        controller and four-state simulations if the controller changes
-     - open
+     - at the tree on run 9's placement, placement parasitics: gate enable
+       +3.67 ns in ``shift`` (t6, before repair), output hold in ``shift``
+       +0.08 ns (t6), removal +0.12 ns (t6), recovery +1.04 ns (t7), worst
+       ``shift`` hold at the fast corner +0.06 ns (t7, run 9 -0.20 ns).
+       Capture hold misses by 0.010 ns at the fast corner (``smp_i[6]``).
+       Run 10, with the old roots, read -0.31 ns of output hold in ``shift``
+       and -0.63 ns on the pulse counts before the exception. Routed result
+       still to come
    * - C7
      - The crossing entries for 14 crossings in ``func`` and 16 in
        ``capture``, and the ``[[allow]]`` rows for ``hreadyout``, ``hresp``
@@ -271,25 +305,38 @@ does, gets the same review before it lands.
    * - C8
      - S2. Symbol-timing tracking is not built.
      - high
-     - Early/late tracking in each slot, as the specification states.
-     - the S2 test plan case
-     - not run
+     - Early/late tracking in each slot, built in aacb0de. A slot counts
+       sign changes off the symbol boundary and, at +16 or -16, drops a
+       sample or ends a step one position early (specification, Trellis).
+     - the S2 test plan case, still to be added to the testbench
+     - built. In scratch runs of the RTL, 255-byte packets decoded exactly at
+       S=8 (+50, -50, 0 and +100 ppm) and S=2 (+50 and -50 ppm), and every
+       bench run passes. The bench case is still to come
    * - C9
      - The discriminator's 16-bit offset accumulator wraps for a mean input
        beyond about 31 LSB, so a large carrier offset makes the offset
        estimate jump to the other sign.
      - low
-     - The accumulator saturates, and the specification states its range.
-     - a bench case with a large constant offset
-     - open
+     - The accumulator saturates at -32,256 and +32,255, which holds the
+       offset between -31 and +31 LSB (specification, Discriminator). Built
+       in aacb0de.
+     - a bench case with a constant mean beyond 31 LSB, still to be added to
+       the testbench
+     - built, and every bench run passes. The bench case is still to come
    * - C10
      - Stream 11, the spare, is discriminated but nothing reads its result,
        so its history and offset cells serve no function.
      - low
      - Spare samples are accepted on the bus and dropped before the
-       discriminator.
-     - a bench case with tag 11 on the bus, and the synthesized cell count
-     - open
+       discriminator. Built in aacb0de: ``u_smp`` drops tag 11 in its
+       register stage without counting it, and the discriminator keeps
+       eleven histories and accumulators behind 22 clock gates.
+     - a bench case with a packet on tag 11, still to be added to the
+       testbench, and the synthesized cell count
+     - built. Every case carries noise on tag 11, and every bench run passes
+       with it dropped. Run 11's synthesis gives 60,656 standard cells. The
+       saving alone was not measured, because the same freeze added the
+       tracking
    * - C11
      - The workload gives each BLE stream one long S=2 packet, so slot
        release and reallocation are not in ``slot_cycles_per_bit``.
@@ -313,7 +360,9 @@ does, gets the same review before it lands.
      - low
      - Cells coloured by unit from their instance names, with a legend.
      - ``make layout-picture`` on runs 6 and 9
-     - open
+     - done. ``runs/placed.png`` shows run 9's placement coloured by unit,
+       with the path-metric read and write registers, macros, pins and a
+       legend, and the README shows it
 
 Results of the covering runs so far:
 
@@ -342,14 +391,25 @@ Results of the covering runs so far:
      - ``clk_trl`` 3.24 ns routed in run 6 and 3.35 ns placed in run 9.
        ``scan_clk`` at ``clk_fe`` 2.88 ns in run 9. The others are within
        2.7 ns
+   * - clock-root trials on run 9's placement
+     - t7: every clock within 2.7 ns and its skew limit in every mode at both
+       corners, ``clk_trl`` 2.43 ns in ``func`` and 2.64 ns in ``shift``
+       (slow corner, placement parasitics)
+   * - run 10
+     - +0.29 ns at the add-compare-select and no overflow at global route,
+       not routed in detail
+   * - run 11, synthesis and floorplan
+     - 60,656 standard cells and 14,006 flops from the frozen RTL (aacb0de),
+       die 2,163.84 x 1,557.36 um
    * - whole sign-off of run 6
      - DRC, LVS, IR drop (0.12%), routing, grid, power, equivalence,
        gate-level simulation and the planted faults pass. Slack, electrical,
        antenna, crossings, structure and rtl fail (C1 to C7)
    * - bench runs
-     - all nine runs pass on the frozen RTL (the CI function run on
-       7bbbe38), with ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8.
-       They take 53 s together against the 40 s aim
+     - all nine runs pass on 15f260d (the CI function run on 7bbbe38),
+       with ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8. They take
+       53 s together against the 40 s aim. Every run passes on aacb0de as
+       well
 
 Review of the transport-cycle change
 ------------------------------------

@@ -8,14 +8,21 @@ its Liberty views, or from its netlist and SPEF. What is seen at the ports and
 registers is specified in the interface document (``interface.rst``), and the
 reasons behind the numbers below are in the specification.
 
-The block is not signed off. Two layouts give the figures in these notes:
+The block is not signed off. The figures in these notes come from these
+layouts and trials:
 
-- Run 6 is the only routed layout. It holds the RTL of 3b08cfa, before the
-  freeze, routed with the flow of 276299b and judged by a whole
-  ``signoff run`` (``runs/first_signoff.rst``). The views described below
-  were written from it.
-- Run 9 is the frozen RTL (15f260d) after the clock tree, with placement
-  parasitics (``runs/weakest_buffer.rst``). It is not routed.
+- Run 6 is the only routed layout. It holds the RTL of 3b08cfa, routed with
+  the flow of 276299b and judged by a whole ``signoff run``
+  (``runs/first_signoff.rst``). The views described below were first written
+  from it.
+- Run 9 holds the RTL of 15f260d, frozen before the closure changes, after
+  the clock tree, with placement parasitics (``runs/weakest_buffer.rst``).
+  It is not routed.
+- Trial t7 is the present clock-root design built on run 9's placement, with
+  placement parasitics (``runs/clock_root.rst``).
+- Run 11 is the RTL frozen after the closure changes (aacb0de). Its outline
+  and scan chains are given here, and its later figures will replace those of
+  runs 6 and 9.
 
 Every figure names its run. A figure that misses its limit is marked "not
 met".
@@ -30,19 +37,23 @@ RTL, so the SoC takes it from the LEF of the release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - item
-     - run 9 (frozen RTL, placed)
+     - run 11 (aacb0de, floorplan)
+     - run 9 (15f260d, placed)
      - run 6 (routed, in the views)
    * - die (um)
+     - 2,163.84 x 1,557.36
      - 2,137.92 x 1,538.46
      - 2,131.68 x 1,534.68
    * - core (um)
+     - 2,144.64 x 1,534.68
      - 2,118.72 x 1,515.78
      - 2,112.48 x 1,512.00
    * - macros
      - seven SRAMs, 381,550 um2
+     - the same
      - the same
 
 The LEF obstructs Metal1 to TopMetal1 over the whole block, so the SoC may
@@ -82,12 +93,13 @@ route over it on TopMetal2 only.
 The floorplan script (``flow/floorplan.tcl``) confines each interface to its
 edge, and the pin placer orders the pins inside that stretch. The radio clocks
 and their resets are then moved under their clock controllers after global
-placement (``flow/clock_roots.tcl``). Pins keep 1 um spacing at least. Bit
-order within a bus is not kept, because an ordered pin group crashed the
-flow's pin placement step. The pin order view (``eureka_demod_pins.csv``,
-written by ``scripts/write_pin_order.tcl``) lists every signal pin by edge,
-west and east edges from south to north and north and south edges from west
-to east, with its direction, layer and centre.
+placement (``flow/clock_roots.tcl``), and the clock pins once more before the
+tree, when the controllers take their final place (``flow/clock_tree.tcl``).
+Pins keep 1 um spacing at least. Bit order within a bus is not kept, because
+an ordered pin group crashed the flow's pin placement step. The pin order view
+(``eureka_demod_pins.csv``, written by ``scripts/write_pin_order.tcl``) lists
+every signal pin by edge, west and east edges from south to north and north
+and south edges from west to east, with its direction, layer and centre.
 
 
 Supplies and power grid
@@ -149,9 +161,29 @@ Insertion delay is capped at 2.7 ns in every mode, because the front end and
 the link layer assume trees no longer than theirs. Skew is capped at 0.5 ns
 in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
 
+Each domain's tree starts at a root placed at the centre of the bounding box
+of its registers: the clock controllers ``u_ctl_fe`` and ``u_ctl_trl``, and
+the static muxes ``u_mux_smp`` and ``u_mux_h``. The radio clock pins sit on
+the south edge straight below their roots, ``hclk`` enters on the east edge
+and ``scan_clk`` at the north-west test pins (specification, Clock insertion
+delay).
+
+What the SoC sees at each clock pin:
+
+- ``clk_smp``, ``clk_fe``, ``clk_trl`` and ``hclk`` each drive one
+  ``sg13g2_buf_16`` (about 16 fF at the slow corner) and the wire to it. It
+  is the first of a chain of ``sg13g2_buf_16`` repeaters, one every 600 um,
+  that leads to the root, so the wire on the pin is at most 600 um long.
+- ``scan_clk`` drives one ``sg13g2_buf_16`` right at its pin, which feeds a
+  repeater chain of its own to each of the four roots.
+- Behind ``clk_fe`` and ``clk_trl`` the pin also clocks the controller's five
+  flops, on an ``sg13g2_buf_2`` of their own beside the controller, off the
+  domain's tree. They synchronize ``scan_en`` and load the pulse counts, and
+  run whenever the radio clock runs, in every mode.
+
 .. list-table:: Insertion delay, latest sink (ns)
    :header-rows: 1
-   :widths: 14 14 18 12 12 12 18
+   :widths: 12 14 12 10 10 10 10 10 12
 
    * - pin
      - mode
@@ -159,6 +191,8 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - run 6 slow
      - run 6 fast
      - run 9 slow
+     - t7 slow
+     - t7 fast
      - against 2.7 ns
    * - ``clk_smp``
      - ``func``
@@ -166,6 +200,8 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - 1.44
      - 0.69
      - 1.79
+     -
+     -
      - met
    * - ``clk_fe``
      - ``func``, ``capture``
@@ -173,6 +209,8 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - 2.48
      - 1.10
      - 2.57
+     - 2.15
+     - 1.09
      - met
    * - ``clk_trl``
      - ``func``, ``capture``
@@ -180,13 +218,17 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - 3.24
      - 1.50
      - 3.35
-     - not met at the slow corner
+     - 2.43
+     - 1.24
+     - not met in runs 6 and 9, met in t7
    * - ``hclk``
      - ``func``
      - ``hclk``
      - 1.19
      - 0.54
      - 1.34
+     -
+     -
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
@@ -194,6 +236,8 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - 1.82
      - 0.88
      - 2.29
+     - 2.16
+     - 1.32
      - met
    * - ``scan_clk``
      - ``shift``
@@ -201,29 +245,37 @@ in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
      - 2.50
      - 1.15
      - 2.88
-     - not met in run 9
+     - 2.53
+     - 1.40
+     - not met in run 9, met in t7
    * - ``scan_clk``
      - ``shift``
      - ``clk_trl``
      - 2.90
      - 1.36
      - 3.16
-     - not met at the slow corner
+     - 2.64
+     - 1.44
+     - not met in runs 6 and 9, met in t7
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``hclk``
      - 1.66
      - 0.77
      - 2.06
+     - 2.17
+     - 1.28
      - met
 
-Run 6 figures are routed with extracted parasitics and run 9 figures are
-placement estimates, both from ``scripts/clock_report.sh``. Skew is at most
-0.36 ns in run 6 and 0.47 ns in run 9, both in ``clk_trl``. Each clock
-controller also keeps five flops of its own on the raw radio clock, off every
-domain. In run 6 those of ``u_ctl_trl`` sit at 3.42 ns and those of
-``u_ctl_fe`` at 2.59 ns at the slow corner, and the clock report lists them
-without judging them.
+Run 6 figures are routed with extracted parasitics. Run 9 and t7 figures are
+placement estimates at the tree. All come from ``scripts/clock_report.sh``,
+which gave no miss in any mode on t7. The t7 record gives ``clk_smp`` and
+``hclk`` only in ``shift`` and ``capture``.
+Skew is at most 0.36 ns in run 6, 0.47 ns in run 9 and 0.44 ns in t7
+(``clk_smp``, slow corner). The controllers' own flops sit at 3.42 ns
+(``u_ctl_trl``) and 2.59 ns (``u_ctl_fe``) in run 6 at the slow corner, and at
+0.63 ns in t7 (0.32 ns fast). The clock report lists them without judging
+them. The routed figures of the clock-root design are still to come.
 
 
 Port timing
@@ -232,7 +284,10 @@ Port timing
 Every data port has a register right behind its pin, and the budgets count
 from the mean clock arrival at those port registers. The SoC must therefore
 treat the block's clock pin as a branch whose port registers sit that much
-later, and balance its own launching and capturing registers to it.
+later, and balance its own launching and capturing registers to it. In the
+hand-off SDCs each budget names, with ``-reference_pin``, the clock pin of the
+port register whose arrival is nearest that mean, so the SoC's timer counts
+the budget from that register's propagated clock.
 
 .. list-table:: Mean clock arrival at the port registers, run 6 (ns)
    :header-rows: 1
@@ -313,7 +368,16 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
 
 The pulse counts ``test_fe_pulses`` and ``test_trl_pulses`` are static during
 a pattern and are bounded by the ``scan_clk`` period into the controllers,
-not by the port budget.
+not by the port budget. They have no hold check, like every path from
+``scan_clk`` to a radio clock.
+
+With the clock-root design on run 9's placement, the ``hclk`` port registers
+in ``shift`` arrive at 1.07 ns against a mean ``scan_clk`` arrival of 1.22 ns
+at the fast corner, and the worst output hold in ``shift`` is +0.08 ns
+(``hrdata[26]``, trial t6 after repair), which is thin. Input hold of the
+sample bus in ``capture`` is not met by 0.010 ns at the fast corner
+(``smp_i[6]``, t7), because the flow repairs hold against its own SDC, which
+times the bus on ``clk_smp``. Both are placement estimates.
 
 
 Resets
@@ -395,15 +459,15 @@ Eight chains, each inside one clock domain with no lockup latch:
 
    * - ``scan_in`` and ``scan_out`` bit
      - domain
-     - flops, run 9
+     - flops, run 11
      - flops, run 6
    * - 0, 1
      - ``clk_fe``
-     - 2,363 and 2,364
+     - 2,353 each
      - 2,339 each
    * - 2 to 5
      - ``clk_trl``
-     - 2,003 on bit 2, 2,004 on bits 3 to 5
+     - 2,139 each
      - 2,003 on bits 2 to 4, 2,004 on bit 5
    * - 6
      - ``hclk``
@@ -414,9 +478,10 @@ Eight chains, each inside one clock domain with no lockup latch:
      - 305
      - 305
 
-One load of the longest chain takes 2,364 ``scan_clk`` cycles (94.6 us) in
-run 9. The run-6 figures come from the scan shift simulation of its final
-netlist, which flushed every chain. The controllers' own flops are not on a
+One load of the longest chain takes 2,353 ``scan_clk`` cycles (94.1 us) in
+run 11, whose chains are stitched at global placement. The run-6 figures come
+from the scan shift simulation of its final netlist, which flushed every
+chain. The controllers' own flops are not on a
 chain.
 
 A capture pattern runs as follows (interface, Test ports, gives the timing):
@@ -442,7 +507,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/views/`` from the routed base
-database. Run 6's views were written this way.
+database and reads the LEF, Liberty, netlist and GDS back. ``make signoff``
+adds the SPEF of both corners from the sign-off extraction. Run 6's views were
+written before the SDCs were rewritten as plain SDC and before the read-back
+was added.
 
 .. list-table::
    :header-rows: 1
@@ -461,12 +529,31 @@ database. Run 6's views were written this way.
        block's own tree. Each corner is written in a session of its own
    * - ``eureka_demod.v``
      - final netlist with the scan chains stitched
+   * - ``eureka_demod_slow.spef``, ``eureka_demod_fast.spef``
+     - the sign-off extraction, maximum RC at the slow corner and minimum RC
+       at the fast one, copied by ``make signoff``
    * - ``eureka_demod.spef``
-     - extracted parasitics (one RC corner)
+     - the flow's own extraction (one RC corner)
    * - ``eureka_demod_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - the sign-off constraints of each mode
+     - the sign-off constraints of each mode as plain SDC, written by the
+       timer after reading the mode's SDC on the built tree
+       (``scripts/write_view_sdc.tcl``). Port delays carry ``-reference_pin``
+       and the file needs none of the project's Tcl
    * - ``eureka_demod_pins.csv``
      - pin order by edge
+
+Those four are read back by the tool that the SoC team uses for each, and
+the counts are printed in ``read_back_*.log``:
+
+- OpenROAD reads the LEF and reports the block's size and pin count.
+- OpenROAD reads each Liberty file in a session of its own and requires the
+  cell ``eureka_demod`` with its pins.
+- OpenROAD links the netlist against the kit's and the SRAMs' Liberty and
+  requires as many ports as the LEF has signal pins.
+- KLayout reads the GDS and requires ``eureka_demod`` as its only top cell.
+
+A failed read stops ``make views``. The SDC and SPEF views are not read back.
+No run of the read-back is recorded yet.
 
 The Liberty views come from the flow's own SDC, which leaves ``test_mode``
 and ``scan_en`` free. The SoC sets the mode by case analysis on those ports.
@@ -493,15 +580,24 @@ Open items
 
 - Routed timing of run 6: setup -2.27 ns in ``func`` at the add-compare-select
   and -0.82 ns in the discriminator (retimed since), and smaller misses in
-  ``shift`` and ``capture`` (``signoff/pending``). The frozen RTL is not
-  routed yet, so no routed figure belongs to it.
+  ``shift`` and ``capture`` (``signoff/pending``). Run 10 (15f260d with
+  timing-driven placement, SRAM pin registers and repair at global route)
+  reads +0.29 ns at the add-compare-select
+  on global-route parasitics (``runs/acs_routed_setup.rst``). The frozen RTL
+  is not routed yet, so no routed figure belongs to it.
 - ``clk_trl`` insertion (3.24 ns in run 6, 3.35 ns in run 9) and ``scan_clk``
-  at ``clk_fe`` in run 9 (2.88 ns) miss the 2.7 ns cap.
-- Eight antenna nets on Metal4 and the SRAM read-data loads remain in run 6,
-  because the ECO stage stops inside the tool (``runs/eco_attempts.rst``).
-  The views therefore come from the routed base database.
-- The SDC of each mode sources the sign-off tool's port-budget helper
-  (``at_mean_arrival``), so the SoC needs the arrival figures above in its
-  place until the views carry plain numbers.
+  at ``clk_fe`` in run 9 (2.88 ns) miss the 2.7 ns cap. The clock-root design
+  meets it in every mode on run 9's placement (2.64 ns at worst in t7), but
+  has no routed figure yet.
+- Eight antenna nets on Metal4 and the SRAM read-data loads remain in run 6.
+  The main flow now repairs antennas after detailed routing, before fill, and
+  moves the SRAM pin registers to their pins. No routed run has used either
+  yet.
+- The ECO stage is now a planning session that writes plain resize and
+  delay-cell commands and a second session that applies them and reroutes
+  the touched nets (``flow/eco_plan.tcl``, ``flow/eco.tcl``). It has no
+  recorded run, and the views and sign-off take the routed base database.
+- Input hold of the sample bus in ``capture`` misses by 0.010 ns at the fast
+  corner in t7.
 - Pin positions follow the placement and will move with the next layout.
 - Power and IR drop have been judged at the typical corner only.

@@ -1029,8 +1029,9 @@ All clocks are asynchronous to each other. Setup uncertainty is 3% of the
 period (rounded up, 0.157 ns for ``clk_fe``, 0.209 ns for ``clk_trl``) and hold
 uncertainty is 50 ps.
 
-Clock structure. Each root sits behind a wrapper placed at the centroid of the
-sinks that it drives.
+Clock structure. Each root sits behind a wrapper, which the flow places at the
+centre of the bounding box of the registers that it clocks. The physical tree
+below it is described under Clock insertion delay.
 
 - ``u_ctl_fe`` and ``u_ctl_trl`` are clock controllers (module
   ``clock_controller``). With ``test_mode`` low they pass the radio clock
@@ -1058,6 +1059,9 @@ sinks that it drives.
 - Clock gates (``clock_gate``, an ``sg13g2_slgcp_1`` with its test enable on
   ``scan_en``) switch the per-slot branch-metric banks, the trellis
   registers, the traceback engines and the per-stream history registers.
+  The flow copies each gate once for every cluster of eight registers that
+  it clocks. Every copy takes the enable and test enable of the original, so
+  the copies act as one gate.
 
 .. list-table::
    :header-rows: 1
@@ -1131,19 +1135,30 @@ above it:
      - the tester strobes once a ``scan_clk`` period; in ``func`` the
        ``test_mode`` gate holds ``scan_out`` low, so no bound is needed
    * - ``shift``
-     - max delay 40 ns from ``scan_clk`` to ``clk_fe`` and ``clk_trl``
-     - pulse counts into the controllers' own flops
+     - max delay 40 ns, hold false, from ``scan_clk`` to ``clk_fe`` and
+       ``clk_trl``
+     - pulse counts into the controllers' own flops, static during the
+       pattern
    * - ``capture``
-     - the ``func`` pairs, with the pulse clocks and ``scan_clk``
+     - the ``func`` pairs, with the pulse clocks, the raw radio clocks and
+       ``scan_clk``
      - every path between clocks keeps a bound
 
-Port paths into the controllers keep their hold check. The flow's own SDC,
-used only for placement and repair, leaves ``scan_en`` and ``test_mode`` free
-and separates ``scan_clk`` from the functional clocks with logically exclusive
-groups that describe the muxes. The sign-off SDCs do not use it. That includes ``scan_clk`` to ``clk_fe`` and
-``clk_trl`` and the fast-domain chain ends at ``scan_out`` in ``capture``.
-Only one fast domain pulses per capture pattern, which is the written reason
-for the ``capture`` entries of the crossing check.
+In ``capture`` the bounds include ``scan_clk`` to ``clk_fe`` and ``clk_trl``
+and the fast-domain chain ends at ``scan_out``. Only one fast domain pulses
+per capture pattern, which is the written reason for the ``capture`` entries
+of the crossing check.
+
+The pulse counts enter on ports timed against ``scan_clk`` and are captured
+by the controllers' flops on the raw radio clocks. Like every other path from
+``scan_clk`` to a radio clock, they have no hold check in any mode, because
+the counts stay static while the radio clocks sample them. Before that
+exception, run 10 read -0.63 ns of hold on them in ``capture``.
+
+The flow's own SDC, used only for placement and repair, leaves ``scan_en``
+and ``test_mode`` free and separates ``scan_clk`` from the functional clocks
+with logically exclusive groups that describe the muxes. The sign-off SDCs do
+not use it.
 
 
 Resets
@@ -1153,6 +1168,15 @@ Each domain has a separate active-low reset pin and a ``reset_sync``
 (asynchronous assert, release on the second rising edge of the domain clock).
 With ``test_mode`` high the wrapper passes the pin straight through, so the
 tester controls all resets and the synchronizer flops can be scanned.
+
+Each ``reset_sync`` is placed with its domain's controller or mux at the
+centre of the domain's registers, so the reset tree that it drives spreads
+from the middle of the domain. The reset pins of ``clk_smp``, ``clk_fe`` and
+``clk_trl`` sit on the south edge beside their clock pins, and ``hresetn``
+stays with the AHB-Lite pins on the east edge. The clock-root trials on run
+9's placement left the synchronizers where run 9 had put them and measured
++1.04 ns of recovery slack in ``func`` at the slow corner, so the new
+placement has not been timed yet.
 
 Each reset pin must stay asserted for at least 100 ns, with the domain's
 clock running. Assertion itself is asynchronous and clears the domain's flops
@@ -1337,137 +1361,178 @@ modulo 1024 is exact. With 7-bit branch metrics the bound would be 508 + 127 =
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Insertion delay is capped at 2.7 ns in all modes, controllers included, and
-each mode reaches a tree from a different pin. We budget each path separately:
+Insertion delay is capped at 2.7 ns in every mode, controllers included, and
+skew at 0.5 ns in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere. Each mode
+reaches a tree from a different pin, so each path is built and budgeted on
+its own.
 
-- radio clock or ``hclk`` pin to its controller or mux, 0.4 ns, because the
-  pin sits under it,
-- ``scan_clk`` from its north-west pin on a buffered trunk to the farthest
-  controller or mux, 0.7 ns,
-- controller (gate and mux) or static mux, derated, 0.5 ns,
-- each tree below a controller or mux, at most 1.3 ns.
+We build the clock roots in the flow rather than leave them to the tree
+builder. ``flow/clock_roots.tcl`` runs after global placement and
+``flow/clock_tree.tcl`` just before the tree:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 24 14 14 12 12 12
+- Each controller and static mux sits at the centre of the bounding box of
+  its sinks, which is where the tree builder starts its tree. The radio clock
+  pins are placed on the south edge straight below their controllers or
+  mux, and ``hclk`` keeps its pin on the east edge.
+- The pin leg from each clock pin to its controller or mux is a chain of
+  ``sg13g2_buf_16`` repeaters, one every 600 um. ``scan_clk`` gets one
+  ``sg13g2_buf_16`` at its north-west pin, which drives a trunk of the same
+  repeaters to each of the four roots.
+- Every register and SRAM clock pin of ``clk_fe`` and ``clk_trl`` sits
+  exactly one leaf driver below the tree. Ungated registers are grouped in
+  clusters of eight under an ``sg13g2_buf_4``, with an ``sg13g2_buf_2`` ahead
+  of it. Gated registers are grouped the same way, and each cluster gets its
+  own copy of the unit's ``sg13g2_slgcp_1``, which drives one
+  ``sg13g2_buf_4`` beside it. The ``sg13g2_buf_2`` stands in for the gate,
+  so both kinds of leaf arrive within about 0.05 ns of each other.
+- Each SRAM clock pin has an ``sg13g2_buf_4`` of its own with no stand-in,
+  so the macros are clocked slightly ahead of the registers that capture
+  their read data.
+- The copies of one gate share an ``sg13g2_buf_4`` on the enable. The enable
+  logic was sized for one gate. Without that buffer the copies of
+  ``u_acq.g_back[3].u_coded_gate`` loaded the ``sg13g2_nor2_1`` that had
+  driven the one gate with 158 fF at a 2.0 ns slew, and the gating check
+  failed by 0.45 ns.
+- The five flops of each controller hang on an ``sg13g2_buf_2`` beside the
+  controller, off the tree, so they are clocked at about 0.6 ns rather than
+  behind the whole tree.
+- The tree builder is given only the four root nets (clusters of 8,
+  repeaters every 400 um, ``sg13g2_buf_16`` at the root). It leaves the legs,
+  the trunk and the leaf nets alone and has no gated branch to balance, so it
+  inserts no delay buffers. The ``clk_smp`` and ``hclk`` trees (305 and 429
+  registers) are built by the tree builder alone, down to the registers.
 
-   * - mode
-     - domains
-     - source leg
-     - controller
-     - tree
-     - total
-     - margin
-   * - ``func``
-     - all four
-     - 0.4
-     - 0.5
-     - 1.3
-     - 2.2
-     - 0.5
-   * - ``shift``
-     - all four
-     - 0.7
-     - 0.5
-     - 1.3
-     - 2.5
-     - 0.2
-   * - ``capture``
-     - ``clk_fe``, ``clk_trl``
-     - 0.4
-     - 0.5
-     - 1.3
-     - 2.2
-     - 0.5
-   * - ``capture``
-     - ``clk_smp``, ``hclk``
-     - 0.7
-     - 0.5
-     - 1.3
-     - 2.5
-     - 0.2
+Left to itself, the tree builder put the unit gates in its top-level tree,
+built two levels below every gate, balanced the ungated registers and the
+controllers' flops to those branches with delay buffers (94 on ``clk_trl``
+in run 9) and dragged each mux to the middle of the tree, 350 um from its
+gate. Run 9 reached 3.35 ns on ``clk_trl`` that way
+(``runs/clock_root.rst``).
 
-The tree below a controller is the same in all modes, and ``shift`` binds with
-0.2 ns of margin. With the kit's fanout limit of 8, the ``clk_trl`` tree needs
-five buffer levels (8^4 = 4,096 is below its 5,000 or so sinks) and a level of
-clock gates, which leaves about 0.2 ns per level. That is why ``u_ctl_trl``
-sits at the centre of the trellis region, and why a clock-tree trial on the
-first placement must confirm the 1.3 ns before routing. Skew targets are
-0.5 ns in ``clk_fe`` and ``clk_trl`` and 0.8 ns elsewhere.
-
-Each controller and static mux is moved after global placement to the
-centroid of the registers its tree drives, and its radio clock and reset pins
-move to the south edge under it. Clock-tree synthesis uses clusters of 8,
-repeaters every 200 um and ``sg13g2_buf_16`` at the root. The trial on the
-placed database (slow corner, placement parasitics) gives:
+Budget per leg, slow corner, against the trial t7 on run 9's placement
+(placement parasitics, ns):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 14 14 12 10 18
+   :widths: 16 44 12 14 14
 
-   * - tree
-     - sinks
-     - pin to root (ns)
-     - below root (ns)
-     - total (ns)
-     - skew (ns)
-     - against budget
-   * - ``clk_trl``, ``func``
-     - 7,631
-     - 1.31
-     - 1.85
-     - 3.16
-     - 0.27
-     - miss
-   * - ``clk_fe``, ``func``
-     - 4,630
-     - 0.92
-     - 1.37
-     - 2.29
-     - 0.24
-     - tree 0.07 over
-   * - ``hclk``, ``func``
-     - 429
-     - 0.44
-     - 0.77
-     - 1.20
+   * - leg
+     - path
+     - budget
+     - ``clk_trl`` ``func``
+     - ``clk_trl`` ``shift``
+   * - pin leg
+     - clock pin to the controller gate or static mux
+     - 0.50
+     - 0.477
+     -
+   * - trunk
+     - ``scan_clk`` pin to the mux of the farthest root
+     - 0.87
+     -
+     - 0.857
+   * - gate
+     - controller gate, in ``func`` and ``capture`` only
      - 0.17
-     - met
-   * - ``clk_smp``, ``func``
-     - 305
-     - 0.51
-     - 1.12
-     - 1.63
-     - 0.33
-     - met
-   * - ``clk_trl``, ``shift``
-     - 7,631
-     - 1.25
-     - 1.85
-     - 3.09
-     - 0.27
-     - miss
-   * - ``clk_fe``, ``shift``
-     - 4,630
-     - 1.25
-     - 1.37
-     - 2.62
-     - 0.24
-     - tree over
+     - 0.150
+     -
+   * - mux
+     - controller or static mux
+     - 0.23
+     - 0.220
+     - 0.203
+   * - tree
+     - root to the input of the leaf driver
+     - 1.15
+     - 1.146
+     - 1.147
+   * - leaf
+     - stand-in or gate copy, and the leaf buffer
+     - 0.45
+     - 0.437
+     - 0.436
+   * - total
+     -
+     - 2.50 ``func``, 2.70 ``shift``
+     - 2.429
+     - 2.643
 
-Moving the controllers took the ``clk_trl`` total from 5.11 ns to 3.16 ns.
-Before, the controller gate sat 1.5 mm from its pin and drove the long wire
-itself, and repeaters every 100 um gave 14 buffer levels. The remaining miss
-has three parts: the controller leg is 0.74 ns (gate 0.32 ns, mux 0.42 ns)
-against 0.5 ns, the tree tool adds three delay buffers (0.43 ns) to balance
-the registers against the 61 clock gates and the SRAMs, and the binary tree
-has ten levels of ``sg13g2_buf_16`` for 4,549 ungated sinks. Closing it needs
-a trunk of placed buffers of its own and a stronger gate and mux in the
-controller. The first tree with timing repair measures ``clk_trl`` 3.11 ns
-(1.79 ns below the controller) and ``clk_fe`` 2.27 ns (1.43 ns below). In
-``capture`` the domain clocks behind the controllers are the
-generated clocks ``clk_fe_pulse`` and ``clk_trl_pulse``, so the raw radio
-clocks keep only the controllers' own flops.
+``shift`` binds. Its budget uses the whole cap, and t7 leaves 0.06 ns for
+whatever routing adds over the placement estimate on the trunk and the tree.
+In ``capture``, ``clk_fe`` and ``clk_trl`` take the ``func`` path and
+``clk_smp`` and ``hclk`` the ``shift`` path. The domain clocks behind the
+controllers are then the generated clocks ``clk_fe_pulse`` and
+``clk_trl_pulse``, and the raw radio clocks keep only the controllers' own
+flops.
+
+Latest sink and skew at the tree in t7, with run 9's old roots for
+comparison (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 14 14 16
+
+   * - root
+     - mode
+     - run 9 slow
+     - t7 slow
+     - t7 fast
+     - t7 skew slow / fast
+   * - ``clk_trl_root``
+     - ``func``, ``capture``
+     - 3.345
+     - 2.429
+     - 1.236
+     - 0.418 / 0.274
+   * - ``clk_trl_root``
+     - ``shift``
+     - 3.164
+     - 2.643
+     - 1.437
+     - 0.418 / 0.274
+   * - ``clk_fe_root``
+     - ``func``, ``capture``
+     - 2.567
+     - 2.151
+     - 1.094
+     - 0.375 / 0.267
+   * - ``clk_fe_root``
+     - ``shift``
+     - 2.878
+     - 2.525
+     - 1.402
+     - 0.375 / 0.267
+   * - ``clk_smp_root``
+     - ``shift``, ``capture``
+     - 2.288
+     - 2.163
+     - 1.322
+     - 0.435 / 0.314
+   * - ``hclk_root``
+     - ``shift``, ``capture``
+     - 2.056
+     - 2.173
+     - 1.278
+     - 0.242 / 0.162
+   * - controller flops
+     - every mode
+     - 3.240
+     - 0.625
+     - 0.324
+     -
+
+``scripts/clock_report.sh`` gave no miss in any mode on t7. The record lists
+``clk_smp`` and ``hclk`` for ``shift`` and ``capture`` only. The SRAM clock
+pins are the earliest ``clk_trl`` sinks (2.011 ns in ``func`` against 2.429 ns
+for the latest register), as the SRAM read stage requires. The ``hclk`` figure
+rose because the ``scan_clk`` trunk to its root is now the longest leg. That
+also brings the ``hclk`` port registers close to the mean ``scan_clk`` arrival
+that the test-mode port budgets count from.
+
+These figures come from trials on run 9's placement, with the controllers'
+glue logic moved beside them by a scratch script. Run 11, the frozen RTL of
+aacb0de, places 8,556 ``clk_trl`` and 4,706 ``clk_fe`` scan flops against
+run 9's 8,015 and 4,727. Its tree and the routed figures are still to come.
 
 Size
 ~~~~
@@ -1580,6 +1645,15 @@ to be split across the spare multiplier cycles.
 multiplexer (91 bits from 19 contexts) and the load enable of each context
 flop. The two FIFOs hold 208 and 608 storage flops.
 
+Run 11 synthesized the frozen RTL (aacb0de) into 128,049 cells. The flow
+removes 67,386 buffers that ABC inserted at the floorplan, as for the first
+synthesis, which leaves 60,663 cells: the seven macros and 60,656 standard
+cells, among them 14,006 flops and 161 clock gates. The scan swap takes
+13,996 of the flops, and the other ten are the controllers' own. That is
+about twice the cell estimate and 1.3 times the flop estimate, and within
+the size check. The floorplan then replaces the two tie cells by 6,347, one
+for each tied pin, for 67,008 instances in all.
+
 
 Floorplan
 ---------
@@ -1629,7 +1703,7 @@ Data flows west to east.
   (Trellis, step pipeline), so the add-compare-select cycle holds only the
   array.
 - North-west: the gap west of ``u_pm0`` holds the test pins and the
-  ``scan_clk`` trunk. It is what the width leaves, 2,118.72 - 2 x 784.48 -
+  ``scan_clk`` trunk. It is what the width leaves, 2,144.64 - 2 x 784.48 -
   60 = 515.7 um for the frozen RTL, and the script stops if it falls under
   100 um.
 - West, under the path-metric row: ``u_smp`` at the sample pins, then
@@ -1714,13 +1788,13 @@ Eight scan chains, each inside one clock domain, need no lockup latch:
 
    * - chains
      - domain
-     - flops per chain (run 9), ``scan_in`` and ``scan_out`` bits
+     - flops per chain (run 11), ``scan_in`` and ``scan_out`` bits
    * - 0, 1
      - ``clk_fe``
-     - 2,363 and 2,364, bits 0 and 1
+     - 2,353 each, bits 0 and 1
    * - 2 to 5
      - ``clk_trl``
-     - 2,003 on bit 2 and 2,004 on bits 3 to 5
+     - 2,139 each, bits 2 to 5
    * - 6
      - ``hclk``
      - 429, bit 6
@@ -1734,8 +1808,11 @@ Eight scan chains, each inside one clock domain, need no lockup latch:
   one at most.
 - A chain whose last flop takes its D from a port, a tie or another domain (a
   synchronizer's first stage) ends on the last flop that does not.
-- The longest chain (2,364 flops) shifts in 94.6 us at 25 MHz.
+- The longest chain (2,353 flops in run 11) shifts in 94.1 us at 25 MHz.
 - The controllers' flops are left off the chains.
+- The copies of a unit clock gate that the clock-root script makes take
+  ``scan_en`` as their test enable like the original. No scan flush has been
+  run yet on a netlist with the copies.
 - ``scan_out`` is tied low in the RTL. Stitching replaces each tie by an AND
   gate of the chain's last flop and ``test_mode``, and the scan ports are
   listed as inserted. No ports are added. The gate is there because two
@@ -2007,7 +2084,11 @@ Not checked by the bench:
   saturation at 0xFFFF,
 - the first samples after ``smp_rst_n`` one by one (the tag-drop count allows
   for them),
-- a fault left by one reset that a later reset of the same domain clears.
+- a fault left by one reset that a later reset of the same domain clears,
+- a 255-byte packet with a symbol clock error (the long-packet case below),
+- a discriminator input whose mean lies beyond the offset limit of +-31 LSB,
+- a packet on the spare stream. Every case carries noise on tag 11, and the
+  counter checks of the whole cases pass with it dropped.
 
 The clock-controller simulation (``scripts/run_clock_controller_sim.sh``)
 builds ``tb/clock_controller_tb.sv`` with Icarus against the controller RTL,
@@ -2067,7 +2148,8 @@ one sample off in the direction of the drift. The RTL without tracking is
 weaker: on a case with packets on the symbol grid it lost the +50 ppm packet
 (data wrong from word 55 or 56 of 65) and a +100 ppm one, and kept the -50 ppm
 packet. With tracking it decoded 255-byte packets at S=8 (+50, -50, 0 and
-+100 ppm) and S=2 (+50 and -50 ppm), all exact.
++100 ppm) and S=2 (+50 and -50 ppm), all exact. These RTL figures come from
+scratch runs, and the case is not yet one of the bench runs.
 
 Scripts besides the bench:
 
@@ -2095,5 +2177,9 @@ Scripts besides the bench:
   chains (one domain each, balanced, every scan flop on a chain, none ending
   on a first stage). It passes on the latest placement and fails on a
   configuration that routes on TopMetal1.
+- ``make views``, which reads the hand-off LEF, Liberty, netlist and GDS back
+  (OpenROAD for the first three, KLayout for the GDS) and fails on a
+  view without the block, or on a netlist whose port count differs from the
+  LEF's signal pins. No run of it is recorded yet.
 - ``signoff run --early`` on the placed design in CI, and the full sign-off
   in all modes at both corners.
