@@ -13,12 +13,13 @@ set db [ord::get_db]
 # A delay cell for a macro pin goes beside the pin's driver, since no row
 # reaches into the macro's halo; every other edit stays where its cell is.
 set block [ord::get_db_block]
+# Names come from the timer's reports, so objects are found through it: the
+# database escapes the brackets in instance names.
 proc edit_place {kind target} {
-  set block [ord::get_db_block]
   if {$kind eq "resize"} {
-    return [[$block findInst $target] getLocation]
+    return [[sta::sta_to_db_inst [get_cells $target]] getLocation]
   }
-  set iterm [$block findITerm $target]
+  set iterm [sta::sta_to_db_pin [get_pins $target]]
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     set driver [[$iterm getNet] getFirstOutput]
@@ -89,7 +90,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 proc resize {instance master} {
-  set inst [[ord::get_db_block] findInst $instance]
+  set inst [sta::sta_to_db_inst [get_cells $instance]]
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
