@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import receiver  # noqa: E402
-from eureka_model import (BLE_PREAMBLE, BLE_STREAMS, CI_S8, PHY_ZIGBEE, STREAMS, TERM, ZB_TAGS,  # noqa: E402
+from eureka_model import (BLE_PREAMBLE, BLE_STREAMS, CI_S8, PHY_ZIGBEE, SPARE_TAG, STREAMS, TERM, ZB_TAGS,  # noqa: E402
                           BlePacket, Config, ZbPacket, ble_block2_bits, ble_burst, ble_crc24, ble_record,
                           ble_whitening, bus_split, bus_word, bus_words, bits_to_bytes,
                           compose_stream, conv_encode, field_bits, pattern_map, quantize, zb_burst)
@@ -173,6 +173,10 @@ class Case:
     extra: dict = field(default_factory=dict)
     notes: list = field(default_factory=list)
     seed: int = 1
+    tones: dict = field(default_factory=dict)   # stream -> 1 symbols sent just ahead of its first packet
+    tags: list = None       # tags on the bus, in round order; all twelve when None
+    spare: list = field(default_factory=list)   # BLE packets sent on tag 11, which the block drops
+    idle: int = 0           # idle cycles the bench inserts after each word
 
 
 def stream_offsets(rng, extreme=False):
@@ -202,21 +206,66 @@ def zb_sequence(stream, start, lengths, rng, bad=(), amplitude=400.0, body=None)
     return packets
 
 
+def ble_train(stream, start, plan, config, rng):
+    """S=2 packets sent back to back on one stream, from (length, last CRC bit or None) pairs."""
+    packets = []
+    for at, (length, last_bit) in zip(sequence(stream, start, [ble_samples(False, n) for n, _ in plan]), plan):
+        if last_bit is None:
+            packets.append(BlePacket(stream, at, False, random_pdu(rng, length)))
+        else:
+            packets.append(ble_with_last_bit(stream, at, False, length, last_bit, config, rng))
+    return packets
+
+
+def zb_train(tag, start, end, rng):
+    """802.15.4 packets back to back on one stream from `start`, the last one cut to end by `end`."""
+    lengths = []
+    at = start
+    while True:
+        length = int(rng.integers(8, 30))
+        while length > 2 and at + zb_samples(length) > end:
+            length -= 1
+        if at + zb_samples(length) > end:
+            break
+        lengths.append(length)
+        at += zb_samples(length) + GAP
+    return zb_sequence(tag, start, lengths, rng)
+
+
 def case_workload():
     rng = np.random.default_rng(101)
     config = Config()
-    lengths = [38, 42, 36, 40, 37, 41, 39, 36]
+
+    # Streams 0 to 3 send their long packet first, streams 4 to 7 a short one. Each
+    # group's long packets are then steady while the other group's slots are
+    # released and allocated again.
+    # A short packet one byte longer comes with a long packet one byte shorter, so
+    # every stream's pair lasts the same time.
     ble = []
-    for stream, length in enumerate(lengths):
-        start = LEAD_IN + int(rng.integers(0, 16 * US))
-        ble.append(BlePacket(stream, start, False, random_pdu(rng, length)))
+    for stream in range(4):
+        start = LEAD_IN + int(rng.integers(0, 8 * US))
+        ble += ble_train(stream, start, [(50 + stream, None), (3 - stream, None)], config, rng)
+    for stream in range(4, 8):
+        start = LEAD_IN + 8 * US + int(rng.integers(0, 8 * US))
+        ble += ble_train(stream, start, [(7 - stream, None), (44 + stream, stream % 2 == 0)], config, rng)
+
+    end = max(packet.start + 4 * len(packet.symbols(config)) for packet in ble)
     zb = []
-    for tag, phr_lengths in zip(ZB_TAGS, ([4, 6, 5], [10, 12], [17, 5])):
-        zb += zb_sequence(tag, LEAD_IN + int(rng.integers(0, 20 * US)), phr_lengths, rng)
+    for tag in ZB_TAGS:
+        zb += zb_train(tag, LEAD_IN + int(rng.integers(0, 20 * US)), end, rng)
     case = Case("workload", config, 0, ble, zb, offsets=stream_offsets(rng), seed=11)
-    case.notes.append("Every BLE stream carries one S=2 packet of 36 to 42 payload bytes "
-                      "(328 to 376 block-2 bits), all starting within 16 us. A second packet "
-                      "on a stream would need another 0.46 ms at least, so the case holds one.")
+    case.notes += [
+        "Every BLE stream receives two S=2 packets back to back, one of 48 to 53 payload bytes and "
+        "one of 0 to 3. Streams 0 to 3 send the long packet first and start 0 to 8 us after the "
+        "lead-in, so their requests take slots 0 to 3. Streams 4 to 7 send the short packet first, "
+        "8 to 16 us after the lead-in, and take slots 4 to 7. Each slot is released and "
+        "allocated again while the other group's long packets decode, and all eight long "
+        "packets decode together in the measurement window.",
+        "The long packets of streams 4 to 7 have whitened CRCs ending in 1, 0, 1 and 0, and they "
+        "end within 8 us of each other on one survivor SRAM.",
+        "The three 802.15.4 streams carry packets of PHR length 8 to 29 back to back until the "
+        "last BLE packet ends.",
+    ]
     return case
 
 
@@ -342,33 +391,49 @@ def case_stress():
     return case
 
 
+TONE_SYMBOLS = 320              # 1.3 time constants of the offset accumulator at 48.5 LSB
+BEYOND_RANGE_HZ = 507_812.5     # 32.5 LSB of discriminator output
+
+
 def case_saturate():
     rng = np.random.default_rng(505)
     config = Config()
     ble = []
     for stream in range(BLE_STREAMS):
         s8 = stream >= 6
-        length = 2 if s8 else 20
+        length = 2 if s8 else (5 if stream == 5 else 20)
         half = 4 * length
         whitened = [0] * half + [1] * half if stream % 2 == 0 else [1] * half + [0] * half
         pdu = pdu_with_whitened(config, stream, length, whitened, rng)
-        start = LEAD_IN + US * stream
+        start = LEAD_IN + US * stream + (4 * TONE_SYMBOLS if stream == 5 else 0)
         ble.append(BlePacket(stream, start, s8, pdu, amplitude=500.0))
     zb = []
     for number, tag in enumerate(ZB_TAGS):
         fill = (0x00, 0xFF, 0x0F)[number]
         zb += zb_sequence(tag, LEAD_IN + 5 * US * number, [10, 4], rng, amplitude=500.0,
                           body=lambda n, fill=fill: bytes([fill]) * n)
-    case = Case("saturate", config, 0, ble, zb, noise=0.0, offsets=stream_offsets(rng, True),
-                seed=55)
+    offsets = stream_offsets(rng, True)
+    offsets[5] = BEYOND_RANGE_HZ
+    spare = [BlePacket(0, LEAD_IN + US, False, random_pdu(rng, 20), amplitude=500.0)]
+    case = Case("saturate", config, 0, ble, zb, noise=0.0, offsets=offsets, seed=55,
+                tones={5: TONE_SYMBOLS}, spare=spare)
     case.notes += [
         "Amplitude 500 (full scale 511), no noise, carrier offsets of +40 kHz on even tags and "
-        "-40 kHz on odd tags.",
+        "-40 kHz on odd tags, except tag 5.",
         "Each BLE payload whitens to a run of zeros followed by a run of ones (even streams) or "
         "the reverse (odd streams), half the payload each. A whitened zero run codes to a run of "
-        "equal symbols, the strongest branch metrics the code allows. Streams 0 to 5 are S=2 with "
-        "20-byte payloads, streams 6 and 7 S=8 with 2-byte payloads.",
+        "equal symbols, the strongest branch metrics the code allows. Streams 0 to 4 are S=2 with "
+        "20-byte payloads, stream 5 S=2 with a 5-byte payload, streams 6 and 7 S=8 with 2-byte "
+        "payloads.",
+        f"Stream 5 has a carrier offset of {BEYOND_RANGE_HZ / 1e3:.1f} kHz, a mean discriminator "
+        f"input of {BEYOND_RANGE_HZ / 15625:.1f} LSB, beyond the 31 LSB that the offset "
+        f"accumulator holds. Its packet follows {TONE_SYMBOLS} steady 1 symbols (a tone of "
+        f"{(BEYOND_RANGE_HZ + 250e3) / 1e3:.1f} kHz, {(BEYOND_RANGE_HZ + 250e3) / 15625:.1f} LSB) "
+        "in the same burst, which drive the accumulator to its limit. The packet then decodes "
+        "with the remaining 1.5 LSB of offset.",
         "802.15.4 bodies are all 0x00 (tag 8), all 0xFF (tag 9) and all 0x0F (tag 10).",
+        "Tag 11, the spare stream, carries an S=2 packet of 20 payload bytes at amplitude 500 "
+        "(whitened for channel 0). The block drops its words, so it gives no words and no count.",
     ]
     return case
 
@@ -408,14 +473,18 @@ def build(case):
         else:
             counters["CNT_BLE_OK" if record.crc_ok else "CNT_BLE_CRC_ERR"] += 1
 
+    toned = set()
     for packet in case.ble:
         symbols = packet.symbols(config)
-        burst = ble_burst(packet.stream, packet.start, symbols, [(0, packet.amplitude)])
+        tone = case.tones.get(packet.stream, 0) if packet.stream not in toned else 0
+        toned.add(packet.stream)
+        burst = ble_burst(packet.stream, packet.start - 4 * tone, [1] * tone + symbols, [(0, packet.amplitude)],
+                          ppm=packet.ppm)
         bursts[packet.stream].append(burst)
         last_sample = max(last_sample, burst.first + len(burst.baseband))
         record = packet.expected(config)
         counters["CNT_AA_MATCH"] += 1
-        end = packet.start + 4 * len(symbols)
+        end = packet.start + round(4 * len(symbols) / (1.0 + packet.ppm * 1e-6))
         if record is None:
             counters["CNT_ABORT"] += 1
             timing.append(("ble", packet.stream, packet.aa_sample, None))
@@ -426,6 +495,11 @@ def build(case):
         count(record)
         events.append((packet.stream, packet.start, packet.aa_sample + 4 * 256, end,
                        f"BLE S={8 if packet.s8 else 2} L={len(packet.pdu) - 2} crc_ok={int(record.crc_ok)}"))
+
+    for packet in case.spare:
+        burst = ble_burst(SPARE_TAG, packet.start, packet.symbols(config), [(0, packet.amplitude)])
+        bursts[SPARE_TAG].append(burst)
+        last_sample = max(last_sample, burst.first + len(burst.baseband))
 
     for nested in case.nested:
         burst, records = nested.build(config, rng)
@@ -463,6 +537,8 @@ def build(case):
     streams = [quantize(compose_stream(case.length, bursts[tag], case.offsets[tag], case.noise, rng))
                for tag in range(STREAMS)]
     words = bus_words(streams, case.extra)
+    if case.tags is not None:
+        words = [word for word in words if (word >> 20) & 0xF in case.tags]
     counters["CNT_TAG_DROP"] = sum(1 for ws in case.extra.values() for w in ws
                                    if (w >> 24) & 1 and (w >> 20) & 0xF >= STREAMS)
 
@@ -474,6 +550,8 @@ def build(case):
     inserted = sorted(case.extra)
 
     def line_of(stream, sample):
+        if case.tags is not None:
+            return len(case.tags) * sample + case.tags.index(stream)
         before = sum(len(case.extra[n]) for n in inserted if n <= sample)
         return STREAMS * sample + stream + before
 
@@ -554,6 +632,10 @@ def case_readme(built):
     lines = [f"Case {case.name}, generated by model/make_cases.py (do not edit).", ""]
     lines += [f"Bus lines: {len(built.words)} ({duration_us(built):.1f} us of traffic at 4 Msps "
               f"per stream). Noise sigma {case.noise} LSB per component.", ""]
+    if case.tags is not None:
+        lines += [f"The bus carries tags {' and '.join(str(tag) for tag in case.tags)} only, one word per "
+                  "line, and the bench sends idle cycles between the words.",
+                  f"Idle cycles after each word: {case.idle}", ""]
     lines += [note for note in case.notes]
     per_stream = [sum(1 for entry in built.timing if entry[1] == tag) for tag in range(STREAMS - 1)]
     lines += ["", "Packets per stream, tags 0 to 10 (every access address or SFD sent): "
@@ -580,18 +662,23 @@ def case_readme(built):
         lines.append(f"  {stream:<6}  {built.line_of(stream, start):<7}  "
                      f"{built.line_of(stream, request):<7}  {built.line_of(stream, end):<7}  {text}")
     if case.name == "workload":
-        lines += ["", "Block-2 bits of every BLE stream (bus lines of the first and last block-2 "
-                      "sample):"]
+        lines += ["", "Steady spans of the BLE packets with one (bus lines of the block-2 steps that "
+                      "complete the first and the last steady data word):"]
+        spans = []
         for packet in case.ble:
-            first = packet.aa_sample + 4 * 296
-            last = first + 4 * 2 * (16 + 8 * (len(packet.pdu) - 2) + 24)
-            lines.append(f"  stream {packet.stream}: {16 + 8 * (len(packet.pdu) - 2) + 24} bits, lines "
+            words = (8 * len(packet.pdu) - 37) // 32
+            if words < 1:
+                continue
+            block2 = packet.aa_sample + 4 * 296
+            first = block2 + 8 * 64
+            last = block2 + 8 * (32 * words + 64)
+            spans.append((first, last))
+            lines.append(f"  stream {packet.stream}: {32 * words} bits, lines "
                          f"{built.line_of(packet.stream, first)} to {built.line_of(packet.stream, last)}")
-        firsts = [p.aa_sample + 4 * 296 for p in case.ble]
-        lasts = [p.aa_sample + 4 * 296 + 8 * (40 + 8 * (len(p.pdu) - 2)) for p in case.ble]
-        common = (min(lasts) - max(firsts)) // 8
-        lines.append(f"  All eight streams are inside block 2 together for {common} bits "
-                     f"(lines {built.line_of(0, max(firsts))} to {built.line_of(0, min(lasts))}).")
+        first = max(span[0] for span in spans)
+        last = min(span[1] for span in spans)
+        lines.append(f"  All eight spans cover lines {built.line_of(0, first)} to {built.line_of(0, last)} "
+                     f"({(last - first) / US:.0f} us).")
     return "\n".join(lines) + "\n"
 
 

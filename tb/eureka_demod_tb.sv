@@ -8,16 +8,6 @@ module eureka_demod_tb;
   localparam int BLE_STREAMS = 8;
   localparam int STREAMS = 11;
 
-  // CLOCK PERIODS
-  localparam realtime SMP_PERIOD = 20.833;
-  localparam realtime FE_PERIOD = 5.208;
-  localparam realtime TRL_PERIOD = 6.944;
-  localparam realtime H_PERIOD = 15.625;
-  localparam realtime SCAN_PERIOD = 40.0;
-
-  // Every reset pin is held for the specification's minimum of 100 ns.
-  localparam realtime RESET_NS = 100.0;
-
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -53,79 +43,6 @@ module eureka_demod_tb;
   localparam int TRL = 2;
   localparam int HOST = 3;
 
-  // DUT PORTS
-  logic        clk_smp = 1'b0;
-  logic        clk_fe = 1'b0;
-  logic        clk_trl = 1'b0;
-  logic        hclk = 1'b0;
-  logic        scan_clk = 1'b0;
-  logic        smp_rst_n = 1'b1;
-  logic        fe_rst_n = 1'b1;
-  logic        trl_rst_n = 1'b1;
-  logic        hresetn = 1'b1;
-  logic [9:0]  smp_i = '0;
-  logic [9:0]  smp_q = '0;
-  logic [3:0]  smp_tag = '0;
-  logic        smp_valid = 1'b0;
-  logic        hsel = 1'b0;
-  logic [11:0] haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic        hwrite = 1'b0;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
-  logic        hready = 1'b1;
-  logic [31:0] hrdata;
-  logic        hreadyout;
-  logic        hresp;
-  logic [31:0] pkt_data;
-  logic [4:0]  pkt_ctx;
-  logic        pkt_last;
-  logic        pkt_valid;
-  logic        pkt_ready = 1'b0;
-  logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [7:0]  scan_in = '0;
-  logic [1:0]  test_fe_pulses = 2'b00;
-  logic [1:0]  test_trl_pulses = 2'b00;
-  logic [7:0]  scan_out;
-
-  eureka_demod dut (
-    .clk_smp(clk_smp),
-    .smp_rst_n(smp_rst_n),
-    .smp_i(smp_i),
-    .smp_q(smp_q),
-    .smp_tag(smp_tag),
-    .smp_valid(smp_valid),
-    .clk_fe(clk_fe),
-    .fe_rst_n(fe_rst_n),
-    .clk_trl(clk_trl),
-    .trl_rst_n(trl_rst_n),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hwdata(hwdata),
-    .hready(hready),
-    .hrdata(hrdata),
-    .hreadyout(hreadyout),
-    .hresp(hresp),
-    .pkt_data(pkt_data),
-    .pkt_ctx(pkt_ctx),
-    .pkt_last(pkt_last),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .scan_clk(scan_clk),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .test_fe_pulses(test_fe_pulses),
-    .test_trl_pulses(test_trl_pulses),
-    .scan_out(scan_out)
-  );
-
   // RUN STATE
   string   test_name = "workload";
   int      errors = 0;
@@ -133,6 +50,11 @@ module eureka_demod_tb;
   realtime watchdog_ns = 1_000_000.0;
   bit      watch_enable = 1'b1;              // periodic snapshots during a play
   bit      watch_busy = 1'b0;
+
+  localparam bit RESETS_AT_START = 1'b1;
+  localparam bit READY_AT_START = 1'b0;
+
+  `include "eureka_demod_ports.svh"
 
   function automatic void fail(input string message);
     errors++;
@@ -145,47 +67,9 @@ module eureka_demod_tb;
     end
   endfunction
 
-  function automatic void note(input string message);
-    $display("[%0.3f ns] %s", $realtime, message);
-  endfunction
-
-  function automatic int unsigned random_range(input int unsigned low, input int unsigned high);
-    return low + ($urandom % (high - low + 1));
-  endfunction
-
-  // CLOCKS
-  bit      clocks_run = 1'b0;
-  bit      scan_clock_run = 1'b0;
-  realtime smp_phase = 0.0;
-  realtime fe_phase = 0.0;
-  realtime trl_phase = 0.0;
-  realtime h_phase = 0.0;
-
-  initial begin
-    wait (clocks_run);
-    #(smp_phase);
-    forever #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(fe_phase);
-    forever #(FE_PERIOD / 2.0) clk_fe = ~clk_fe;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(trl_phase);
-    forever #(TRL_PERIOD / 2.0) clk_trl = ~clk_trl;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(h_phase);
-    forever #(H_PERIOD / 2.0) hclk = ~hclk;
-  end
-
   // scan_clk runs only where a run asks for it, and always stops low
+  bit scan_clock_run = 1'b0;
+
   initial begin
     forever begin
       if (scan_clock_run) begin
@@ -195,16 +79,6 @@ module eureka_demod_tb;
         @(scan_clock_run);
       end
     end
-  end
-
-  // WATCHDOG
-  initial begin
-    wait (clocks_run);
-    while ($realtime < watchdog_ns)
-      #(watchdog_ns - $realtime + 1.0);
-    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
-    $display("BENCH FAIL");
-    $finish;
   end
 
   // EXPECTED PACKETS
@@ -224,6 +98,7 @@ module eureka_demod_tb;
   logic [31:0] config_data[$];
   string       case_name = "";
   int          case_lines = 0;
+  int          idle_after_word = 0;        // a case that carries some tags only spaces its words
 
   function automatic int words_for(input int nbytes);
     return (nbytes + 3) / 4;
@@ -257,6 +132,7 @@ module eureka_demod_tb;
       readme_counter[i] = -1;
     busy_first_line = -1;
     busy_last_line = -1;
+    idle_after_word = 0;
     fd = $fopen({"tests/cases/", name, "/README"}, "r");
     if (fd == 0) begin
       note({"no README for case ", name, ": counters and packet lines are not known"});
@@ -278,6 +154,8 @@ module eureka_demod_tb;
           "OVERFLOW": readme_counter[CNT_OVERFLOW] = value;
           default: ;
         endcase
+      end else if ($sscanf(line, "Idle cycles after each word: %d", value) == 1) begin
+        idle_after_word = value;
       end else if (contains(line, "SNAPSHOT taken between about line")) begin
         for (int i = 0; i + 5 < line.len(); i++)
           if (line.substr(i, i + 5) == "about ") begin
@@ -418,6 +296,8 @@ module eureka_demod_tb;
   int      bus_tag_drops_unsure = 0;         // the same, near a clk_smp reset edge
   int      smp_live_cycles = 0;
   int      pad_left = 0;
+  logic [24:0] loose_words[$];
+  int      idle_left = 0;
 
   task automatic start_bus(input int line_limit);
     if (bus_fd != 0)
@@ -445,7 +325,11 @@ module eureka_demod_tb;
       smp_live_cycles = 0;
     else
       smp_live_cycles++;
-    if (bus_playing && (bus_line_limit == 0 || bus_line < bus_line_limit) && $fscanf(bus_fd, "%h", word) == 1) begin
+    if (bus_playing && idle_left > 0) begin
+      idle_left--;
+      smp_valid = 1'b0;
+    end else if (bus_playing && (bus_line_limit == 0 || bus_line < bus_line_limit) && $fscanf(bus_fd, "%h", word) == 1) begin
+      idle_left = idle_after_word;
       smp_valid = word[24];
       smp_tag = word[23:20];
       smp_i = word[19:10];
@@ -467,6 +351,12 @@ module eureka_demod_tb;
       smp_i = '0;
       smp_q = '0;
       bus_line++;
+    end else if (!bus_playing && loose_words.size() > 0) begin
+      word = 32'(loose_words.pop_front());
+      smp_valid = word[24];
+      smp_tag = word[23:20];
+      smp_i = word[19:10];
+      smp_q = word[9:0];
     end else begin
       if (bus_playing)
         note($sformatf("bus stops after %0d lines", bus_line));
@@ -477,6 +367,15 @@ module eureka_demod_tb;
       smp_q = '0;
     end
   end
+
+  // Valid words of one tag outside any case play, one per clk_smp cycle.
+  task automatic send_words(input logic [3:0] tag, input int count);
+    repeat (count)
+      loose_words.push_back({1'b1, tag, 10'($urandom), 10'($urandom)});
+    while (loose_words.size() > 0)
+      @(negedge clk_smp);
+    @(negedge clk_smp);
+  endtask
 
   // AHB-LITE MASTER
   typedef struct packed {
@@ -1095,10 +994,7 @@ module eureka_demod_tb;
   // have random phases.
   task automatic power_up;
     int unsigned order;
-    smp_phase = real'(random_range(0, 20_000)) / 1000.0;
-    fe_phase = real'(random_range(0, 5_000)) / 1000.0;
-    trl_phase = real'(random_range(0, 6_900)) / 1000.0;
-    h_phase = real'(random_range(0, 15_000)) / 1000.0;
+    pick_clock_phases();
     smp_rst_n = 1'b0;
     fe_rst_n = 1'b0;
     trl_rst_n = 1'b0;
@@ -1347,6 +1243,45 @@ module eureka_demod_tb;
     start_case(name);
     ready_mode = READY_RANDOM;
     ready_percent = 60;
+    play_case_exact();
+  endtask
+
+  // Thresholds above the clean levels find nothing. The first part of the case is
+  // played with PREAMBLE_THRESHOLD 0x80, above the 111 to 116 of a clean preamble,
+  // and ZB_THRESHOLD 0x7D, above the 248 of a clean symbol. Then the whole case
+  // follows with its own thresholds, a few steps below those levels.
+  task automatic run_thresholds;
+    localparam int ABOVE_TO = 17_600;        // past the last access address and SFD
+    watchdog_ns = 3_000_000.0;
+    start_case("thresholds");
+    reg_write(REG_PREAMBLE_THRESHOLD, 32'h80);
+    reg_write(REG_ZB_THRESHOLD, 32'h7D);
+    wait_settled(20_000.0);
+    ready_mode = READY_ALWAYS;
+    start_bus(ABOVE_TO);
+    wait (!bus_playing);
+    #20_000.0;
+    take_snapshot();
+    note($sformatf("above the clean levels: %0d access addresses, %0d SFDs, %0d packet words",
+                   counter[CNT_AA_MATCH], counter[CNT_SFD], words_seen));
+    if (counter[CNT_AA_MATCH] != 0 || counter[CNT_SFD] != 0 || words_seen != 0)
+      fail("thresholds above the clean preamble and symbol levels still find packets");
+
+    write_config(1);
+    wait_settled(20_000.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    play_case_exact();
+  endtask
+
+  // A 255-byte S=8 packet at +50 ppm and one at -50 ppm of symbol clock error,
+  // which decode only when each slot tracks its symbol timing. The case is about
+  // 11.4 ms long, so the run stays out of the sign-off list.
+  task automatic run_drift;
+    watchdog_ns = 14_000_000.0;
+    start_case("drift");
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
     play_case_exact();
   endtask
 
@@ -1862,6 +1797,37 @@ module eureka_demod_tb;
       check_register_file(model, {"after the ", domain_name(d), " reset"});
     end
 
+    note("spare stream and unknown tags while clk_fe is in reset");
+    // Words with tag 11 are dropped before the sample FIFO and counted nowhere. Tags
+    // 0 to 10 count as overflow while the clk_fe side holds the FIFO in reset, and
+    // tags 12 to 15 as dropped tags. The words are sent well inside the reset.
+    begin
+      logic [31:0] overflow_before;
+      logic [31:0] tag_drop_before;
+      realtime     start;
+      take_snapshot();
+      overflow_before = counter[CNT_OVERFLOW];
+      tag_drop_before = counter[CNT_TAG_DROP];
+      start = $realtime;
+      assert_reset(FE);
+      #(10.0 * SMP_PERIOD);
+      send_words(4'd11, 36);
+      send_words(4'd13, 5);
+      send_words(4'd3, 12);
+      send_words(4'd9, 12);
+      send_words(4'd11, 12);
+      #(10.0 * SMP_PERIOD);
+      release_reset(FE);
+      record_reset(FE, start);
+      wait_settled(20_000.0);
+      take_snapshot();
+      if (counter[CNT_OVERFLOW] != overflow_before + 24)
+        fail($sformatf("CNT_OVERFLOW rose by %0d over a clk_fe reset with 24 words of tags 3 and 9 and 48 of tag 11",
+                       counter[CNT_OVERFLOW] - overflow_before));
+      if (counter[CNT_TAG_DROP] != tag_drop_before + 5)
+        fail($sformatf("CNT_TAG_DROP rose by %0d for 5 words with tag 13", counter[CNT_TAG_DROP] - tag_drop_before));
+    end
+
     note("hclk reset");
     // one more snapshot, so the request toggles stand at their other level when hresetn comes
     take_snapshot();
@@ -1899,7 +1865,8 @@ module eureka_demod_tb;
       "rates": run_case("rates");
       "lengths": run_case("lengths");
       "replay": run_case("replay");
-      "thresholds": run_case("thresholds");
+      "thresholds": run_thresholds();
+      "drift": run_drift();
       "backpressure": run_backpressure();
       "reset_each": run_reset_each();
       "reset_all": run_reset_all();

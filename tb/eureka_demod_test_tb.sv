@@ -2,14 +2,6 @@
 
 module eureka_demod_test_tb;
 
-  // CLOCK PERIODS
-  localparam realtime SMP_PERIOD = 20.833;
-  localparam realtime FE_PERIOD = 5.208;
-  localparam realtime TRL_PERIOD = 6.944;
-  localparam realtime H_PERIOD = 15.625;
-  localparam realtime SCAN_PERIOD = 40.0;
-  localparam realtime RESET_NS = 100.0;
-
   // REGISTERS
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -23,142 +15,22 @@ module eureka_demod_test_tb;
   localparam logic [11:0] REG_CNT_OVERFLOW = 12'h0A8;
   localparam logic [11:0] REG_SLOT_BUSY = 12'h0AC;
 
-  // DUT PORTS
-  logic        clk_smp = 1'b0;
-  logic        clk_fe = 1'b0;
-  logic        clk_trl = 1'b0;
-  logic        hclk = 1'b0;
-  logic        scan_clk = 1'b0;
-  logic        smp_rst_n = 1'b0;
-  logic        fe_rst_n = 1'b0;
-  logic        trl_rst_n = 1'b0;
-  logic        hresetn = 1'b0;
-  logic [9:0]  smp_i = '0;
-  logic [9:0]  smp_q = '0;
-  logic [3:0]  smp_tag = '0;
-  logic        smp_valid = 1'b0;
-  logic        hsel = 1'b0;
-  logic [11:0] haddr = '0;
-  logic [1:0]  htrans = 2'b00;
-  logic        hwrite = 1'b0;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
-  logic        hready = 1'b1;
-  logic [31:0] hrdata;
-  logic        hreadyout;
-  logic        hresp;
-  logic [31:0] pkt_data;
-  logic [4:0]  pkt_ctx;
-  logic        pkt_last;
-  logic        pkt_valid;
-  logic        pkt_ready = 1'b1;
-  logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [7:0]  scan_in = '0;
-  logic [1:0]  test_fe_pulses = 2'b00;
-  logic [1:0]  test_trl_pulses = 2'b00;
-  logic [7:0]  scan_out;
-
-  eureka_demod dut (
-    .clk_smp(clk_smp),
-    .smp_rst_n(smp_rst_n),
-    .smp_i(smp_i),
-    .smp_q(smp_q),
-    .smp_tag(smp_tag),
-    .smp_valid(smp_valid),
-    .clk_fe(clk_fe),
-    .fe_rst_n(fe_rst_n),
-    .clk_trl(clk_trl),
-    .trl_rst_n(trl_rst_n),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hwdata(hwdata),
-    .hready(hready),
-    .hrdata(hrdata),
-    .hreadyout(hreadyout),
-    .hresp(hresp),
-    .pkt_data(pkt_data),
-    .pkt_ctx(pkt_ctx),
-    .pkt_last(pkt_last),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .scan_clk(scan_clk),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .test_fe_pulses(test_fe_pulses),
-    .test_trl_pulses(test_trl_pulses),
-    .scan_out(scan_out)
-  );
-
   // RUN STATE
-  string test_name = "capture";
-  int    errors = 0;
-  bit    judge = 1'b0;
+  string   test_name = "capture";
+  int      errors = 0;
+  bit      judge = 1'b0;
+  realtime watchdog_ns = 2_000_000.0;
+
+  localparam bit RESETS_AT_START = 1'b0;
+  localparam bit READY_AT_START = 1'b1;
+
+  `include "eureka_demod_ports.svh"
 
   function automatic void fail(input string message);
     errors++;
     if (errors <= 30)
       $display("[%0.3f ns] ERROR %s", $realtime, message);
   endfunction
-
-  function automatic void note(input string message);
-    $display("[%0.3f ns] %s", $realtime, message);
-  endfunction
-
-  function automatic int unsigned random_range(input int unsigned low, input int unsigned high);
-    return low + ($urandom % (high - low + 1));
-  endfunction
-
-  // RADIO CLOCKS AND HCLK
-  // clk_fe is exactly four times clk_smp; scan_clk is driven by the runs
-  // themselves, so it is low whenever scan_en or test_mode changes.
-  bit      clocks_run = 1'b0;
-  realtime smp_phase = 0.0;
-  realtime fe_phase = 0.0;
-  realtime trl_phase = 0.0;
-  realtime h_phase = 0.0;
-
-  initial begin
-    wait (clocks_run);
-    #(smp_phase);
-    forever #(SMP_PERIOD / 2.0) clk_smp = ~clk_smp;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(fe_phase);
-    forever #(FE_PERIOD / 2.0) clk_fe = ~clk_fe;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(trl_phase);
-    forever #(TRL_PERIOD / 2.0) clk_trl = ~clk_trl;
-  end
-
-  initial begin
-    wait (clocks_run);
-    #(h_phase);
-    forever #(H_PERIOD / 2.0) hclk = ~hclk;
-  end
-
-  // WATCHDOG
-  realtime watchdog_ns = 2_000_000.0;
-
-  initial begin
-    wait (clocks_run);
-    while ($realtime < watchdog_ns)
-      #(watchdog_ns - $realtime + 1.0);
-    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
-    $display("BENCH FAIL");
-    $finish;
-  end
 
   // PORT RULES
   // The slave answers OKAY with no wait state in every mode, and scan_out stays
@@ -170,14 +42,23 @@ module eureka_demod_test_tb;
       fail($sformatf("scan_out is %02h with test_mode low", scan_out));
   end
 
+  // In test mode the packet port runs on scan_clk.
   int words_seen = 0;
 
+  function automatic void count_word;
+    words_seen++;
+    if (words_seen <= 4)
+      note($sformatf("packet word %08h on context %0d", pkt_data, pkt_ctx));
+  endfunction
+
   always @(posedge hclk) begin
-    if (judge && !test_mode && pkt_valid === 1'b1 && pkt_ready) begin
-      words_seen++;
-      if (words_seen <= 4)
-        note($sformatf("packet word %08h on context %0d", pkt_data, pkt_ctx));
-    end
+    if (judge && !test_mode && pkt_valid === 1'b1 && pkt_ready)
+      count_word();
+  end
+
+  always @(posedge scan_clk) begin
+    if (judge && test_mode && pkt_valid === 1'b1 && pkt_ready)
+      count_word();
   end
 
   // AHB-LITE MASTER
@@ -257,10 +138,7 @@ module eureka_demod_test_tb;
 
   // POWER-UP AND MODE CHANGES
   task automatic power_up;
-    smp_phase = real'(random_range(0, 20_000)) / 1000.0;
-    fe_phase = real'(random_range(0, 5_000)) / 1000.0;
-    trl_phase = real'(random_range(0, 6_900)) / 1000.0;
-    h_phase = real'(random_range(0, 15_000)) / 1000.0;
+    pick_clock_phases();
     clocks_run = 1'b1;
     #(2.0 * RESET_NS);
     judge = 1'b1;
@@ -378,9 +256,25 @@ module eureka_demod_test_tb;
   endtask
 
   // CAPTURE RUN
+  // With only tag 8 enabled, the empty 802.15.4 packet of the lengths case passes
+  // the packet port first, so the pointers of the FIFO into hclk stand away from
+  // zero when the test-mode resets clear both of its sides. No word may follow it.
+  localparam int FIRST_PACKET_TO = 13_400;   // bus lines past the end of that packet
+
   task automatic run_capture;
-    watchdog_ns = 200_000.0;
+    int packet_words;
+    watchdog_ns = 1_000_000.0;
     power_up();
+
+    note("one packet through the packet port");
+    reg_write(REG_CTRL, 32'h0000_0100);
+    wait_loaded(8, "802.15.4 stream 8 alone");
+    load_bus("lengths");
+    play_until(FIRST_PACKET_TO);
+    bus_cycles(400);
+    packet_words = words_seen;
+    if (packet_words != 2)
+      fail($sformatf("the empty 802.15.4 packet gave %0d words, expected a header and a status word", packet_words));
 
     note("functional mode with scan_en and the pulse counts toggling");
     fork
@@ -448,6 +342,9 @@ module eureka_demod_test_tb;
     wait_loaded(8, "clk_fe load after test mode");
     reg_write(REG_CRC_INIT, 32'h0055_5555);
     wait_loaded(8, "clk_trl load after test mode");
+    bus_cycles(40);
+    if (words_seen != packet_words)
+      fail($sformatf("%0d packet words after the resets in test mode, with no traffic", words_seen - packet_words));
   endtask
 
   // SAMPLE BUS

@@ -73,6 +73,26 @@ def case_thresholds(preamble, zb):
     return case, [(REG_PREAMBLE_THRESHOLD, preamble), (REG_ZB_THRESHOLD, zb)]
 
 
+DRIFT_PPM = 50.0
+
+
+def case_drift():
+    # Only the two streams that carry the packets go on the bus, each word followed
+    # by three idle cycles, so each stream's samples are 8 words apart, the closest
+    # that the bus allows.
+    rng = np.random.default_rng(808)
+    config = Config()
+    ble = [BlePacket(stream, LEAD_IN + stream, True, random_pdu(rng, 255), ppm=ppm)
+           for stream, ppm in enumerate((DRIFT_PPM, -DRIFT_PPM))]
+    case = Case("drift", config, 0, ble, [], offsets=stream_offsets(rng), seed=88, tags=[0, 1], idle=3)
+    case.notes += [
+        f"Stream 0 sends a 255-byte S=8 packet whose symbol clock runs {DRIFT_PPM:.0f} ppm fast, stream 1 "
+        f"one whose clock runs {DRIFT_PPM:.0f} ppm slow. By TERM2 each has moved 3.4 samples against "
+        "the timing that its preamble gave.",
+    ]
+    return case
+
+
 def add_writes(folder, writes):
     """Append register writes to config.hex, ahead of its end mark."""
     path = folder / "config.hex"
@@ -105,8 +125,8 @@ def write(case, folder, writes=()):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write and check the replay and thresholds cases.")
-    parser.add_argument("cases", nargs="*", default=["replay", "thresholds"])
+    parser = argparse.ArgumentParser(description="Write and check the replay, thresholds and drift cases.")
+    parser.add_argument("cases", nargs="*", default=["replay", "thresholds", "drift"])
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--delays", type=int, nargs=3, help="block-1 end of streams 1 to 3 after TERM2, in samples")
     parser.add_argument("--thresholds", type=lambda text: int(text, 0), nargs=2,
@@ -122,6 +142,8 @@ def main():
     if "thresholds" in arguments.cases:
         case, writes = case_thresholds(*arguments.thresholds)
         failed |= write(case, arguments.out / "thresholds", writes)
+    if "drift" in arguments.cases:
+        failed |= write(case_drift(), arguments.out / "drift")
     return 1 if failed else 0
 
 
