@@ -82,11 +82,11 @@ export SETUP_SLACK_MARGIN = 0.02
 # -1.22 ns on global-route parasitics, from weak drivers on long wires.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# More congestion passes than the stock 30. Any overflow that is left goes to
-# the detailed router rather than stopping the run, and the overflow figure is
-# read from the log before detailed routing is judged.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -allow_congestion -verbose
+# Run 11 ended global routing with 112 track crossings of overflow at the
+# junction of the path-metric band and at u_pm1's pins. The overflow that is
+# left goes to the detailed router rather than stopping the run, and its figure
+# is read from the log before detailed routing is judged.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
