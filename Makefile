@@ -99,9 +99,14 @@ layout-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
 
 # OWN CHECKS
-.PHONY: controller-sim four-state scan-shift clock-report
+.PHONY: controller-sim long-packet four-state scan-shift clock-report
 controller-sim:
 	bash scripts/run_clock_controller_sim.sh
+
+# The bench's drift run simulates about 11 ms, so it stays out of the sign-off
+# bench list, whose runs every mutant repeats.
+long-packet:
+	BUILD_DIR=$(BUILD)/long_packet bash scripts/run_long_packet.sh
 
 clock-report:
 	BUILD_DIR=$(BUILD)/clock_report bash scripts/clock_report.sh $(RESULTS)/4_cts.odb
