@@ -17,21 +17,31 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # UTILIZATION
-# Cells with scan flops plus macros over the core, before any repair buffer.
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match *fill* [$master getName]]} {
-    continue
+# The starting figure: synthesized cells with scan flops, taps and macros over
+# the core, read from the floorplan database. Timing-driven global placement
+# keeps its own buffers (80,000 um2 in run 11), so the placed figure is only
+# reported.
+proc cell_area_of {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match *fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  return $area
 }
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(START_DATABASE)
+set start_area [cell_area_of [[$start_db getChip] getBlock]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set utilization [expr {100.0 * $start_area / $core_area}]
+set placed [expr {100.0 * [cell_area_of $block] / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "utilization %.1f%%, aspect %.2f" $utilization $aspect]
+puts [format "starting utilization %.1f%%, placed %.1f%%, aspect %.2f" $utilization $placed $aspect]
 if {abs($utilization - 53.0) > 2.0} {
-  fail [format "utilization %.1f%% is not 53%% +- 2" $utilization]
+  fail [format "starting utilization %.1f%% is not 53%% +- 2" $utilization]
 }
 if {abs($aspect - 1.4) > 0.02} {
   fail [format "aspect %.2f is not 1.4" $aspect]

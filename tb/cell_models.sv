@@ -1,0 +1,30 @@
+// Behavioural models of the two kit cells that the RTL wrappers instantiate, for Verilator runs outside sign-off.
+module sg13g2_mux2_2 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
