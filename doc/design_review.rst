@@ -308,10 +308,12 @@ does, gets the same review before it lands.
      - Early/late tracking in each slot, built in aacb0de. A slot counts
        sign changes off the symbol boundary and, at +16 or -16, drops a
        sample or ends a step one position early (specification, Trellis).
-     - the S2 test plan case, still to be added to the testbench
-     - built. In scratch runs of the RTL, 255-byte packets decoded exactly at
-       S=8 (+50, -50, 0 and +100 ppm) and S=2 (+50 and -50 ppm), and every
-       bench run passes. The bench case is still to come
+     - bench run ``drift`` (``make long-packet``), the S2 test plan case
+     - done. ``drift`` decodes its 255-byte S=8 packets at +50 and -50 ppm
+       exactly on the frozen RTL. On the RTL before the closure changes it
+       fails, with data word 54 of the +50 ppm packet wrong and ``crc_ok`` 0.
+       Scratch runs also decoded S=8 at 0 and +100 ppm and S=2 at +50 and
+       -50 ppm
    * - C9
      - The discriminator's 16-bit offset accumulator wraps for a mean input
        beyond about 31 LSB, so a large carrier offset makes the offset
@@ -320,9 +322,11 @@ does, gets the same review before it lands.
      - The accumulator saturates at -32,256 and +32,255, which holds the
        offset between -31 and +31 LSB (specification, Discriminator). Built
        in aacb0de.
-     - a bench case with a constant mean beyond 31 LSB, still to be added to
-       the testbench
-     - built, and every bench run passes. The bench case is still to come
+     - stream 5 of the saturate case, played whole by bench run ``saturate``
+     - done. After 320 symbols at 48.5 LSB hold the accumulator at its
+       limit, the packet at a mean of 32.5 LSB decodes exactly on the frozen
+       RTL. On the RTL before the closure changes the accumulator wraps and
+       the packet is lost
    * - C10
      - Stream 11, the spare, is discriminated but nothing reads its result,
        so its history and offset cells serve no function.
@@ -331,12 +335,15 @@ does, gets the same review before it lands.
        discriminator. Built in aacb0de: ``u_smp`` drops tag 11 in its
        register stage without counting it, and the discriminator keeps
        eleven histories and accumulators behind 22 clock gates.
-     - a bench case with a packet on tag 11, still to be added to the
-       testbench, and the synthesized cell count
-     - built. Every case carries noise on tag 11, and every bench run passes
-       with it dropped. Run 11's synthesis gives 60,656 standard cells. The
-       saving alone was not measured, because the same freeze added the
-       tracking
+     - the packet on tag 11 in bench run ``saturate``, the tag-11 words
+       during a ``clk_fe`` reset in bench run ``regs``, and the synthesized
+       cell count
+     - done. The tag-11 packet gives no word and no count, and in ``regs``
+       ``CNT_OVERFLOW`` rises by 24 for the words of tags 3 and 9 alone. On
+       the RTL before the closure changes ``regs`` fails with a rise of 72,
+       because the 48 spare words were counted too. Run 11's synthesis gives
+       60,656 standard cells. The saving alone was not measured, because the
+       same freeze added the tracking
    * - C11
      - The workload gives each BLE stream one long S=2 packet, so slot
        release and reallocation are not in ``slot_cycles_per_bit``.
@@ -344,7 +351,13 @@ does, gets the same review before it lands.
      - The workload is rebuilt with back-to-back S=2 packets on all eight BLE
        streams and the three 802.15.4 streams busy.
      - bench run ``workload`` (``slot_cycles_per_bit``, ``busy_slots``)
-     - open
+     - done. The workload has 16 BLE and 6 802.15.4 packets over 1,826 us,
+       and each of slots 0 to 7 is released and allocated again inside the
+       steady spans of the other four. It gives ``slot_cycles_per_bit`` 288.0
+       (288.02 to 288.14 per context over 352 to 384 steady bits) and
+       ``busy_slots`` 8, in a window from about 1,045 us to 1,222 us. The
+       nine bench runs now take 79 s on a loaded machine against the 40 s
+       aim
    * - C12
      - The mutants check catches 23 of 30 against a bar of 26 (control 15 of
        20, bar 14).
@@ -353,7 +366,12 @@ does, gets the same review before it lands.
        port test can catch stays listed with its reason. The design is not
        changed for a mutant.
      - ``mutants`` check
-     - open
+     - open. 25 of 30 against 26, and 18 of 20 in control against 14. The
+       new cases catch mutants 29 (the play above the thresholds), 92
+       (``capture``), 101 and 108 (``workload``). No port test can catch
+       the survivors 4, 8, 16, 18 and 28, or 93 and 109 in control, and the
+       specification (Verification, Testbench) gives each reason. The miss
+       stays in ``signoff/pending``
    * - C13
      - The layout picture draws every standard cell in one colour, so the
        floorplan cannot be judged against the data flow.

@@ -1312,14 +1312,21 @@ port from ``pkt_ctx``:
   first data word to the last steady word. Later words come out of the final
   traceback at once and are left out.
 - Measurement window: the intersection of the steady spans of the first exact
-  S=2 packet of each BLE stream, about 528 us to 1,031 us in the workload.
+  S=2 packet with a steady span on each BLE stream. A packet needs at least 9
+  bytes for one, so the workload's short packets are passed over and its long
+  ones set the window, about 1,045 us to 1,222 us of the run.
   ``window_start_ns`` and ``window_end_ns`` are printed for the power window.
 - ``busy_slots``: BLE contexts whose steady span covers the whole window.
   Goal at least 8.
 - ``slot_cycles_per_bit``: for each busy context, the time from its first to
   its last steady word over the 32 bits per word between them, in ``clk_trl``
   periods, averaged and printed with one decimal. Each span must hold at least
-  256 bits (264 to 328 in the workload). Goal at most 288.5.
+  256 bits (352 to 384 in the workload). Goal at most 288.5.
+
+On the frozen RTL the workload gives ``slot_cycles_per_bit`` 288.0 and
+``busy_slots`` 8. The eight contexts run at 288.02 to 288.14 cycles per bit,
+and each of slots 0 to 7 is released and allocated again inside the steady
+spans of the other four, so the figure includes that work.
 
 Timing of the critical stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1889,11 +1896,16 @@ Stimulus conventions:
      - traffic
      - contents
    * - ``workload``
-     - 1,182 us
-     - all eight BLE streams receive one S=2 packet (36 to 42 payload bytes)
-       started within 16 us, and the three 802.15.4 streams carry seven packets
-       back to back. All eight BLE streams are in block 2 together for 325 bits
-       (bus lines 19,116 to 50,376), which is the measurement window
+     - 1,826 us
+     - every BLE stream receives two S=2 packets back to back, one of 48 to 53
+       payload bytes and one of 0 to 3. Streams 0 to 3 send the long packet
+       first and take slots 0 to 3, and streams 4 to 7 send the short one first
+       and take slots 4 to 7, so each slot is released and allocated again
+       while the other group decodes. The long packets of streams 4 to 7 end
+       within 8 us of each other on one survivor SRAM, with whitened CRCs
+       ending in 1, 0, 1 and 0. The three 802.15.4 streams carry two packets
+       each back to back. All eight long packets are in their steady spans
+       together for 177 us (bus lines 50,088 to 58,572)
    * - ``rates``
      - 1,234 us
      - S=8 and S=2 packets on different streams and in turn on one stream,
@@ -1911,9 +1923,24 @@ Stimulus conventions:
        (``SLOT_BUSY`` = 0xFFFF in a window given in the README), and six more
        requests are dropped
    * - ``saturate``
-     - 891 us
+     - 903 us
      - amplitude 500 without noise, +-40 kHz offsets, whitened payloads of long
-       runs of zeros and ones, 802.15.4 bodies of 0x00, 0xFF and 0x0F
+       runs of zeros and ones, 802.15.4 bodies of 0x00, 0xFF and 0x0F. On
+       stream 5, 320 steady 1 symbols (48.5 LSB) drive the offset accumulator
+       to its limit, and an S=2 packet at 507.8 kHz (a mean of 32.5 LSB,
+       beyond the offset limit) follows in the same burst. Tag 11 carries an
+       S=2 packet of 20 payload bytes
+   * - ``drift``
+     - 17.1 ms, played in 11.4 ms
+     - a 255-byte S=8 packet on stream 0 with a symbol clock error of
+       +50 ppm and one on stream 1 at -50 ppm, each 3.4 samples off its
+       preamble timing by TERM2. Only tags 0 and 1 are on the bus, and the
+       README line ``Idle cycles after each word: 3`` makes the bench follow
+       each word with three idle cycles. A stream's samples then come 8
+       ``clk_smp`` cycles apart, the closest that the bus rule allows
+
+``tests/cases/make_bench_cases.py`` writes the replay, thresholds and drift
+cases from the same model and checks them with the same receiver.
 
 The stress case is built so that every word is known. Each stream sends one
 S=8 coded bit stream. The weak packet (amplitude 160) opens it, and its
@@ -1936,8 +1963,6 @@ Known limits of the stimulus:
 - PHR lengths 0 and 1 are not generated.
 - The model receiver uses known timing, so ``PREAMBLE_THRESHOLD`` and
   ``ZB_THRESHOLD`` are not exercised by the model.
-- The workload carries one BLE packet per stream, because a stream delivers
-  no words for about 0.4 ms between packets and a window cannot span two.
 
 Testbench
 ~~~~~~~~~
@@ -2002,26 +2027,36 @@ every packet open at the port must be closed within 3 us of the release.
    * - run
      - stimulus and checks
    * - ``workload``
-     - the workload case whole. Every packet and counter, and the two
-       figures of the budget section, which also give the activity for power
+     - the workload case whole with ``pkt_ready`` always high. Every packet
+       and counter, and the figures of the throughput budget, whose window
+       also gives the activity for power
    * - ``stress``
      - the stress case whole. Both nested packets of each stream,
        ``SLOT_BUSY`` = 0xFFFF in a snapshot in the middle of the README
        window, ``CNT_SLOT_DROP`` = 6
    * - ``saturate``
-     - the saturate case whole, at full amplitude with long runs. An
-       assertion in the design checks that no compared pair of candidates
-       differs by 512 or more
+     - the saturate case whole, at full amplitude with long runs. Stream 5's
+       packet beyond the offset limit must be exact, and the packet on tag 11
+       must give no word and no count. An assertion in the design checks that
+       no compared pair of candidates differs by 512 or more
    * - ``replay``
      - the replay case whole. Three packets end FEC block 1 zero, one and
        two samples after the TERM2 of a packet on the same survivor SRAM, so
        their coding indicators wait for its final traceback and up to three
        block-2 samples a slot are held and replayed. Every packet exact
    * - ``thresholds``
-     - the thresholds case whole, with ``PREAMBLE_THRESHOLD`` 0x6C and
-       ``ZB_THRESHOLD`` 0x76, 4 to 6 steps below the levels at which packets
-       are lost (0x74 and 0x7C), BLE packets starting on each of the four
-       sample phases. Every packet exact
+     - the thresholds case to bus line 17,600, past its last access address
+       and SFD, with ``PREAMBLE_THRESHOLD`` 0x80 and ``ZB_THRESHOLD`` 0x7D,
+       just above a clean preamble (``Q`` of 111 to 116) and a clean symbol
+       (a score of 248 against 250). No access address, SFD or packet word
+       may appear. Then the case whole with its own 0x68 and 0x76, below
+       those levels, BLE packets starting on each of the four sample phases.
+       Every packet exact
+   * - ``drift``
+     - the drift case whole. Both 255-byte packets exact. The run simulates
+       11.4 ms and stays out of the sign-off list, whose runs every mutant
+       repeats. ``make long-packet`` runs it, and so do the own checks of
+       ``make signoff``
    * - ``backpressure``
      - the lengths case to bus line 28,000, with ``pkt_ready`` low from line
        8,000 to 26,500. Each packet is exact, truncated (header, a prefix of
@@ -2055,40 +2090,112 @@ every packet open at the port must be closed within 3 us of the release.
        load, three back-to-back writes, ``SNAPSHOT`` rules, each domain reset
        alone in ``STATUS[4:2]`` with a snapshot skipping it, ``hresetn`` with
        accesses in its first three edges and ``STATUS[1]`` low for 16 cycles
-       after it
+       after it. Then a ``clk_fe`` reset during which 48 words of tag 11, 5 of
+       tag 13 and 24 of tags 3 and 9 arrive. ``CNT_OVERFLOW`` must rise by
+       exactly 24 and ``CNT_TAG_DROP`` by 5, so spare words count nowhere
 
 A second bench of the same top (``tb/eureka_demod_test_tb.sv``) runs at RTL
-only, because the RTL has no scan path. ``capture`` loads pulse counts 0 to 3
-into both controllers, shifts on ``scan_clk`` and checks that the reset pins
-act directly in test mode. ``fifo_full`` holds ``clk_trl`` in capture until
-the FIFO into ``clk_trl`` fills, and a slot request must then be dropped and
-counted. Its ``func_scan_en`` run, which toggles ``scan_en`` with
-``test_mode`` low, fails because the unit clock gates open, and is not in the
-run list.
+only, because the RTL has no scan path. Both benches take their clocks, ports,
+watchdog and helpers from ``tb/eureka_demod_ports.svh``. The second bench has
+two runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - stimulus and checks
+   * - ``capture``
+     - one empty 802.15.4 packet of the lengths case with stream 8 alone
+       enabled (``CTRL`` = 0x100), which must give a header and a status
+       word and leaves the pointers of the FIFO into ``hclk`` away from zero.
+       Then pulse counts 0 to 3 loaded into both controllers, shift on
+       ``scan_clk`` and the reset pins acting directly in test mode. Port
+       words are counted on ``scan_clk`` in test mode, and no word may appear
+       after the test-mode resets
+   * - ``fifo_full``
+     - ``clk_trl`` held in capture until the FIFO into ``clk_trl`` fills. A
+       slot request must then be dropped and counted
+
+Its ``func_scan_en`` run, which toggles ``scan_en`` with ``test_mode`` low,
+fails because the unit clock gates open, and is not in the run list.
 
 ``+test=rates`` and ``+test=lengths`` play those cases alone. They are not in
 the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole.
 
-Every run passes on the current RTL, and the workload gives
-``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8. The seven runs of the
-sign-off list take about 51 s together, above the 40 s aim.
+All nine runs of the sign-off list pass on the frozen RTL, and so do
+``capture``, ``fifo_full`` and ``drift``. The nine runs simulate 9.16 ms
+together and took 79 s on a loaded machine, above the 40 s aim. Before the
+workload was rebuilt they simulated 8.11 ms, and the growth comes from the
+longer workload (643 us) and the play above the thresholds (388 us). We
+found no cut that keeps what the runs cover. ``drift`` alone takes 1 to
+1.5 minutes.
+
+The mutants check draws 30 mutants over all modules and 20 more in control
+logic. The benches catch 25 of the 30, one short of the bar of 26, and 18 of
+the 20 against a bar of 14. The miss is listed in ``signoff/pending``. No test
+through the ports can catch the survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 4
+     - ``u_acq`` takes timing phase 1 where its vote gives 0
+     - The stream locks and decodes one sample late. Its packets still
+       decode exactly, no port shows the sample of the request, and tracking
+       moves the grid back after 16 votes.
+   * - 8
+     - ``u_bmu`` also accumulates the live sample while a buffered one is
+       picked
+     - The extra sums during a hold are overwritten. The rate switch clears
+       the position, the first sample of a step loads its start value, and a
+       hold lasts at most 4 samples. In block 2 it only shifts the grid by one
+       sample. Replay variants whose block 1 ends 3 to 17 samples after TERM2
+       all pass with it.
+   * - 16
+     - second stage of the ``clk_trl`` reset synchronizer in ``u_trl2h``
+       stuck at 1
+     - Only ``u_h_in_reset`` loses its reset. What ``u_pkt`` does on it clears
+       state that the ``clk_trl`` reset has already cleared, and no header can
+       exist in the 4 cycles after the release.
+   * - 18
+     - snapshot request of the ``clk_smp`` counters not reset
+     - ``domain_alive`` clears it at the first ``hclk`` edge of ``hresetn``.
+       Only an ``hresetn`` shorter than about 78 ns shows it, and the minimum
+       is 100 ns.
+   * - 28
+     - read-count compare of the window traceback in engine 1, bit 0 stuck
+       at 1
+     - Final passes always read an odd count (left + 3, with left 0 or 8
+       modulo 16) and coding-indicator passes read 5, so only windowed passes
+       lose their start state. Their 32 extra steps make the emitted bits
+       independent of it, and this specification fixes no start state.
+   * - 93 (control)
+     - wrong ``abort_reason`` written at allocation in ``u_slot``
+     - Every abort writes its reason in the cycle it rises, and the reason is
+       read only while the abort is set.
+   * - 109 (control)
+     - clock gate of branch-metric bank 7 enabled without ``p2_valid``
+     - The bank rewrites the sum it already holds, or a cancelled sum that
+       the first sample of the next step replaces.
 
 Not checked by the bench:
 
 - scan shift and capture of the whole block and ``scan_out``,
-- the effect of ``PREAMBLE_THRESHOLD`` and ``ZB_THRESHOLD``,
+- the exact ``PREAMBLE_THRESHOLD`` and ``ZB_THRESHOLD`` at which packets
+  start to be lost,
 - the packet FIFO crossing cycle by cycle, since a reset of either side
   clears it and only one point per refill fits the time budget,
 - exact counters in the reset runs before the final clean play, and
   saturation at 0xFFFF,
 - the first samples after ``smp_rst_n`` one by one (the tag-drop count allows
   for them),
-- a fault left by one reset that a later reset of the same domain clears,
-- a 255-byte packet with a symbol clock error (the long-packet case below),
-- a discriminator input whose mean lies beyond the offset limit of +-31 LSB,
-- a packet on the spare stream. Every case carries noise on tag 11, and the
-  counter checks of the whole cases pass with it dropped.
+- a fault left by one reset that a later reset of the same domain clears.
 
 The clock-controller simulation (``scripts/run_clock_controller_sim.sh``)
 builds ``tb/clock_controller_tb.sv`` with Icarus against the controller RTL,
@@ -2144,16 +2251,23 @@ point, the tracked receiver decodes every packet at +50 and -50 ppm. Without
 tracking the floating-point receiver decodes them too when the grid starts
 exactly on the symbol boundary, because the S=8 pattern still gives the right
 sign at 0.85 symbols of drift, and it loses every packet when the grid starts
-one sample off in the direction of the drift. The RTL without tracking is
-weaker: on a case with packets on the symbol grid it lost the +50 ppm packet
-(data wrong from word 55 or 56 of 65) and a +100 ppm one, and kept the -50 ppm
-packet. With tracking it decoded 255-byte packets at S=8 (+50, -50, 0 and
-+100 ppm) and S=2 (+50 and -50 ppm), all exact. These RTL figures come from
-scratch runs, and the case is not yet one of the bench runs.
+one sample off in the direction of the drift.
+
+The bench's ``drift`` run plays this case, and both packets decode exactly
+on the frozen RTL. On the RTL before the closure changes, which has no
+tracking, the +50 ppm packet comes out with data word 54 of 65 wrong and
+``crc_ok`` 0, so the run fails. Earlier scratch runs on cases with packets on
+the symbol grid showed the same: without tracking the RTL lost the +50 ppm
+and +100 ppm packets and kept the -50 ppm one, and with tracking it decoded
+255-byte packets exactly at S=8 (0 and +100 ppm as well) and at S=2 (+50 and
+-50 ppm).
 
 Scripts besides the bench:
 
 - the clock-controller simulation, on the RTL and the final netlist,
+- ``scripts/run_long_packet.sh`` (``make long-packet``), which builds the
+  RTL bench with Verilator, plays ``drift`` and fails unless the run ends
+  with ``BENCH PASS``,
 - ``scripts/run_scan_shift_sim.sh``, which flushes a pattern through all
   eight chains of the placed netlist in Icarus and compares each chain's
   length with the one traced in the netlist. On the placed netlist of an
