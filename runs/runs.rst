@@ -108,6 +108,24 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - not run
      - not read
+   * - run 11
+     - aacb0de (frozen), flow of be8e18e to 45693cb
+     - clock tree; global route stopped (GRT-0232 after repair)
+     - +0.075 after the tree (flow SDC, placement parasitics)
+     - 0.00 after the tree
+     - +0.06 after the tree (flow's figure)
+     - 112 track crossings before repair, then GRT-0232
+     - not run
+     - 1.542 placed with the tree
+   * - ECO on run 6
+     - 3b08cfa
+     - explicit ECO on the routed database
+     - -1.07 (flow SDC, flow extraction; -1.71 before)
+     - -26.8 (-134.6 before)
+     - -0.017 (-0.105 before)
+     - none
+     - 0 router violations, 0 antenna nets
+     - not read
 
 Records:
 
@@ -120,7 +138,8 @@ Records:
 - ``first_route.rst``: global and detailed routing of run 6
 - ``retiming_after_run6.rst``: the RTL retiming and run 7
 - ``weakest_buffer.rst``: ``sg13g2_buf_1`` out of repair, and the frozen RTL (runs 8 and 9)
-- ``eco_attempts.rst``: the ECO stage on run 6, stopped by the tool four times
+- ``eco_attempts.rst``: the ECO stage on run 6, stopped by the tool four times, then run through as an explicit ECO
 - ``first_signoff.rst``: the whole sign-off run of run 6
 - ``acs_routed_setup.rst``: the add-compare-select stage by stage on run 6, and run 10
+- ``run11.rst``: the frozen RTL through the tree, and global routing that stopped
 - ``signoff.csv``: the main figures of that run, written by ``signoff run --record``

@@ -85,9 +85,14 @@ Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
 
 ## Status
 
-**The design is not signed off.** No whole run has given SIGNOFF PASS yet.
-The RTL is frozen at 15f260d but not routed. The only routed layout, run 6, is
-of the RTL before the freeze, and its misses stand in `signoff/pending`.
+**The design is not signed off.** No whole run has given SIGNOFF PASS. The
+RTL is frozen at aacb0de after the closure changes. Its layout (run 11,
+`runs/run11.rst`) reached the clock tree, where every clock meets 2.7 ns
+except `scan_clk` at the `clk_trl` sinks in `shift` (2.75 ns, placement
+parasitics), and global routing stopped on congestion at the junction of the
+path-metric band. The only routed layout, run 6, is of the RTL before the
+freeze, and its misses stand in `signoff/pending`. The explicit ECO stage now
+runs through on run 6's routed database (`runs/eco_attempts.rst`).
 
 Closed:
 
