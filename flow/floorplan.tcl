@@ -56,7 +56,11 @@ set core_top [expr {$margin_y + $core_height}]
 # MACROS
 set halo 20.0
 set channel 60.0
-set metric_band 110.0
+# The band's west mouth carries the read and write words of u_pm2 and u_pm1
+# (about 270 nets) past the pin registers' own wiring. Run 11's 110 um band
+# overflowed there in global routing; 160 um gives about 480 horizontal tracks
+# after the Metal3 and Metal5 derating.
+set metric_band 160.0
 set survivor_band 80.0
 
 set metric_macros {}
