@@ -1702,13 +1702,19 @@ Data flows west to east.
 - North: ``u_pm0`` and ``u_pm2`` (R0) flush with the north edge, pins facing
   south, with a 60 um channel between them. ``u_pm2`` is flush with the east
   edge.
-- ``u_pm1`` (MX) sits under ``u_pm2``, pins facing north, across a 110 um
-  band that holds the read and write registers of all three path-metric
-  macros. The add-compare-select array sits at the junction of ``u_pm0`` and
+- ``u_pm1`` (MX) sits under ``u_pm2``, pins facing north, across a 160 um
+  band that holds the read and write registers of ``u_pm1`` and ``u_pm2``. The add-compare-select array sits at the junction of ``u_pm0`` and
   ``u_pm2``, where the band is open to the south, and the branch metrics come
   straight up from the BMU. The word crosses the band in cycles of its own
   (Trellis, step pipeline), so the add-compare-select cycle holds only the
   array.
+- The band's width is set by its west mouth, which every read and write bit
+  of ``u_pm1`` and ``u_pm2`` passes on its way to and from the array: 256 data
+  nets plus addresses and controls, about 270. After the global router's
+  derating (half of Metal3, 15% of Metal5) a micron of height gives about
+  three horizontal tracks, so 110 um gave about 330, of which the pin
+  registers' own wiring takes a large share, and run 11 overflowed there by
+  112 crossings. 160 um gives about 480.
 - North-west: the gap west of ``u_pm0`` holds the test pins and the
   ``scan_clk`` trunk. It is what the width leaves, 2,144.64 - 2 x 784.48 -
   60 = 515.7 um for the frozen RTL, and the script stops if it falls under
@@ -1721,7 +1727,7 @@ Data flows west to east.
   facing pairs (even index R0 over odd index MX). Each pair has an 80 um band
   for its two traceback engines, and pairs are 60 um apart.
 - South-east: ``u_pkt``, ``u_trl2h`` and ``u_regs`` against the AHB and
-  packet pins, which take the about 410 um of east edge below the survivor
+  packet pins, which take the about 380 um of east edge below the survivor
   column.
 
 Macros are placed on the 5 nm grid and fixed, so the macro placer skips them.

@@ -70,13 +70,15 @@ other is the flow through global placement with its constraint checks
 (`make place`), `signoff run --early` on the placed database and the
 floorplan rules (`scripts/check_floorplan.sh`).
 
-`make signoff` rebuilds the design from the checkout to GDS, through the ECO
-stage (`make eco`) and the hand-off views (`make views`), then runs `signoff
-run signoff/eureka_demod.toml` (every check, every mode, both corners) and the
-project's own checks on the final netlist (`scripts/own_checks.sh`: scan
+`make signoff` rebuilds the design from the checkout to GDS and the hand-off
+views (`make views`), then runs `signoff run signoff/eureka_demod.toml`
+(every check, every mode, both corners) and the project's own checks on the
+final netlist (`scripts/own_checks.sh`: scan
 shift, four-state and controller simulations, insertion, skew and
 utilization). It takes several hours and runs outside CI. The design is flat,
-so no timing script across partitions is needed.
+so no timing script across partitions is needed. The ECO stage (`make eco`)
+is a separate target on the routed database, and `make signoff` does not
+read its result.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
 `final`, `clock-trial`, `clock-report`, `layout-picture`, `controller-sim`,
