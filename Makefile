@@ -75,7 +75,7 @@ views: final
 .PHONY: signoff own-checks
 signoff: views
 	status=0; \
-	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) --record || status=1; \
 	cp $(BUILD)/signoff/eureka_demod/parasitics/slow_1p08V_125C.spef $(VIEWS)/eureka_demod_slow.spef || status=1; \
 	cp $(BUILD)/signoff/eureka_demod/parasitics/fast_1p32V_m40C.spef $(VIEWS)/eureka_demod_fast.spef || status=1; \
 	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \

@@ -13,7 +13,7 @@ if [ ! -f "$NETLIST" ]; then
 fi
 
 # COMPILE
-if ! compile_netlist_bench four_state_tb tb/four_state_tb.sv "$NETLIST" "$BUILD"; then
+if ! compile_netlist_bench four_state_tb tb/four_state_tb.sv "$NETLIST" "$BUILD" -Itb; then
   echo "FAIL four_state: compile of $NETLIST"
   exit 1
 fi

@@ -85,7 +85,7 @@ cycles=$((longest + 300))
 [ $cycles -lt 2600 ] && cycles=2600
 
 # COMPILE
-if ! compile_netlist_bench scan_shift_tb tb/scan_shift_tb.sv "$NETLIST" "$BUILD"; then
+if ! compile_netlist_bench scan_shift_tb tb/scan_shift_tb.sv "$NETLIST" "$BUILD" -Itb; then
   echo "FAIL scan_shift: compile of $NETLIST"
   exit 1
 fi

@@ -9,7 +9,10 @@
   localparam realtime RESET_NS = 100.0;
 
   // DUT PORTS
-  // The including bench sets RESETS_AT_START and READY_AT_START ahead of this file.
+  // The including bench sets RESETS_AT_START and READY_AT_START ahead of this
+  // file, and defines SCAN_AT_START if it starts in scan mode. test_mode must
+  // not be set later, even at time 0, because its change glitches the netlist's
+  // resets through the test-mode bypass of the reset synchronizers.
   logic        clk_smp = 1'b0;
   logic        clk_fe = 1'b0;
   logic        clk_trl = 1'b0;
@@ -38,8 +41,13 @@
   logic        pkt_last;
   logic        pkt_valid;
   logic        pkt_ready = READY_AT_START;
+`ifdef SCAN_AT_START
+  logic        scan_en = 1'b1;
+  logic        test_mode = 1'b1;
+`else
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
+`endif
   logic [7:0]  scan_in = '0;
   logic [1:0]  test_fe_pulses = 2'b00;
   logic [1:0]  test_trl_pulses = 2'b00;

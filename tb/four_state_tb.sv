@@ -2,69 +2,31 @@
 
 module four_state_tb;
 
-  localparam real SMP_PERIOD = 20.833;
-  localparam real FE_PERIOD  = 5.208;
-  localparam real TRL_PERIOD = 6.944;
-  localparam real H_PERIOD   = 15.625;
-  localparam real RESET_TIME = 100.0;
-  localparam real END_TIME   = 5000.0;
+  localparam real END_TIME = 5000.0;
 
   localparam logic [31:0] ID_VALUE   = 32'h4544_0100;
   localparam logic [31:0] CTRL_RESET = 32'h0000_07FF;
 
-  // CLOCKS AND RESETS
-  logic clk_smp = 1'b0;
-  logic clk_fe  = 1'b0;
-  logic clk_trl = 1'b0;
-  logic hclk    = 1'b0;
+  // RUN STATE
+  string   test_name = "four_state";
+  realtime watchdog_ns = END_TIME + 1000.0;
 
-  always #(SMP_PERIOD / 2) clk_smp = ~clk_smp;
-  always #(FE_PERIOD / 2)  clk_fe  = ~clk_fe;
-  always #(TRL_PERIOD / 2) clk_trl = ~clk_trl;
-  always #(H_PERIOD / 2)   hclk    = ~hclk;
+  localparam bit RESETS_AT_START = 1'b0;
+  localparam bit READY_AT_START = 1'b0;
 
-  logic smp_rst_n = 1'b0;
-  logic fe_rst_n  = 1'b0;
-  logic trl_rst_n = 1'b0;
-  logic hresetn   = 1'b0;
+  `include "eureka_demod_ports.svh"
 
-  // PORTS
-  logic [9:0]  smp_i     = '0;
-  logic [9:0]  smp_q     = '0;
-  logic [3:0]  smp_tag   = '0;
-  logic        smp_valid = 1'b0;
-  logic        hsel      = 1'b0;
-  logic [11:0] haddr     = '0;
-  logic [1:0]  htrans    = '0;
-  logic        hwrite    = 1'b0;
-  logic [2:0]  hsize     = '0;
-  logic [31:0] hwdata    = '0;
-  logic        hready    = 1'b0;
-  logic        pkt_ready = 1'b0;
-  logic        scan_clk  = 1'b0;
-  logic        scan_en   = 1'b0;
-  logic        test_mode = 1'b0;
-  logic [7:0]  scan_in   = '0;
-  logic [1:0]  test_fe_pulses  = '0;
-  logic [1:0]  test_trl_pulses = '0;
+  function automatic void fail(input string message);
+    $display("FAIL %s", message);
+  endfunction
 
-  wire [31:0] hrdata;
-  wire        hreadyout;
-  wire        hresp;
-  wire [31:0] pkt_data;
-  wire [4:0]  pkt_ctx;
-  wire        pkt_last;
-  wire        pkt_valid;
-  wire [7:0]  scan_out;
-
-  eureka_demod dut (
-    .clk_smp, .smp_rst_n, .smp_i, .smp_q, .smp_tag, .smp_valid,
-    .clk_fe, .fe_rst_n, .clk_trl, .trl_rst_n,
-    .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready,
-    .hrdata, .hreadyout, .hresp,
-    .pkt_data, .pkt_ctx, .pkt_last, .pkt_valid, .pkt_ready,
-    .scan_clk, .scan_en, .test_mode, .scan_in, .test_fe_pulses, .test_trl_pulses, .scan_out
-  );
+  // The clocks start at time 0 with no phase offset. hready and hsize start
+  // low while the resets are held.
+  initial begin
+    hready = 1'b0;
+    hsize = '0;
+    clocks_run = 1'b1;
+  end
 
   // UNKNOWN MONITOR
   localparam int WATCHED = 8;
@@ -95,7 +57,7 @@ module four_state_tb;
   // or a constant, so no instant may show an unknown bit.
   initial begin
     for (int index = 0; index < WATCHED; index++) unknown_count[index] = 0;
-    #(RESET_TIME);
+    #(RESET_NS);
     while ($realtime < END_TIME) begin
       samples++;
       if ($isunknown(hreadyout)) note_unknown(0, 32'(hreadyout));
@@ -169,7 +131,7 @@ module four_state_tb;
 
   // SEQUENCE
   initial begin
-    #(RESET_TIME);
+    #(RESET_NS);
     smp_rst_n = 1'b1;
     fe_rst_n  = 1'b1;
     trl_rst_n = 1'b1;
@@ -206,7 +168,7 @@ module four_state_tb;
       end
     end
     if (unknowns == 0) begin
-      $display("PASS outputs known from %0.0f ns to %0.0f ns (%0d samples)", RESET_TIME, END_TIME, samples);
+      $display("PASS outputs known from %0.0f ns to %0.0f ns (%0d samples)", RESET_NS, END_TIME, samples);
     end
     if (read_errors == 0) begin
       $display("PASS %0d register reads known", reads);

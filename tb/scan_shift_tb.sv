@@ -2,56 +2,26 @@
 
 module scan_shift_tb;
 
-  localparam real SCAN_PERIOD = 40.0;
-  localparam int  CHAINS      = 8;
-  localparam int  MAX_CYCLES  = 8192;
-  localparam int  MIN_COMPARE = 64;  // cycles of pattern compared after the flush, at least
+  localparam int CHAINS      = 8;
+  localparam int MAX_CYCLES  = 8192;
+  localparam int MIN_COMPARE = 64;  // cycles of pattern compared after the flush, at least
 
-  // PORTS
-  logic        clk_smp   = 1'b0;
-  logic        clk_fe    = 1'b0;
-  logic        clk_trl   = 1'b0;
-  logic        hclk      = 1'b0;
-  logic        smp_rst_n = 1'b1;
-  logic        fe_rst_n  = 1'b1;
-  logic        trl_rst_n = 1'b1;
-  logic        hresetn   = 1'b1;
-  logic [9:0]  smp_i     = '0;
-  logic [9:0]  smp_q     = '0;
-  logic [3:0]  smp_tag   = '0;
-  logic        smp_valid = 1'b0;
-  logic        hsel      = 1'b0;
-  logic [11:0] haddr     = '0;
-  logic [1:0]  htrans    = '0;
-  logic        hwrite    = 1'b0;
-  logic [2:0]  hsize     = '0;
-  logic [31:0] hwdata    = '0;
-  logic        hready    = 1'b1;
-  logic        pkt_ready = 1'b0;
-  logic        scan_clk  = 1'b0;
-  logic        scan_en   = 1'b1;
-  logic        test_mode = 1'b1;
-  logic [7:0]  scan_in   = '0;
-  logic [1:0]  test_fe_pulses  = '0;
-  logic [1:0]  test_trl_pulses = '0;
+  // The header's watchdog arms only with the radio clocks, which stay stopped
+  // in this bench, so these two are never read.
+  string   test_name = "scan_shift";
+  realtime watchdog_ns = 0.0;
 
-  wire [31:0] hrdata;
-  wire        hreadyout;
-  wire        hresp;
-  wire [31:0] pkt_data;
-  wire [4:0]  pkt_ctx;
-  wire        pkt_last;
-  wire        pkt_valid;
-  wire [7:0]  scan_out;
+  localparam bit RESETS_AT_START = 1'b1;
+  localparam bit READY_AT_START = 1'b0;
+`define SCAN_AT_START
 
-  eureka_demod dut (
-    .clk_smp, .smp_rst_n, .smp_i, .smp_q, .smp_tag, .smp_valid,
-    .clk_fe, .fe_rst_n, .clk_trl, .trl_rst_n,
-    .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hready,
-    .hrdata, .hreadyout, .hresp,
-    .pkt_data, .pkt_ctx, .pkt_last, .pkt_valid, .pkt_ready,
-    .scan_clk, .scan_en, .test_mode, .scan_in, .test_fe_pulses, .test_trl_pulses, .scan_out
-  );
+  `include "eureka_demod_ports.svh"
+
+  function automatic void fail(input string message);
+    $display("FAIL %s", message);
+  endfunction
+
+  initial hsize = '0;
 
   // PATTERN
   // A single one followed by seven zeros marks the head of the pattern, so the
@@ -105,13 +75,13 @@ module scan_shift_tb;
         if (observed[cycle][chain] === 1'b1) length = cycle;
       end
       if (length < 0) begin
-        $display("FAIL chain %0d: marker never reached scan_out[%0d] in %0d cycles", chain, chain, cycles);
+        fail($sformatf("chain %0d: marker never reached scan_out[%0d] in %0d cycles", chain, chain, cycles));
         failed_chains++;
         continue;
       end
       if (cycles - length < MIN_COMPARE) begin
-        $display("FAIL chain %0d: %0d flops leaves only %0d cycles to compare, raise +cycles",
-                 chain, length, cycles - length);
+        fail($sformatf("chain %0d: %0d flops leaves only %0d cycles to compare, raise +cycles",
+                       chain, length, cycles - length));
         failed_chains++;
         continue;
       end
@@ -122,8 +92,8 @@ module scan_shift_tb;
         if (value !== pattern(chain, cycle - length) && first_bad < 0) first_bad = cycle;
       end
       if (unknowns != 0 || mismatches != 0) begin
-        $display("FAIL chain %0d: %0d flops, %0d mismatches and %0d unknowns after the flush, first at cycle %0d",
-                 chain, length, mismatches, unknowns, first_bad);
+        fail($sformatf("chain %0d: %0d flops, %0d mismatches and %0d unknowns after the flush, first at cycle %0d",
+                       chain, length, mismatches, unknowns, first_bad));
         failed_chains++;
       end else begin
         $display("PASS chain %0d: %0d flops, pattern matched over %0d cycles", chain, length, cycles - length);
