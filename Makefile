@@ -46,6 +46,17 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_plan.tcl flow/eco.tc
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO) do-6_report do-gds
 
+# NET NAMES
+# Routed databases of the clock hook before 7c0d1f4 named the hook's nets as
+# their driving cells, which the written netlist cannot hold. This writes such
+# a database again with those nets renamed, wires untouched, as the variant
+# that signoff judges with -D variant=renamed.
+RENAMED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/eureka_demod/renamed
+.PHONY: rename-nets
+rename-nets: final
+	ROUTED_DIR=$(RESULTS) OUT_DIR=$(RENAMED_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	  $(OPENROAD) flow/rename_nets.tcl
+
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with both corners
 # loaded the fast view takes the slow corner's clock-to-output.

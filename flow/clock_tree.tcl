@@ -72,11 +72,12 @@ proc sink_pins {net} {
 }
 
 # New cell whose input joins input_net and whose output drives the given pins
-# on a net of its own, placed at x y.
+# on a net of its own, placed at x y. The net's name differs from the cell's,
+# because a Verilog netlist cannot declare a wire and an instance of one name.
 proc drive_pins {master name input_pin input_net output_pin pins x y {type CLOCK}} {
   global block
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType $type
   foreach pin $pins {
     $pin disconnect
@@ -167,7 +168,7 @@ foreach root {clk_fe_root clk_trl_root} {
         set copy_net $gated
       } else {
         set copy [odb::dbInst_create $block $gate_master ${gate_name}_leaf_$index]
-        set copy_net [odb::dbNet_create $block ${gate_name}_leaf_$index]
+        set copy_net [odb::dbNet_create $block ${gate_name}_leaf_${index}_net]
         $copy_net setSigType CLOCK
         foreach pin_name {CLK GATE SCE} {
           [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
