@@ -47,7 +47,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_plan.tcl flow/eco.tc
 	$(ECO) do-6_report do-gds
 
 # NET NAMES
-# Routed databases of the clock hook before 7c0d1f4 named the hook's nets as
+# Routed databases of the earlier clock hook (run 12) named its nets as
 # their driving cells, which the written netlist cannot hold. This writes such
 # a database again with those nets renamed, wires untouched, as the variant
 # that signoff judges with -D variant=renamed.
