@@ -96,6 +96,9 @@ proc sinks_below {root} {
       set cell [get_property [$pin instance] ref_name]
       if {[dict exists $register_clocks $name]} {
         lappend sinks $pin
+      } elseif {$cell eq "sg13g2_antennanp"} {
+        # An antenna diode of the router's repair loads the net and clocks nothing.
+        continue
       } elseif {[regexp {^sg13g2_(buf|inv|mux2|dlygate|s?lgcp)} $cell]} {
         # Dummy loads of the tree builder drive no net.
         foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
