@@ -199,7 +199,9 @@ does, gets the same review before it lands.
        also places timing-driven, moves the SRAM pin registers and repairs
        on global-route parasitics. Run 10 (15f260d, flow changes only) reads
        +0.29 ns at global route against -1.22 ns in run 6
-       (``runs/acs_routed_setup.rst``). Routed result still to come
+       (``runs/acs_routed_setup.rst``). Run 12 (aacb0de routed) meets setup
+       in every mode at every corner, and global routing has no overflow
+       once the band is 160 um wide (``runs/run12.rst``). Closed
    * - C2
      - ``clk_trl`` insertion is 3.24 ns in ``func`` and ``capture`` and
        2.90 ns from ``scan_clk`` in ``shift`` (run 6, routed), 3.35 ns after
@@ -221,7 +223,11 @@ does, gets the same review before it lands.
        2.43 ns in ``func`` and 2.64 ns in ``shift`` at the slow corner, every
        clock within 2.7 ns and its skew limit in every mode at both corners,
        no delay buffers, controller flops at 0.63 ns
-       (``runs/clock_root.rst``). Routed result still to come
+       (``runs/clock_root.rst``). Run 12, routed and extracted: insertion
+       within 2.7 ns in every mode at both corners (worst 2.46 ns, ``scan_clk``
+       at the ``clk_trl`` sinks in ``shift``), but ``clk_trl`` skew 0.60 ns
+       against 0.5 ns at the slow corner. A tree with full clusters of eight
+       was worse (``runs/run12.rst``). Insertion closed, skew open
    * - C3
      - The ``rtl`` check of run 6 finds 8,590 of 13,241 registers whose next
        state differs from the RTL, and 449 RTL registers unpaired. It read
@@ -244,9 +250,11 @@ does, gets the same review before it lands.
        of C1. Gated branches built with the tree's fanout limit of 8, as part
        of C2. No fix is planned yet for the slew and port-buffer items.
      - ``electrical`` check of the next whole sign-off
-     - open. ``flow/sram_registers.tcl`` moves the SRAM pin registers to
-       their pins (224 in run 10), and every gated leaf now drives at most
-       eight sinks (C2). Not yet judged on a routed layout
+     - run 12: capacitance and fanout are met, so the read loads and the
+       gated-clock fanout are closed. Open: slew at the survivor SRAMs'
+       ``A_ADDR`` up to 1.00 ns against 0.595 ns, where one buffered net
+       takes each write address bit to three macros, and 12 test ports with
+       no buffer
    * - C5
      - Eight nets on Metal4 break the antenna rule, with a ratio up to 318.5
        against 200 (run 6). The flow left them to the ECO stage after fill,
@@ -258,7 +266,11 @@ does, gets the same review before it lands.
        router's antenna repair then runs up to three passes, and fill comes
        last.
      - ``antenna`` check of the next whole sign-off
-     - built in the flow (d6b82f4). No layout has been routed with it yet
+     - run 12: the router's repair inserted 8, 1 and 1 diodes in three
+       rounds, and one net is left (ratio 222 against 200 on Metal2, at a
+       gate copy's test enable). The first routing also showed that
+       ``filler_placement`` cannot leave gaps free, and the hook now places
+       the decap cells by row. Open
    * - C6
      - Test-mode timing of run 6. In ``shift``, setup -0.56 ns from
        ``u_ctl_fe.remaining`` to its own gate, output hold -0.34 ns on 55
@@ -290,8 +302,11 @@ does, gets the same review before it lands.
        ``shift`` hold at the fast corner +0.06 ns (t7, run 9 -0.20 ns).
        Capture hold misses by 0.010 ns at the fast corner (``smp_i[6]``).
        Run 10, with the old roots, read -0.31 ns of output hold in ``shift``
-       and -0.63 ns on the pulse counts before the exception. Routed result
-       still to come
+       and -0.63 ns on the pulse counts before the exception. Run 12,
+       routed: every setup, hold, recovery and removal item is met in
+       ``shift`` and ``capture`` at all three corners except output hold at
+       ``hrdata[23]`` in ``shift`` at the fast corner (-0.008 ns, 1 of 79
+       ports). Open for that port
    * - C7
      - The crossing entries for 14 crossings in ``func`` and 16 in
        ``capture``, and the ``[[allow]]`` rows for ``hreadyout``, ``hresp``
@@ -301,7 +316,8 @@ does, gets the same review before it lands.
      - None needed in the design. The entries are judged in the next whole
        run.
      - ``crossings`` and ``structure`` checks of the next whole sign-off
-     - open
+     - closed. Run 12's sign-off passes ``crossings`` (14 of 14 items) and
+       ``structure`` (7 of 7)
    * - C8
      - S2. Symbol-timing tracking is not built.
      - high

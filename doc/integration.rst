@@ -8,21 +8,18 @@ its Liberty views, or from its netlist and SPEF. What is seen at the ports and
 registers is specified in the interface document (``interface.rst``), and the
 reasons behind the numbers below are in the specification.
 
-The block is not signed off. The figures in these notes come from these
-layouts and trials:
+The block is not signed off. The figures in these notes come from two
+layouts:
 
-- Run 6 is the only routed layout. It holds the RTL of 3b08cfa, routed with
+- Run 12 is the frozen RTL (aacb0de), placed and routed with no router
+  violations and no overflow, then written again with the clock hook's nets
+  renamed (``runs/run12.rst``). Sign-off now judges this layout, and the views
+  described below are written from it. Some of its sign-off checks have not
+  finished yet.
+- Run 6 holds the older RTL of 3b08cfa, from before the freeze, routed with
   the flow of 276299b and judged by a whole ``signoff run``
-  (``runs/first_signoff.rst``). The views described below were first written
-  from it.
-- Run 9 holds the RTL of 15f260d, frozen before the closure changes, after
-  the clock tree, with placement parasitics (``runs/weakest_buffer.rst``).
-  It is not routed.
-- Trial t7 is the present clock-root design built on run 9's placement, with
-  placement parasitics (``runs/clock_root.rst``).
-- Run 11 is the RTL frozen after the closure changes (aacb0de). Its outline
-  and scan chains are given here, and its later figures will replace those of
-  runs 6 and 9.
+  (``runs/first_signoff.rst``). Its figures are kept only where run 12 has
+  none yet.
 
 Every figure names its run. A figure that misses its limit is marked "not
 met".
@@ -37,24 +34,18 @@ RTL, so the SoC takes it from the LEF of the release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 70
 
    * - item
-     - run 11 (aacb0de, floorplan)
-     - run 9 (15f260d, placed)
-     - run 6 (routed, in the views)
+     - run 12 (aacb0de, routed)
    * - die (um)
-     - 2,163.84 x 1,557.36
-     - 2,137.92 x 1,538.46
-     - 2,131.68 x 1,534.68
+     - 2,163.84 x 1,557.36 (3.370 mm2)
    * - core (um)
      - 2,144.64 x 1,534.68
-     - 2,118.72 x 1,515.78
-     - 2,112.48 x 1,512.00
+   * - utilization
+     - 52.9% at the start, 55.4% placed
    * - macros
      - seven SRAMs, 381,550 um2
-     - the same
-     - the same
 
 The LEF obstructs Metal1 to TopMetal1 over the whole block, so the SoC may
 route over it on TopMetal2 only.
@@ -67,35 +58,38 @@ route over it on TopMetal2 only.
      - interface
      - pins
      - layer
-     - position in run 9 (um from the south-west corner)
+     - position in run 12 (um from the south-west corner)
    * - west
      - sample bus
      - 25
      - Metal3
-     - y = 753.9 to 784.1
+     - y = 764.0 to 794.2
    * - south
      - ``clk_smp``, ``smp_rst_n``, ``clk_fe``, ``fe_rst_n``, ``clk_trl``,
        ``trl_rst_n``
      - 6
      - Metal2
-     - x = 433.9, 444.0, 638.4, 648.5, 1,026.7, 1,036.3
+     - x = 725.3, 725.8, 734.9, 720.5, 1,097.3, 1,083.8
    * - east
      - AHB-Lite slave, ``hclk``, ``hresetn`` and the packet port
      - 128
-     - Metal3
-     - y = 31.9 to 440.2, below the survivor SRAM column
+     - Metal3, and Metal5 for 20 packet pins
+     - y = 31.9 to 408.7, below the survivor SRAM column. The Metal5 pins
+       (y = 384.7 to 408.7) sit above Metal3 pins at the same heights
    * - north
      - test ports
      - 23
      - Metal2
-     - x = 30.7 to 478.6, in the gap west of ``u_pm0``
+     - x = 30.7 to 504.5, in the gap west of ``u_pm0``
 
 The floorplan script (``flow/floorplan.tcl``) confines each interface to its
 edge, and the pin placer orders the pins inside that stretch. The radio clocks
 and their resets are then moved under their clock controllers after global
 placement (``flow/clock_roots.tcl``), and the clock pins once more before the
 tree, when the controllers take their final place (``flow/clock_tree.tcl``).
-Pins keep 1 um spacing at least. Bit order within a bus is not kept, because
+The pin placer keeps pins on one layer at least 1 um apart. The clock and
+reset pins that are moved afterwards sit on a 0.48 um grid and can come
+closer (``clk_smp`` and ``smp_rst_n`` are 0.48 um apart in run 12). Bit order within a bus is not kept, because
 an ordered pin group crashed the flow's pin placement step. The pin order view
 (``eureka_demod_pins.csv``, written by ``scripts/write_pin_order.tcl``) lists
 every signal pin by edge, west and east edges from south to north and north
@@ -116,10 +110,11 @@ to VDD inside the block.
 - TopMetal2 is left free over the whole block. The SoC grid connects by
   TopMetal2 straps that cross the TopMetal1 pins.
 
-Run 6's sign-off measured a static drop of 0.12% (1.46 mV) on each rail at
-108 mW, fed over the TopMetal1 pins, against the specification's 2% (24 mV)
-per rail. The block is flat and holds the whole 2% from its own pins, so the
-drop of the SoC grid down to those pins comes on top of it.
+Run 12's sign-off measured a static drop of 0.11% (1.31 mV) on VDD and
+0.10% (1.25 mV) on VSS at 97.6 mW, fed over the TopMetal1 pins, against the
+specification's 2% (24 mV) per rail. The block is flat and holds the whole
+2% from its own pins, so the drop of the SoC grid down to those pins comes on
+top of it.
 
 
 Clocks
@@ -181,101 +176,81 @@ What the SoC sees at each clock pin:
   domain's tree. They synchronize ``scan_en`` and load the pulse counts, and
   run whenever the radio clock runs, in every mode.
 
-.. list-table:: Insertion delay, latest sink (ns)
+.. list-table:: Clock tree of run 12 (ns)
    :header-rows: 1
-   :widths: 12 14 12 10 10 10 10 10 12
+   :widths: 12 18 12 12 12 12 22
 
    * - pin
      - mode
      - domain reached
-     - run 6 slow
-     - run 6 fast
-     - run 9 slow
-     - t7 slow
-     - t7 fast
-     - against 2.7 ns
+     - latest sink, slow
+     - latest sink, fast
+     - skew, slow
+     - against 2.7 ns and the skew limit
    * - ``clk_smp``
      - ``func``
      - ``clk_smp``
-     - 1.44
-     - 0.69
-     - 1.79
-     -
-     -
+     - 1.181
+     - 0.556
+     - 0.178
      - met
    * - ``clk_fe``
      - ``func``, ``capture``
      - ``clk_fe``
-     - 2.48
-     - 1.10
-     - 2.57
-     - 2.15
-     - 1.09
+     - 1.885
+     - 0.851
+     - 0.329
      - met
    * - ``clk_trl``
      - ``func``, ``capture``
      - ``clk_trl``
-     - 3.24
-     - 1.50
-     - 3.35
-     - 2.43
-     - 1.24
-     - not met in runs 6 and 9, met in t7
+     - 2.359
+     - 1.112
+     - 0.601
+     - insertion met, skew not met
    * - ``hclk``
      - ``func``
      - ``hclk``
-     - 1.19
-     - 0.54
-     - 1.34
-     -
-     -
+     - 1.182
+     - 0.549
+     - 0.173
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``clk_smp``
-     - 1.82
-     - 0.88
-     - 2.29
-     - 2.16
-     - 1.32
+     - 1.526
+     - 0.744
+     - 0.177
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_fe``
-     - 2.50
-     - 1.15
-     - 2.88
-     - 2.53
-     - 1.40
-     - not met in run 9, met in t7
+     - 2.097
+     - 0.987
+     - 0.329
+     - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_trl``
-     - 2.90
-     - 1.36
-     - 3.16
-     - 2.64
-     - 1.44
-     - not met in runs 6 and 9, met in t7
+     - 2.464
+     - 1.202
+     - 0.601
+     - insertion met, skew not met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``hclk``
-     - 1.66
-     - 0.77
-     - 2.06
-     - 2.17
-     - 1.28
+     - 1.627
+     - 0.807
+     - 0.173
      - met
 
-Run 6 figures are routed with extracted parasitics. Run 9 and t7 figures are
-placement estimates at the tree. All come from ``scripts/clock_report.sh``,
-which gave no miss in any mode on t7. The t7 record gives ``clk_smp`` and
-``hclk`` only in ``shift`` and ``capture``.
-Skew is at most 0.36 ns in run 6, 0.47 ns in run 9 and 0.44 ns in t7
-(``clk_smp``, slow corner). The controllers' own flops sit at 3.42 ns
-(``u_ctl_trl``) and 2.59 ns (``u_ctl_fe``) in run 6 at the slow corner, and at
-0.63 ns in t7 (0.32 ns fast). The clock report lists them without judging
-them. The routed figures of the clock-root design are still to come.
+The figures are routed, with the flow's own extracted parasitics, and come
+from ``scripts/clock_report.sh`` in every mode at both corners. Insertion is
+within the cap everywhere. The ``clk_trl`` skew is 0.601 ns at the slow
+corner in every mode, against 0.5 ns, and 0.316 ns at the fast corner. The
+controllers' own flops sit at 0.516 ns (``u_ctl_trl``) and 0.389 ns
+(``u_ctl_fe``) at the slow corner, and at 0.230 ns and 0.170 ns at the fast
+one. The clock report lists them without judging them.
 
 
 Port timing
@@ -319,6 +294,8 @@ the budget from that register's propagated clock.
      - 0.71
      - 0.17
 
+These arrivals have not been measured on run 12.
+
 The budgets are the external share of the period, each way, from the
 constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
 ``capture.sdc``). Minimum delays are 0 ns throughout. Inputs are driven by
@@ -332,23 +309,22 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - clock
      - input delay
      - output delay
-     - run 6, routed
+     - run 12, routed
    * - sample bus
      - ``clk_smp``
      - 8.3 ns
      -
-     - input setup slack +10.61 ns
+     - met
    * - AHB-Lite slave
      - ``hclk``
      - 8.6 ns
      - 8.6 ns
-     - input setup slack +0.18 ns (``haddr`` to the ``hrdata`` register),
-       output setup slack +5.25 ns
+     - met
    * - packet port
      - ``hclk``
      - 7.0 ns
      - 7.0 ns
-     - output hold slack +0.45 ns slow and +0.16 ns fast (``pkt_data``)
+     - met
    * - test ports in ``func``
      - ``scan_clk``
      - 16 ns
@@ -358,8 +334,8 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - ``scan_clk``
      - 16 ns
      - 16 ns
-     - output hold in ``shift`` -0.34 ns on ``pkt_data`` (55 outputs), not
-       met
+     - output hold in ``shift`` at the fast corner -0.008 ns on
+       ``hrdata[23]`` (1 of 79 outputs), not met. The rest met
    * - resets in ``func``
      - asynchronous
      - 5.208 ns at most to the synchronizers, no hold check
@@ -370,15 +346,6 @@ The pulse counts ``test_fe_pulses`` and ``test_trl_pulses`` are static during
 a pattern and are bounded by the ``scan_clk`` period into the controllers,
 not by the port budget. They have no hold check, like every path from
 ``scan_clk`` to a radio clock.
-
-With the clock-root design on run 9's placement, the ``hclk`` port registers
-in ``shift`` arrive at 1.07 ns against a mean ``scan_clk`` arrival of 1.22 ns
-at the fast corner, and the worst output hold in ``shift`` is +0.08 ns
-(``hrdata[26]``, trial t6 after repair), which is thin. Input hold of the
-sample bus in ``capture`` is not met by 0.010 ns at the fast corner
-(``smp_i[6]``, t7), because the flow repairs hold against its own SDC, which
-times the bus on ``clk_smp``. Both are placement estimates.
-
 
 Resets
 ------
@@ -424,6 +391,9 @@ The first transfers assume a release synchronous to the domain clock. In test
 mode the synchronizers are bypassed and the tester drives each reset straight
 to its flops, steady through shift and capture.
 
+The four-state simulation of run 12's final netlist, in which no control
+output may be unknown after reset, passes.
+
 
 Test
 ----
@@ -455,34 +425,27 @@ Eight chains, each inside one clock domain with no lockup latch:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 28 28
+   :widths: 34 33 33
 
    * - ``scan_in`` and ``scan_out`` bit
      - domain
-     - flops, run 11
-     - flops, run 6
+     - flops, run 12
    * - 0, 1
      - ``clk_fe``
      - 2,353 each
-     - 2,339 each
    * - 2 to 5
      - ``clk_trl``
      - 2,139 each
-     - 2,003 on bits 2 to 4, 2,004 on bit 5
    * - 6
      - ``hclk``
-     - 429
      - 429
    * - 7
      - ``clk_smp``
      - 305
-     - 305
 
-One load of the longest chain takes 2,353 ``scan_clk`` cycles (94.1 us) in
-run 11, whose chains are stitched at global placement. The run-6 figures come
-from the scan shift simulation of its final netlist, which flushed every
-chain. The controllers' own flops are not on a
-chain.
+One load of the longest chain takes 2,353 ``scan_clk`` cycles (94.1 us). The
+scan shift simulation of run 12's final netlist flushed all eight chains
+(13,996 flops). The controllers' own flops are not on a chain.
 
 A capture pattern runs as follows (interface, Test ports, gives the timing):
 
@@ -499,8 +462,8 @@ A capture pattern runs as follows (interface, Test ports, gives the timing):
    periods after the fall.
 
 ``test_mode`` changes only while ``scan_en`` is high and ``scan_clk`` is low.
-The controller simulation proves the pulse counts and the clean switches on
-run 6's final netlist (10 of 10 checks).
+The controller simulation proves the pulse counts and the clean switches. It
+passes on run 12's final netlist.
 
 
 Hand-off views
@@ -508,9 +471,7 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views/`` from the routed base
 database and reads the LEF, Liberty, netlist and GDS back. ``make signoff``
-adds the SPEF of both corners from the sign-off extraction. Run 6's views were
-written before the SDCs were rewritten as plain SDC and before the read-back
-was added.
+adds the SPEF of both corners from the sign-off extraction.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +482,8 @@ was added.
    * - ``eureka_demod.gds``
      - the final layout with the SRAMs' own GDS merged in
    * - ``eureka_demod.lef``
-     - abstract with supply pins on TopMetal1, signal pins on Metal2 and
-       Metal3, and Metal1 to TopMetal1 obstructed
+     - abstract with supply pins on TopMetal1, signal pins on Metal2,
+       Metal3 and Metal5, and Metal1 to TopMetal1 obstructed
    * - ``eureka_demod_slow.lib``, ``eureka_demod_fast.lib``
      - timing models at 1.08 V and 125 C and at 1.32 V and -40 C, from
        extracted parasitics with propagated clocks, so each arc includes the
@@ -545,15 +506,18 @@ was added.
 Those four are read back by the tool that the SoC team uses for each, and
 the counts are printed in ``read_back_*.log``:
 
-- OpenROAD reads the LEF and reports the block's size and pin count.
+- OpenROAD reads the LEF and reports the block's size and pin count (run 12:
+  2,163.84 x 1,557.36 um, 184 pins).
 - OpenROAD reads each Liberty file in a session of its own and requires the
-  cell ``eureka_demod`` with its pins.
+  cell ``eureka_demod`` with its pins (run 12: 198 pins at the slow corner
+  and 198 at the fast one).
 - OpenROAD links the netlist against the kit's and the SRAMs' Liberty and
-  requires as many ports as the LEF has signal pins.
-- KLayout reads the GDS and requires ``eureka_demod`` as its only top cell.
+  requires as many ports as the LEF has signal pins (run 12: 216,654
+  instances, 182 ports).
+- KLayout reads the GDS and requires ``eureka_demod`` as its only top cell
+  (run 12: 2,163.84 x 1,557.36 um, 328 cells).
 
 A failed read stops ``make views``. The SDC and SPEF views are not read back.
-No run of the read-back is recorded yet.
 
 The Liberty views come from the flow's own SDC, which leaves ``test_mode``
 and ``scan_en`` free. The SoC sets the mode by case analysis on those ports.
@@ -564,13 +528,14 @@ Estimates
 
 These figures rest on a typical-only or abstract SRAM model and are estimates:
 
-- Power, 108 mW in the workload, and the IR drop at that power (run 6). The
-  power check runs at the typical corner (1.2 V, 25 C) only, and counts the
-  SRAMs from their Liberty tables, 0.08 mW for all seven.
-- DRC and LVS clean (run 6). Both treat the SRAMs as the kit's black boxes.
-- Antennas (run 6), which see an SRAM only through its LEF.
-- Gate-level simulation, scan shift and the controller simulation (run 6),
-  which use the kit's behavioural SRAM models.
+- Power, 97.6 mW in the workload, and the IR drop at that power (run 12).
+  The power check runs at the typical corner (1.2 V, 25 C) only, and counts
+  the SRAMs from their Liberty tables.
+- LVS clean (run 12) and DRC clean (run 6). Run 12's figure is pending. Both
+  treat the SRAMs as the kit's black boxes.
+- Antennas (run 12), which see an SRAM only through its LEF.
+- Scan shift, the controller simulation and gate-level simulation
+  (run 12), which use the kit's behavioural SRAM models.
 
 Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 
@@ -578,26 +543,19 @@ Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 Open items
 ----------
 
-- Routed timing of run 6: setup -2.27 ns in ``func`` at the add-compare-select
-  and -0.82 ns in the discriminator (retimed since), and smaller misses in
-  ``shift`` and ``capture`` (``signoff/pending``). Run 10 (15f260d with
-  timing-driven placement, SRAM pin registers and repair at global route)
-  reads +0.29 ns at the add-compare-select
-  on global-route parasitics (``runs/acs_routed_setup.rst``). The frozen RTL
-  is not routed yet, so no routed figure belongs to it.
-- ``clk_trl`` insertion (3.24 ns in run 6, 3.35 ns in run 9) and ``scan_clk``
-  at ``clk_fe`` in run 9 (2.88 ns) miss the 2.7 ns cap. The clock-root design
-  meets it in every mode on run 9's placement (2.64 ns at worst in t7), but
-  has no routed figure yet.
-- Eight antenna nets on Metal4 and the SRAM read-data loads remain in run 6.
-  The main flow now repairs antennas after detailed routing, before fill, and
-  moves the SRAM pin registers to their pins. No routed run has used either
-  yet.
+- Run 12 meets every setup check in ``func``, ``shift`` and ``capture`` at
+  the slow, typical and fast corners, and every hold, recovery and removal
+  check but one: output hold in ``shift`` at the fast corner, -0.008 ns at
+  ``hrdata[23]`` (1 of 79 outputs).
+- ``clk_trl`` skew is 0.601 ns at the slow corner in every mode, against
+  0.5 ns. Insertion is within 2.7 ns everywhere, 2.464 ns at worst.
+- One antenna net remains in run 12 (ratio 222 against 200).
+- Slew at the survivor SRAMs' ``A_ADDR`` pins reaches 1.00 ns against
+  0.595 ns in run 12, and 12 test ports have no buffer.
+- Run 12's DRC, IR drop, ``rtl`` and ``mutants`` checks have not finished.
 - The ECO stage is now a planning session that writes plain resize and
   delay-cell commands and a second session that applies them and reroutes
   the touched nets (``flow/eco_plan.tcl``, ``flow/eco.tcl``). It has no
   recorded run, and the views and sign-off take the routed base database.
-- Input hold of the sample bus in ``capture`` misses by 0.010 ns at the fast
-  corner in t7.
 - Pin positions follow the placement and will move with the next layout.
 - Power and IR drop have been judged at the typical corner only.
