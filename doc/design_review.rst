@@ -237,7 +237,9 @@ does, gets the same review before it lands.
      - Judge the check again on a layout of the frozen RTL, and trace any
        difference that remains.
      - ``rtl`` and ``equiv`` checks of the next whole sign-off
-     - open
+     - closed. On run 12, a layout of the frozen RTL, both checks compare
+       equal (``rtl`` 7 of 7 items, ``equiv`` 6 of 6), so run 6's figure came
+       from the older layout
    * - C4
      - ``u_pm1``'s ``A_DOUT`` drives up to 88.7 fF against 64 fF, because the
        read registers sit away from the pins. Two gated-clock buffers

@@ -531,7 +531,8 @@ These figures rest on a typical-only or abstract SRAM model and are estimates:
 - Power, 97.6 mW in the workload, and the IR drop at that power (run 12).
   The power check runs at the typical corner (1.2 V, 25 C) only, and counts
   the SRAMs from their Liberty tables.
-- LVS clean (run 12) and DRC clean (run 6). Run 12's figure is pending. Both
+- LVS clean (run 12) and DRC with one M2.b marker between two south pins
+  (run 12, open). Both
   treat the SRAMs as the kit's black boxes.
 - Antennas (run 12), which see an SRAM only through its LEF.
 - Scan shift, the controller simulation and gate-level simulation
@@ -552,10 +553,11 @@ Open items
 - One antenna net remains in run 12 (ratio 222 against 200).
 - Slew at the survivor SRAMs' ``A_ADDR`` pins reaches 1.00 ns against
   0.595 ns in run 12, and 12 test ports have no buffer.
-- Run 12's DRC, IR drop, ``rtl`` and ``mutants`` checks have not finished.
-- The ECO stage is now a planning session that writes plain resize and
-  delay-cell commands and a second session that applies them and reroutes
-  the touched nets (``flow/eco_plan.tcl``, ``flow/eco.tcl``). It has no
-  recorded run, and the views and sign-off take the routed base database.
+- One DRC marker (M2.b) lies between the south pins ``clk_smp`` and
+  ``smp_rst_n``, 0.48 um apart in run 12. Their positions will move in the
+  next layout.
+- The ECO stage (``flow/eco_plan.tcl``, ``flow/eco.tcl``) ran on run 6 and
+  has not been run on run 12. The views come from run 12's routed database
+  without it.
 - Pin positions follow the placement and will move with the next layout.
 - Power and IR drop have been judged at the typical corner only.

@@ -1758,8 +1758,11 @@ the kit's limit (design review, C4).
      - in the north-west gap
 
 Pins use Metal2 on the north and south edges and Metal3 or Metal5 on the
-east and west edges, at 1 um minimum spacing. The placer chose Metal3 for
-every east and west pin in runs 6 and 9. No pin sits where a macro is
+east and west edges, at 1 um minimum spacing. The six south pins are moved
+under their controllers after global placement and can come closer
+(``clk_smp`` and ``smp_rst_n`` are 0.48 um apart in run 12). In run 12 the
+placer put 20 packet pins on Metal5 and every other east and west pin on
+Metal3. No pin sits where a macro is
 flush with the edge. The packet port is not kept in order, because an ordered
 pin group crashed the flow's pin placement step.
 

@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 # MOVE
+set south_pins {}
 foreach root $roots {
   lassign [dict get $box $root] x_min y_min x_max y_max
   set x [expr {($x_min + $x_max) / 2}]
@@ -68,9 +69,18 @@ foreach root $roots {
       }
     }
   }
+  # Two roots whose centres lie close put their pins on one spot, and the pin
+  # placer then set smp_rst_n 0.48 um from clk_smp in run 12, which breaks
+  # M2.b. A pin within 2 um of one already placed moves on by 2 um.
   set offset 0
   foreach pin [dict get $controls $root pins] {
     set pin_x [expr {round(($x / double($dbu) + $offset) / 0.48) * 0.48}]
+    foreach used [lsort -real $south_pins] {
+      if {abs($used - $pin_x) < 2.0} {
+        set pin_x [expr {$used + 2.4}]
+      }
+    }
+    lappend south_pins $pin_x
     place_pin -pin_name $pin -layer Metal2 -location [list $pin_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
     incr offset 10
   }

@@ -117,6 +117,15 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 112 track crossings before repair, then GRT-0232
      - not run
      - 1.542 placed with the tree
+   * - run 12
+     - aacb0de, flow of 780f353 to 345e6a8 (160 um band), nets renamed
+     - routed, filled and judged by a whole sign-off
+     - +0.26 (clk_trl), +0.41 (clk_fe), +0.46 (hclk), sign-off extraction
+     - 0.00
+     - -0.008 (output hold at ``hrdata[23]``, ``shift``, fast corner)
+     - none
+     - 0 router violations; 1 M2.b marker between two south pins (sign-off)
+     - 1.546 final, without macros
    * - ECO on run 6
      - 3b08cfa
      - explicit ECO on the routed database
@@ -142,4 +151,6 @@ Records:
 - ``first_signoff.rst``: the whole sign-off run of run 6
 - ``acs_routed_setup.rst``: the add-compare-select stage by stage on run 6, and run 10
 - ``run11.rst``: the frozen RTL through the tree, and global routing that stopped
-- ``signoff.csv``: the main figures of that run, written by ``signoff run --record``
+- ``run12.rst``: the wider band, the routed frozen RTL, the net names and its
+  whole sign-off
+- ``signoff.csv``: the main figures of run 12's sign-off, written by ``signoff run --record``
