@@ -396,7 +396,7 @@ does, gets the same review before it lands.
      - low
      - Cells coloured by unit from their instance names, with a legend.
      - ``make layout-picture`` on runs 6 and 9
-     - done. ``runs/placed.png`` shows run 9's placement coloured by unit,
+     - done. ``runs/placed.png`` shows run 12's placement coloured by unit,
        with the path-metric read and write registers, macros, pins and a
        legend, and the README shows it
 
