@@ -84,12 +84,20 @@ views: final
 
 # SIGN-OFF
 .PHONY: signoff own-checks
-signoff: views
+signoff:
+	mkdir -p $(BUILD)
+	echo "start $$(date +%s)" > $(BUILD)/stage_stamps.txt
+	$(MAKE) --no-print-directory views NUM_CORES=$(NUM_CORES)
+	echo "flow_and_views $$(date +%s)" >> $(BUILD)/stage_stamps.txt
 	status=0; \
 	signoff run signoff/eureka_demod.toml -j $(NUM_CORES) --record || status=1; \
+	echo "signoff_run $$(date +%s)" >> $(BUILD)/stage_stamps.txt; \
 	cp $(BUILD)/signoff/eureka_demod/parasitics/slow_1p08V_125C.spef $(VIEWS)/eureka_demod_slow.spef || status=1; \
 	cp $(BUILD)/signoff/eureka_demod/parasitics/fast_1p32V_m40C.spef $(VIEWS)/eureka_demod_fast.spef || status=1; \
 	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	echo "own_checks $$(date +%s)" >> $(BUILD)/stage_stamps.txt; \
+	BUILD=$(BUILD) bash scripts/stage_times.sh > $(BUILD)/stage_times.txt || status=1; \
+	cat $(BUILD)/stage_times.txt; \
 	exit $$status
 
 own-checks:

@@ -57,6 +57,20 @@ set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# TEST-MODE PORT BUDGETS
+# In shift and capture the tester drives and strobes every data port on
+# scan_clk with the 16 ns budget. Those budgets are added to the functional
+# ones so that the flow repairs their hold as well. Without them, run 12
+# missed output hold in shift at hrdata[23] by 8 ps, on a path that only the
+# test-mode constraints time. The resets keep their own exceptions below.
+set data_inputs [get_ports {smp_i[*] smp_q[*] smp_tag[*] smp_valid hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready pkt_ready}]
+set data_outputs [get_ports {hrdata[*] hreadyout hresp pkt_data[*] pkt_ctx[*] pkt_last pkt_valid}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 16.0 -add_delay $data_inputs
+set_input_delay {*}$outside -min 0.0 -add_delay $data_inputs
+set_output_delay {*}$outside -max 16.0 -add_delay $data_outputs
+set_output_delay {*}$outside -min 0.0 -add_delay $data_outputs
+
 # CROSSINGS
 # Radio and fabric clocks are unrelated. Every crossing is bounded by the faster
 # period so that the bits of a Gray pointer or FIFO word arrive within one cycle.

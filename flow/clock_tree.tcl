@@ -109,6 +109,37 @@ proc port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Two roots whose sinks share a centre would put their pins on one spot, and in
+# run 12 clk_smp landed 0.48 um from smp_rst_n, which breaks M2.b. A moved pin
+# steps east until it is 2 um clear of every other pin on the south edge.
+proc clear_of_south_pins {port pin_x} {
+  global block dbu
+  set used {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] <= 0} {
+          lappend used [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other $used {
+      if {abs($other - $pin_x) < 2.0} {
+        set pin_x [expr {$pin_x + 2.4}]
+        set moved 1
+      }
+    }
+  }
+  return $pin_x
+}
+
 # LEAF DRIVERS
 # Every register and SRAM clock pin of a fast domain sits one leaf buffer below
 # the tree. A gated group gets a copy of its unit's clock gate right at the
@@ -133,13 +164,15 @@ foreach root {clk_fe_root clk_trl_root} {
     }
   }
 
-  # Each SRAM clock pin gets a leaf buffer of its own at the pin, with no
-  # stand-in for a gate, so the macro is clocked slightly ahead of the
-  # registers that capture its read data.
+  # Each SRAM clock pin gets a leaf buffer of its own at the pin, behind the
+  # same stand-in for a gate as an ungated leaf. Without it the survivor macros
+  # were the earliest clk_trl sinks in the clock-tree trial, 0.1 ns ahead of
+  # every register, which took that much off the skew limit.
   set index 0
   foreach pin $macros {
     lassign [$pin getAvgXY] found x y
-    drive_pins $leaf_master ${root}_macro_$index A $net X [list $pin] $x $y
+    set leaf [drive_pins $leaf_master ${root}_macro_$index A $net X [list $pin] $x $y]
+    drive_pins $match_master ${root}_macro_match_$index A $net X [list [$leaf findITerm A]] $x $y
     incr index
     incr leaf_count
   }
@@ -214,6 +247,7 @@ foreach {root port cells} {
   }
   if {$port ne "hclk"} {
     set pin_x [expr {round($x / double($dbu) / 0.48) * 0.48}]
+    set pin_x [clear_of_south_pins $port $pin_x]
     place_pin -pin_name $port -layer Metal2 -location [list $pin_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
   }
 
