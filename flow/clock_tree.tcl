@@ -289,6 +289,8 @@ puts "Clock leaves: $leaf_count leaf buffers, $copy_count clock gate copies"
 
 # ENABLES
 # The enable buffers and test enable nets of the gate copies can now exceed the
-# fanout limit, so the design is repaired once more before the tree.
+# fanout limit, so the design is repaired once more before the tree. The flow
+# sets its excluded cells only after this hook, so they are set here first.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design

@@ -4,5 +4,14 @@
 # still left one net at a ratio of 222 against 200, so nets within 20% of the
 # limit get their diodes here, where a diode costs no extra routing pass.
 repair_antennas -iterations 5 -ratio_margin 20
+
+# FANOUT
+# A diode is a load too. On the two enable nets of the branch-metric gate
+# copies, which already drove eight gates, the flow's antenna repair made
+# ten loads in the build of ea3fb76, so the design is repaired once more.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -2,10 +2,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A net that reaches the same input of several SRAMs (the survivor macros'
-# write address and controls) runs down the whole column, and in run 12 its
-# slew at the last macro reached 1.00 ns against the macros' 0.595 ns. Each
-# such pin gets a buffer of its own just outside the macro's halo below it.
+# The SRAM inputs allow 0.595 ns of slew, set on each bus as a whole, but in
+# run 12 repair left 1.00 ns, the library's default limit, at the survivor
+# macros' write address, whose nets run down the whole column. So the flow is
+# not trusted with these pins. Every SRAM input on a net with other loads, or
+# far from its driver, gets a buffer of its own just outside the macro's halo
+# at the pin. A register that the pin-register hook put at the pin keeps
+# driving it directly.
 set driver_master [$db findMaster sg13g2_buf_4]
 set offset [expr {int(22.0 * $dbu)}]
 
@@ -19,6 +22,14 @@ proc macro_loads {net} {
   return $loads
 }
 
+set reach [expr {40 * $dbu}]
+
+proc near_pin {source pin reach} {
+  lassign [$source getAvgXY] found source_x source_y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  return [expr {abs($source_x - $pin_x) + abs($source_y - $pin_y) <= $reach}]
+}
+
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -26,7 +37,10 @@ foreach net [$block getNets] {
   }
   set loads [macro_loads $net]
   set source [$net getFirstOutput]
-  if {[llength $loads] < 2 || $source eq "NULL" || [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0 || $source eq "NULL" || [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 2 && [near_pin $source [lindex $loads 0] $reach]} {
     continue
   }
   foreach pin $loads {
@@ -51,3 +65,5 @@ foreach net [$block getNets] {
   }
 }
 puts "SRAM pin drivers inserted: $count"
+
+global_connect

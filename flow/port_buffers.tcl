@@ -49,3 +49,5 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "Port buffers inserted: $count"
+
+global_connect
