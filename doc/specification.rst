@@ -2058,9 +2058,10 @@ every packet open at the port must be closed within 3 us of the release.
        and SFD, with ``PREAMBLE_THRESHOLD`` 0x80 and ``ZB_THRESHOLD`` 0x7D,
        just above a clean preamble (``Q`` of 111 to 116) and a clean symbol
        (a score of 248 against 250). No access address, SFD or packet word
-       may appear. Then the case whole with its own 0x68 and 0x76, below
-       those levels, BLE packets starting on each of the four sample phases.
-       Every packet exact
+       may appear. Then the case whole with its own 0x6F and 0x76. 0x6F is
+       the lowest level at which a clean preamble settles, so a preamble taken
+       one sample off its timing phase is missed. BLE packets start on each of
+       the four sample phases. Every packet exact
    * - ``drift``
      - the drift case whole. Both 255-byte packets exact. The run simulates
        11.4 ms and stays out of the sign-off list, whose runs every mutant
@@ -2134,17 +2135,24 @@ the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole.
 
 All nine runs of the sign-off list pass on the frozen RTL, and so do
-``capture``, ``fifo_full`` and ``drift``. The nine runs simulate 9.16 ms
-together and took 79 s on a loaded machine, above the 40 s aim. Before the
-workload was rebuilt they simulated 8.11 ms, and the growth comes from the
-longer workload (643 us) and the play above the thresholds (388 us). We
-found no cut that keeps what the runs cover. ``drift`` alone takes 1 to
-1.5 minutes.
+``capture``, ``fifo_full`` and ``drift``. The nine runs simulate 9.04 ms
+together (workload 1.83 ms, stress 1.49, ``reset_all`` 1.28, ``reset_each``
+1.24, ``saturate`` 0.91, ``thresholds`` 0.89, ``replay`` 0.66,
+``backpressure`` 0.60, ``regs`` 0.16), and the sign-off bench check took 41 s
+on a loaded machine against the 40 s aim. The simulator costs the same per
+simulated microsecond whether the design is busy or idle, so only less
+simulated time helps. Every BLE Coded packet spends about 420 us on its
+preamble and block 1 before its payload, and the last packet of each case
+ends within about 25 us of the case's end, so a shorter run would drop
+packets and their checks. ``drift`` alone takes 1 to 1.5 minutes.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic. The benches catch 25 of the 30, one short of the bar of 26, and 18 of
-the 20 against a bar of 14. The miss is listed in ``signoff/pending``. No test
-through the ports can catch the survivors:
+logic. The benches catch 26 of the 30, at the bar of 26, and 18 of the 20
+against a bar of 14. The thresholds run catches mutant 4 since its preamble
+threshold was set to the lowest clean level. A release run leaves out the
+test-mode bench, which alone catches mutants 5, 20 and 25 (91 and 92 in
+control), so it counts 23 of 30 and 16 of 20. No test through the ports has
+caught the survivors. Each was run with the test named here:
 
 .. list-table::
    :header-rows: 1
@@ -2153,37 +2161,37 @@ through the ports can catch the survivors:
    * - mutant
      - change
      - why no port shows it
-   * - 4
-     - ``u_acq`` takes timing phase 1 where its vote gives 0
-     - The stream locks and decodes one sample late. Its packets still
-       decode exactly, no port shows the sample of the request, and tracking
-       moves the grid back after 16 votes.
    * - 8
      - ``u_bmu`` also accumulates the live sample while a buffered one is
        picked
      - The extra sums during a hold are overwritten. The rate switch clears
        the position, the first sample of a step loads its start value, and a
        hold lasts at most 4 samples. In block 2 it only shifts the grid by one
-       sample. Replay variants whose block 1 ends 3 to 17 samples after TERM2
-       all pass with it.
+       sample, which tracking corrects. Replay variants whose block 1 ends 3 to
+       17 samples after TERM2 all pass with it, and so did the replay geometry
+       with four 30-byte S=2 packets at noise sigma 40, 55 and 65.
    * - 16
      - second stage of the ``clk_trl`` reset synchronizer in ``u_trl2h``
        stuck at 1
      - Only ``u_h_in_reset`` loses its reset. What ``u_pkt`` does on it clears
        state that the ``clk_trl`` reset has already cleared, and no header can
-       exist in the 4 cycles after the release.
+       exist in the 4 cycles after the release. ``reset_each`` now overlaps the
+       ``clk_trl`` and ``hclk`` resets, ``clk_trl`` released 100 ns first, and
+       the mutant passes it.
    * - 18
      - snapshot request of the ``clk_smp`` counters not reset
      - ``domain_alive`` clears it at the first ``hclk`` edge of ``hresetn``.
        Only an ``hresetn`` shorter than about 78 ns shows it, and the minimum
-       is 100 ns.
+       is 100 ns. ``regs`` now cuts a snapshot short with ``hresetn`` in the
+       next cycle, and the mutant passes it at 100 ns (and at 40 and 60 ns).
    * - 28
      - read-count compare of the window traceback in engine 1, bit 0 stuck
        at 1
      - Final passes always read an odd count (left + 3, with left 0 or 8
        modulo 16) and coding-indicator passes read 5, so only windowed passes
        lose their start state. Their 32 extra steps make the emitted bits
-       independent of it, and this specification fixes no start state.
+       independent of it, and this specification fixes no start state. Streams
+       4 to 7 in slots 4 to 7 at noise sigma 40, 55 and 65 also pass with it.
    * - 93 (control)
      - wrong ``abort_reason`` written at allocation in ``u_slot``
      - Every abort writes its reason in the cycle it rises, and the reason is

@@ -1249,7 +1249,8 @@ module eureka_demod_tb;
   // Thresholds above the clean levels find nothing. The first part of the case is
   // played with PREAMBLE_THRESHOLD 0x80, above the 111 to 116 of a clean preamble,
   // and ZB_THRESHOLD 0x7D, above the 248 of a clean symbol. Then the whole case
-  // follows with its own thresholds, a few steps below those levels.
+  // follows with its own thresholds: PREAMBLE_THRESHOLD at the lowest clean
+  // level, which a preamble detected one sample off its timing phase misses.
   task automatic run_thresholds;
     localparam int ABOVE_TO = 17_600;        // past the last access address and SFD
     watchdog_ns = 3_000_000.0;
@@ -1260,7 +1261,7 @@ module eureka_demod_tb;
     ready_mode = READY_ALWAYS;
     start_bus(ABOVE_TO);
     wait (!bus_playing);
-    #20_000.0;
+    #5_000.0;
     take_snapshot();
     note($sformatf("above the clean levels: %0d access addresses, %0d SFDs, %0d packet words",
                    counter[CNT_AA_MATCH], counter[CNT_SFD], words_seen));
@@ -1333,13 +1334,17 @@ module eureka_demod_tb;
     wait (bus_line >= STALL_TO);
     ready_mode = READY_ALWAYS;
     note("link layer ready again");
-    // the clk_fe reset comes after every packet that ended on the bus has left
+    // The clk_fe reset comes after every packet that ended on the bus has left.
+    // With the bus stopped only packets that hold all their samples can finish,
+    // and they do so at once, so 10 us without a word is enough.
     wait (!bus_playing);
-    #80_000.0;
+    #5_000.0;
+    while ($realtime - last_word_time < 10_000.0)
+      #1000.0;
     pulse_reset(FE);
     check_reset_rules(FE);
     wait_settled(20_000.0);
-    #20_000.0;
+    #5_000.0;
     report_missing();
     // an 802.15.4 header is written right after the PHR, so an unseen packet whose
     // PHR ended inside the stall was dropped whole even if the play stopped before its end
@@ -1514,6 +1519,28 @@ module eureka_demod_tb;
       wait_settled(20_000.0);
     end
     note($sformatf("single resets done at bus line %0d", bus_line));
+
+    // clk_trl and hclk in reset together, clk_trl released 100 ns before hresetn,
+    // so the tracker runs while the far side of its FIFO is still in reset
+    note("clk_trl and hclk resets overlapping");
+    begin
+      realtime trl_start;
+      realtime host_start;
+      trl_start = $realtime;
+      assert_reset(TRL);
+      #(RESET_NS / 2.0);
+      host_start = $realtime;
+      assert_reset(HOST);
+      #(RESET_NS / 2.0);
+      release_reset(TRL);
+      record_reset(TRL, trl_start);
+      #(RESET_NS);
+      release_reset(HOST);
+      record_reset(HOST, host_start);
+      abort_watch = 1'b0;
+      write_config(1);
+      wait_settled(20_000.0);
+    end
 
     // once more clk_trl alone, while a packet is open at the port, so the host side
     // closes it with an aborted status word
@@ -1836,6 +1863,47 @@ module eureka_demod_tb;
       model[a] = register_reset(12'(4 * a));
     wait_settled(20_000.0);
     check_register_file(model, "after hresetn");
+
+    note("hresetn while a snapshot is in flight");
+    // The request toggles stand low after hresetn, so this SNAPSHOT write raises
+    // them, and hresetn falls in the next cycle, while the domains take the copy.
+    // Counters clear only with their own domain, so the next snapshot returns the
+    // values from before the two hclk resets.
+    begin
+      logic [31:0] kept[COUNTERS];
+      realtime     start;
+      foreach (kept[i])
+        kept[i] = counter[i];
+      ahb_acquire();
+      ahb_queue.delete();
+      ahb_queue.push_back(op_write(REG_SNAPSHOT, 32'h1));
+      ahb_execute();
+      @(negedge hclk);
+      start = $realtime;
+      assert_reset(HOST);
+      #(RESET_NS);
+      release_reset(HOST);
+      record_reset(HOST, start);
+      ahb_queue.delete();
+      for (int k = 0; k < 16; k++)
+        ahb_queue.push_back(op_read(REG_STATUS));
+      for (int i = 0; i < COUNTERS; i++)
+        ahb_queue.push_back(op_read(REG_COUNTERS + 12'(4 * i)));
+      ahb_execute(1'b1);
+      for (int k = 0; k < 16; k++)
+        if (ahb_result[k][1])
+          fail($sformatf("STATUS reads %08h %0d cycles after an hresetn that cut a snapshot short", ahb_result[k], k + 3));
+      for (int i = 0; i < COUNTERS; i++)
+        if (ahb_result[16 + i] != 32'h0)
+          fail($sformatf("%s reads %0d after hresetn, before any snapshot", counter_name[i], ahb_result[16 + i]));
+      ahb_release();
+      wait_settled(20_000.0);
+      take_snapshot();
+      for (int i = 0; i < COUNTERS; i++)
+        if (counter[i] != kept[i])
+          fail($sformatf("%s reads %0d after an hresetn during a snapshot, %0d before it", counter_name[i], counter[i],
+                         kept[i]));
+    end
     scan_clock_run = 1'b0;
   endtask
 

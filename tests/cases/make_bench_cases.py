@@ -47,7 +47,7 @@ def case_replay(delays):
 
 DELAYS = [(0, False, 1), (1, False, 0), (2, False, 2)]
 
-PREAMBLE_LEVEL = 0x68
+PREAMBLE_LEVEL = 0x6F
 ZB_LEVEL = 0x76
 REG_PREAMBLE_THRESHOLD = 0x018
 REG_ZB_THRESHOLD = 0x01C
@@ -66,9 +66,10 @@ def case_thresholds(preamble, zb):
         "BLE streams 0 to 3 send empty S=2 PDUs starting on the four sample phases of a symbol, "
         "and the three 802.15.4 streams one packet each (PHR lengths 3, 4 and 5), at the usual "
         "noise and offsets.",
-        f"PREAMBLE_THRESHOLD is 0x{preamble:02X} and ZB_THRESHOLD 0x{zb:02X}, close below the clean "
-        "preamble quality (111 to 116) and the clean symbol score (248) by 4 to 6 of their steps, so a front end that "
-        "loses a sample of timing or a few LSB of angle misses its packets.",
+        f"PREAMBLE_THRESHOLD is 0x{preamble:02X}, the lowest quality that a clean preamble settles at (111 to 116), "
+        f"and ZB_THRESHOLD 0x{zb:02X}, a few steps below the clean symbol score (248). The four preambles reach "
+        "114 or more here, while a front end that detects one sample off the voted timing phase leaves some of them "
+        "below 111, and one that loses a few LSB of angle misses its 802.15.4 packets.",
     ]
     return case, [(REG_PREAMBLE_THRESHOLD, preamble), (REG_ZB_THRESHOLD, zb)]
 
