@@ -31,17 +31,21 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  # The port keeps its net, whose name the netlist gives to the port itself,
+  # and the logic moves to a new net on the far side of the buffer.
   set buffer_name [string map {[ _ ] _} $name]_port_buffer
   set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-  set pin_net [odb::dbNet_create $block ${buffer_name}_net]
-  $bterm disconnect
-  $bterm connect $pin_net
+  set logic_net [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $pin_net
+    [$buffer findITerm X] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm X] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
