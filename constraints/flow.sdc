@@ -12,6 +12,12 @@ set_clock_uncertainty -setup 0.469 [get_clocks hclk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The SRAMs ask for up to 0.37 ns of hold at the fast corner, and their routed
+# clock comes later than the global route estimates it. In the build of
+# ea3fb76, seven write-data pins of u_pm1 missed hold by up to 21 ps after a
+# repair with 60 ps of margin, so the flow repairs them with 100 ps more.
+set_clock_uncertainty -hold 0.15 [get_pins {u_pm*.u_macro/A_CLK g_dec*.u_dec.u_macro/A_CLK g_dec*.u_dec.u_macro/B_CLK}]
+
 # Each clock mux passes scan_clk or its radio or fabric clock, never both, so the
 # pairs meeting at the muxes are exclusive here. The mode SDCs time them apart.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_fe clk_trl clk_smp hclk}]

@@ -1,6 +1,6 @@
 # The flow sources this hook inside a procedure, so the names that the
 # procedures below share are declared global first.
-global block db dbu gate_master leaf_master enable_master own_master match_master
+global block db dbu gate_master leaf_master wide_leaf_master wide_span wide_count enable_master own_master match_master
 global repeater_master repeater_spacing leaf_size
 
 set block [ord::get_db_block]
@@ -8,6 +8,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [$db findMaster sg13g2_slgcp_1]
 set leaf_master [$db findMaster sg13g2_buf_4]
+set wide_leaf_master [$db findMaster sg13g2_buf_8]
+set wide_span [expr {120 * $dbu}]
+set wide_count 0
 set enable_master [$db findMaster sg13g2_buf_4]
 set own_master [$db findMaster sg13g2_buf_2]
 set match_master [$db findMaster sg13g2_buf_2]
@@ -59,6 +62,27 @@ proc split_pins {pins size} {
   set half [expr {($groups + 1) / 2 * $size}]
   return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [split_pins [lrange $sorted $half end] $size]]
+}
+
+# A leaf whose pins spread wider than wide_span gets the stronger buffer. In
+# the build of ea3fb76 a leaf of eight add-compare-select write registers
+# spread along the band reached 165 ps of clock slew at the typical corner,
+# against 150 ps, and arrived last.
+proc leaf_master_for {pins} {
+  global leaf_master wide_leaf_master wide_span wide_count
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $wide_span} {
+    return $leaf_master
+  }
+  incr wide_count
+  return $wide_leaf_master
 }
 
 proc sink_pins {net} {
@@ -182,7 +206,7 @@ foreach root {clk_fe_root clk_trl_root} {
   set index 0
   foreach group [split_pins $ungated $leaf_size] {
     lassign [center_of $group] x y
-    set leaf [drive_pins $leaf_master ${root}_leaf_$index A $net X $group $x $y]
+    set leaf [drive_pins [leaf_master_for $group] ${root}_leaf_$index A $net X $group $x $y]
     drive_pins $match_master ${root}_match_$index A $net X [list [$leaf findITerm A]] $x $y
     incr index
     incr leaf_count
@@ -212,7 +236,7 @@ foreach root {clk_fe_root clk_trl_root} {
       }
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
-      drive_pins $leaf_master ${gate_name}_buffer_$index A $copy_net X $group $x $y
+      drive_pins [leaf_master_for $group] ${gate_name}_buffer_$index A $copy_net X $group $x $y
       incr index
       incr leaf_count
     }
@@ -285,7 +309,7 @@ foreach pin [sink_pins $head_net] {
   repeat_to scan_clk_[$root getName] $head_net $pin_x $pin_y $x $y [list $pin]
 }
 global_connect
-puts "Clock leaves: $leaf_count leaf buffers, $copy_count clock gate copies"
+puts "Clock leaves: $leaf_count leaf buffers ($wide_count wide), $copy_count clock gate copies"
 
 # ENABLES
 # The enable buffers and test enable nets of the gate copies can now exceed the

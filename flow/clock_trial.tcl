@@ -12,6 +12,7 @@ set config [open flow/config.mk]
 set text [string map [list "\\\n" " "] [read $config]]
 close $config
 regexp {export CTS_ARGS = ([^\n]*)} $text -> cts_args
+regexp {export DONT_USE_CELLS = ([^\n]*)} $text -> ::env(DONT_USE_CELLS)
 if {[info exists ::env(TRIAL_CTS_ARGS)]} {
   set cts_args $::env(TRIAL_CTS_ARGS)
 }
