@@ -46,17 +46,6 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_plan.tcl flow/eco.tc
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO) do-6_report do-gds
 
-# NET NAMES
-# Routed databases of the earlier clock hook (run 12) named its nets as
-# their driving cells, which the written netlist cannot hold. This writes such
-# a database again with those nets renamed, wires untouched, as the variant
-# that signoff judges with -D variant=renamed.
-RENAMED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/eureka_demod/renamed
-.PHONY: rename-nets
-rename-nets: final
-	ROUTED_DIR=$(RESULTS) OUT_DIR=$(RENAMED_RESULTS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-	  $(OPENROAD) flow/rename_nets.tcl
-
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with both corners
 # loaded the fast view takes the slow corner's clock-to-output.
@@ -96,6 +85,11 @@ signoff:
 	cp $(BUILD)/signoff/eureka_demod/parasitics/fast_1p32V_m40C.spef $(VIEWS)/eureka_demod_fast.spef || status=1; \
 	RESULTS=$(RESULTS) BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
 	echo "own_checks $$(date +%s)" >> $(BUILD)/stage_stamps.txt; \
+	mkdir -p $(BUILD)/worst_paths/spef; \
+	ln -sf $(abspath $(VIEWS))/eureka_demod_slow.spef $(BUILD)/worst_paths/spef/slow.spef; \
+	ln -sf $(abspath $(VIEWS))/eureka_demod_fast.spef $(BUILD)/worst_paths/spef/fast.spef; \
+	bash scripts/worst_paths.sh $(RESULTS)/6_final.odb $(BUILD)/worst_paths/spef $(BUILD)/worst_paths || status=1; \
+	echo "worst_paths $$(date +%s)" >> $(BUILD)/stage_stamps.txt; \
 	BUILD=$(BUILD) bash scripts/stage_times.sh > $(BUILD)/stage_times.txt || status=1; \
 	cat $(BUILD)/stage_times.txt; \
 	exit $$status

@@ -8,11 +8,15 @@ NETLIST=$RESULTS/6_final.v
 failed=0
 : > "$OUT/summary.txt"
 
+# A check that runs past its time limit fails. On run 13 the chain tracer of
+# the scan shift run never ended on a netlist whose scan_out ports looped.
+CHECK_LIMIT_S=${CHECK_LIMIT_S:-3600}
+
 check() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$OUT/$name.log" 2>&1; then
+  if timeout "$CHECK_LIMIT_S" "$@" > "$OUT/$name.log" 2>&1; then
     echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$OUT/summary.txt"
   else
     echo "FAIL $name ($((SECONDS - start)) s), log in $OUT/$name.log" | tee -a "$OUT/summary.txt"
