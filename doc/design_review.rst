@@ -8,7 +8,8 @@ S4 from the second, after the first fixes. Their fixes are part of the
 specification.
 
 Findings C1 to C13 came out of the first routed layout and its whole sign-off
-(run 6) and the checks around it. They are being closed now, and the result
+(run 6) and the checks around it, and C14 to C24 out of run 12 and the
+reading of what had landed. They are being closed now, and the result
 column says how far each has got. A fix that changes the architecture, as C1
 does, gets the same review before it lands.
 
@@ -399,6 +400,119 @@ does, gets the same review before it lands.
      - done. ``runs/placed.png`` shows run 12's placement coloured by unit,
        with the path-metric read and write registers, macros, pins and a
        legend, and the README shows it
+   * - C14
+     - ``clk_trl`` skew is 0.60 ns routed in run 12 against 0.5 ns (0.42 ns on
+       placement parasitics). The earliest pins are the SRAM clock pins, which
+       have a leaf buffer and no stand-in for a gate, and the latest are
+       gated leaves that spread along the band.
+     - medium
+     - SRAM leaves behind the same gate stand-in as an ungated leaf
+       (ea3fb76), and leaves wider than 120 um driven by ``sg13g2_buf_8``
+       (6ed41a6). Leaves bounded in span were tried and dropped, because the
+       extra gate copies deepened the tree.
+     - tree trials (``runs/clock_skew_trials.rst``), clock report on the next
+       routed run
+     - tree trials on placement parasitics: 0.42 to 0.38 ns with the SRAM
+       stand-in, 0.39 to 0.35 ns with the wide leaves. Run 14 (faf2b02, SRAM
+       stand-in) routed, flow extraction: 0.394 ns, every clock within its
+       insertion and skew limits in every mode at both corners. Met on run
+       14; open until a run judged by sign-off confirms it
+   * - C15
+     - The flow repairs hold against the flow SDC alone, so the output hold
+       of ``hrdata[23]`` in ``shift``, which only the test-mode SDCs time,
+       misses by 8 ps (run 12).
+     - medium
+     - The flow SDC adds the test-mode budgets of every data port against
+       ``scan_clk``, so the flow's own repairs after the tree and at global
+       route see them (ea3fb76).
+     - ``slack`` check in every mode
+     - run 13: every port meets hold in every mode at every corner. Open
+       for the SRAM input hold of C18
+   * - C16
+     - Survivor SRAM ``A_ADDR`` slew is 1.00 ns against 0.595 ns (run 12).
+       The flow repaired these pins to 1 ns, the library's default limit,
+       since the kit gives the 0.595 ns limit on the bus as a whole.
+     - medium
+     - A buffer at the pin for every SRAM input on a shared net (ea3fb76),
+       then also on a net far from its driver (faf2b02).
+     - ``electrical`` check
+     - run 13 (shared nets only): survivor macros met, three ``u_pm1``
+       address pins at up to 0.78 ns. Run 14 (faf2b02) routed, flow
+       extraction: every SRAM input at or below 0.15 ns. Open until judged
+   * - C17
+     - 12 test ports meet logic with no buffer, because the flow buffers the
+       ports before the scan chains are stitched (run 12).
+     - low
+     - A buffer at every signal port after stitching (ea3fb76). Run 13 showed
+       that the new net must stay on the logic side, since the netlist names
+       a port's net after the port (2c295cb).
+     - ``electrical`` and ``structure`` checks
+     - run 13: electrical met for the ports, but structure, equivalence and
+       rtl failed on the port nets. The fixed hook passes structure 7 of 7,
+       equiv 6 of 6 and rtl 6 of 6 on a placed database. Open until routed
+   * - C18
+     - The SRAMs ask for up to 0.37 ns of hold, and their routed clock
+       arrives later than global routing estimates. Run 13 misses hold at
+       seven ``u_pm1`` write-data pins by up to 21 ps at the fast corner.
+     - medium
+     - 100 ps more hold uncertainty at the SRAM clock pins in the flow SDC
+       (6ed41a6).
+     - ``slack`` check
+     - not routed yet. Open
+   * - C19
+     - One antenna net is left after three rounds of repair in the router
+       (run 12), and each round costs a routing pass.
+     - low
+     - A repair with a 20% margin at global route (ea3fb76).
+     - ``antenna`` check, router log
+     - run 13: antenna clean, but the router still made three rounds (8, 3
+       and 1 diodes), since the margin repair found no net within 20%.
+       Closed for the check, open for the run time
+   * - C20
+     - One M2.b marker between the south pins ``clk_smp`` and ``smp_rst_n``
+       (run 12), set 0.48 um apart because two roots asked for one spot.
+     - low
+     - Both pin hooks keep a moved pin 2 um from every other south pin.
+     - ``drc`` check
+     - run 13: DRC clean. Closed
+   * - C21
+     - The mutants check catches 25 of 30 against 26.
+     - medium
+     - The thresholds run plays at the lowest clean preamble level. Each
+       survivor was run with the test in the specification (Verification,
+       Testbench).
+     - ``mutants`` check
+     - 26 of 30 and 18 of 20 on 0f00909. A release run counts only the
+       design's own bench, 23 of 30, against 26. Open for the release
+   * - C22
+     - A layout judged after a rename step, built on two flow commits, is not
+       one build of one commit.
+     - medium
+     - ``make signoff`` builds and judges one commit from an empty build
+       folder at one thread count and writes the wall time of each stage. The
+       rename step is gone.
+     - run 13
+     - run 13 (ea3fb76, 10 threads): flow and views 1 h 54 min, sign-off run
+       1 h 11 min (``runs/run13.rst``). Closed
+   * - C23
+     - The bench runs take 59 s against the 40 s aim, and every mutant
+       repeats them.
+     - low
+     - Waits end on the last packet word. The runs cover one case each, and
+       the simulator costs the same per microsecond busy or idle.
+     - ``bench`` check
+     - 9.04 ms simulated, 41 s by the bench check on a loaded machine
+       (44 s in run 13). Open, with its reason in the specification
+   * - C24
+     - The run records give no worst path per clock and mode, so a reader
+       cannot see where the slack of a run goes.
+     - low
+     - ``scripts/worst_paths.sh`` reports the worst setup path into each
+       clock at the slow corner and the worst hold path at the fast corner,
+       in each mode, on sign-off's extracted parasitics, and ``make signoff``
+       runs it.
+     - run record
+     - run 13's excerpt is in ``runs/run13.rst``. Closed
 
 Results of the covering runs so far:
 

@@ -13,9 +13,12 @@ layouts:
 
 - Run 12 is the frozen RTL (aacb0de), placed and routed with no router
   violations and no overflow, then written again with the clock hook's nets
-  renamed (``runs/run12.rst``). Sign-off now judges this layout, and the views
-  described below are written from it. Some of its sign-off checks have not
-  finished yet.
+  renamed (``runs/run12.rst``). The views described below are written from
+  it.
+- Run 13 is the same RTL built and judged by one ``make signoff`` of
+  ea3fb76 (``runs/run13.rst``). Its netlist ties the buffers of the test
+  ports to their own inputs, so its views are not handed off, and these
+  notes keep run 12's. Its outline, pins and grid are the same as run 12's.
 - Run 6 holds the older RTL of 3b08cfa, from before the freeze, routed with
   the flow of 276299b and judged by a whole ``signoff run``
   (``runs/first_signoff.rst``). Its figures are kept only where run 12 has

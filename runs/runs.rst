@@ -126,6 +126,24 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations; 1 M2.b marker between two south pins (sign-off)
      - 1.546 final, without macros
+   * - run 13
+     - aacb0de, flow of ea3fb76, one ``make signoff`` at 10 threads
+     - routed, filled and judged by a whole sign-off (``runs/run13.rst``)
+     - +0.149 (clk_trl), +0.410 (clk_fe), +0.310 (hclk), sign-off extraction
+     - 0.00
+     - -0.021 (``u_pm1`` write data, fast corner, every mode)
+     - none
+     - 0 router violations, DRC clean
+     - 1.549 final, without macros
+   * - run 14
+     - aacb0de, flow of faf2b02, clean clone, 4 threads to global route and 5 after
+     - routed and filled; not judged (``runs/run14.rst``)
+     - +0.030 at global route (``func``, mode SDC)
+     - 0.00 at global route
+     - +0.026 at global route (``capture``, fast corner)
+     - none
+     - 0 router violations, one antenna round of 12 diodes, 1 h 34 min
+     - not read
    * - ECO on run 6
      - 3b08cfa
      - explicit ECO on the routed database

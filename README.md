@@ -10,45 +10,46 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-![Placed layout of run 12 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the read and write registers and the add-compare-select array in the band and at its junction, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
+![Placed layout of run 13 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the read and write registers and the add-compare-select array in the band and at its junction, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
 
 ## Targets and results
 
-Every figure below comes from run 12 unless it says otherwise. Run 12 is the
-frozen RTL (aacb0de) placed, routed and filled by `make signoff` with the
-flow of 345e6a8 (stages up to global routing from 780f353, which differs only
-in the detailed-route hook), then written again with the clock hook's nets
-renamed (`make rename-nets`, 66c70fb), because the netlist had a net and an
-instance of one name. It was judged by one whole `signoff run
-signoff/eureka_demod.toml -D variant=renamed`, extracted parasitics and 5%
-OCV at the slow, typical and fast corners, and by `scripts/own_checks.sh` on
-its final netlist. The record is `runs/run12.rst`.
+Every figure below comes from run 13 unless it says otherwise. Run 13 is one
+`make signoff NUM_CORES=10` of ea3fb76 in a clean clone with an empty build
+folder: the frozen RTL (aacb0de) placed, routed and filled, judged by a whole
+`signoff run signoff/eureka_demod.toml` (extracted parasitics, 5% OCV, slow,
+typical and fast corners), and checked by `scripts/own_checks.sh` on its final
+netlist. Its netlist carries a fault of the port-buffer hook, fixed since in
+2c295cb but not yet routed, which fails every check that reads the netlist's
+test ports. The record is `runs/run13.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, every mode and corner | >= 0 | met; `func` slow `clk_trl` +0.26 ns, `clk_fe` +0.41 ns, `hclk` +0.46 ns | signoff `slack` |
-| hold, recovery, removal | >= 0 | met except output hold in `shift` at the fast corner, -0.008 ns at `hrdata[23]` (1 of 79 ports) | signoff `slack` |
-| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.46 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.36 ns in `func` | own checks, clock report |
-| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | `clk_trl` 0.60 ns at the slow corner (not met), the others within (`clk_fe` 0.33 ns) | own checks, clock report |
+| setup, every mode and corner | >= 0 | met; `func` slow `clk_trl` +0.149 ns, `clk_fe` +0.410 ns, `hclk` +0.310 ns | signoff `slack` |
+| hold, recovery, removal | >= 0 | met except hold at seven `u_pm1` write-data pins at the fast corner, -0.021 ns, in every mode (not met); every port meets hold | signoff `slack` |
+| insertion delay | <= 2.7 ns every mode | run 14 (faf2b02, flow extraction): worst 2.34 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow) | own checks, clock report |
+| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | run 14 (faf2b02, flow extraction): `clk_trl` 0.394 ns, `clk_fe` 0.288 ns at the slow corner (run 12: 0.60 ns) | own checks, clock report |
+| clock slew | 150 ps | 165 ps at the typical corner at four add-compare-select write registers (not met) | signoff `clocks` |
 | starting utilization | 53% at 1.4:1 | 52.9%, core 2,144.64 x 1,534.68 um, die 3.370 mm2 | floorplan check |
-| global-route overflow | none | none (run 11, 110 um band: 112) | flow log |
-| router violations | none | none after four passes (19,709 in the first) | flow log |
-| antennas | clean | 1 net, ratio 222 against 200 on Metal2 (not met) | signoff `antenna` |
-| slew, capacitance, fanout | the kit's limits | slew at the survivor SRAMs' `A_ADDR` up to 1.00 ns against 0.595 ns, 12 test ports without a buffer (not met); capacitance and fanout met | signoff `electrical` |
-| DRC | clean | one M2.b space of 0.18 um against 0.21 um between the south pins `clk_smp` and `smp_rst_n` (not met); every other rule clean, SRAMs as the kit's black boxes, density not checked | signoff `drc` |
+| global-route overflow | none | none | flow log |
+| router violations | none | none | flow log |
+| antennas | clean | clean, after three router rounds of 8, 3 and 1 diodes | signoff `antenna` |
+| slew, capacitance, fanout | the kit's limits | slew at `u_pm1` `A_ADDR[2]` 0.78 ns against 0.595 ns, 3 pins (not met); every port buffered; capacitance and fanout met | signoff `electrical` |
+| DRC | clean | clean (SRAMs as the kit's black boxes, density not checked) | signoff `drc` |
 | LVS | clean | clean (SRAMs as the kit's black boxes) | signoff `lvs` |
-| static IR drop | 2% per rail | 0.11% on VDD (1.31 mV) and 0.10% on VSS at 97.6 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
-| equivalence, structure, crossings | pass | pass | signoff |
-| RTL against layout | pass | pass (the layout's registers and macro inputs match the RTL; run 6 read 8,590 differing registers against an older layout) | signoff `rtl` |
+| static IR drop | 2% per rail | 0.16% on VDD (1.91 mV) and 0.08% on VSS at 98.3 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
+| equivalence, structure | pass | fail, only at the buffered test ports (8 loops, 9 undriven pins, 17 fighting drivers); the fixed hook passes both on a placed database of 54d3438 | signoff |
+| crossings | pass | pass | signoff `crossings` |
+| RTL against layout | pass | fail, 6,665 registers, with `test_mode` among the miswired ports; the fixed hook passes on a placed database of 54d3438 (run 12: pass) | signoff `rtl` |
 | gate-level simulation | pass | pass (18 of 18) | signoff `gatesim` |
 | `bench_slot_cycles_per_bit` | <= 288.5 | 288.0 | signoff `bench` |
 | `bench_busy_slots` | >= 8 | 8 | signoff `bench` |
-| bench runs | all pass | 16 of 16 (59 s against a 40 s aim) | signoff `bench` |
+| bench runs | all pass | 16 of 16 (44 s in run 13, 41 s on 0f00909, against a 40 s aim) | signoff `bench` |
 | coverage | 90% lines and branches | 99.1% lines, 97.4% branches by the design's own bench | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (not met, the same five survivors, none of which a test through the ports can catch), 18 of 20 in control | signoff `mutants` |
-| scan chains | eight, whole | all eight flushed, 13,996 flops | own checks |
-| no unknown control output after reset | none | none | own checks |
-| controller simulation | passes | 10 of 10 checks on the final netlist | own checks |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 on 0f00909 (a release run counts 23 of 30 by the design's own bench); 25 of 30 in run 13, whose clone had the older bench | signoff `mutants` |
+| scan chains | eight, whole | not measured: the chain tracer did not end on run 13's looped ports (run 12: all eight flushed) | own checks |
+| no unknown control output after reset | none | not measured: run 13's netlist does not compile with two drivers on `scan_out` (run 12: none) | own checks |
+| controller simulation | passes | not measured: stopped after 19 minutes on run 13's netlist (run 12: 10 of 10) | own checks |
 | long packets at +-50 ppm | decoded | decoded (RTL) | own checks |
 
 ## Tools
@@ -74,26 +75,31 @@ views (`make views`), then runs `signoff run signoff/eureka_demod.toml`
 (every check, every mode, at the slow, typical and fast corners) and the
 project's own checks (`scripts/own_checks.sh`: scan shift, four-state and
 controller simulations on the final netlist, the long packets on the RTL,
-and insertion, skew and utilization on the routed database). It takes several hours and runs outside CI. The design is flat,
+and insertion, skew and utilization on the routed database, each stopped
+after an hour). It then reports the worst path of each group in each mode
+(`scripts/worst_paths.sh`) and the wall time of every stage
+(`build/stage_times.txt`). It takes about three and a half hours at 10
+threads and runs outside CI. The design is flat,
 so no timing script across partitions is needed. The ECO stage (`make eco`)
 is a separate target on the routed database, and `make signoff` does not
 read its result.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `eco`, `rename-nets`, `clock-trial`, `clock-report`,
+`final`, `eco`, `clock-trial`, `clock-report`,
 `layout-picture`, `controller-sim`, `long-packet`, `four-state` and
 `scan-shift`. `python3 model/make_cases.py` and `python3
 tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**The design is not signed off.** Run 12's whole sign-off ended `SIGNOFF FAIL`
-(failed: rtl, drc; open: mutants, antenna, slack, electrical). The rtl check
-failed only because its pending row had nothing left under it, and the DRC
-marker was new. With the pending list brought up to date (rtl row removed,
-drc row added), every failure of that run stands in `signoff/pending` with
-its figure. The numbers come from run 12 and the commits named above. No
-release has been tagged, because no run has given SIGNOFF PASS.
+**The design is not signed off, and no release has been tagged.** Run 13's
+whole sign-off ended `SIGNOFF FAIL` (failed: equiv, rtl, structure, clocks,
+and antenna and drc only for their stale pending rows; open: mutants, slack,
+electrical). Each remaining miss stands in `signoff/pending` with its figure
+and the commit that addresses it. The flow of d5634cf holds a fix for every
+failure of run 13, but no layout of it has been routed and judged: run 14
+(faf2b02) was routed and read by the clock report only. The figures come from
+runs 13 and 14 and the commits named in the table.
 
 Closed:
 
@@ -103,51 +109,39 @@ Closed:
 - Testbench (`tb/`): 16 bench runs pass, with the back-to-back workload
   (288.0 cycles per bit, 8 busy slots), the drift run at +-50 ppm (`make
   long-packet`), the offset limit and the spare stream. Coverage 99.1% of
-  lines.
-- The add-compare-select meets setup routed, after the transport cycles of
-  aacb0de, timing-driven placement, SRAM pin registers and repair on
-  global-route parasitics (run 6: -2.27 ns).
-- Global routing has no overflow since the path-metric band was widened to
-  160 um (run 11: 112 crossings at its mouth), and detailed routing ends
-  with no violation.
-- Insertion delay is within 2.7 ns in every mode at both corners with the
-  clock-root design (run 6: 3.24 ns).
-- Every setup, hold, recovery and removal check but one output port, in all
-  three modes at three corners. SRAM read loads and clock fanout are within
-  the kit's limits.
-- Equivalence, the RTL-to-layout comparison, structure, crossings (with
-  the entries added after run 6), LVS, power, IR drop, grid, placement,
-  gate-level simulation and the project's own checks on the final netlist: scan shift through all eight chains, the four-state run, the
-  controller simulation and the long packets.
-- Hand-off views (`make views`) written from run 12 and read back
-  (`runs/run12.rst`).
+  lines. Mutants 26 of 30 and 18 of 20 in control.
+- Setup in every mode at every corner, routed (run 6: -2.27 ns at the
+  add-compare-select), and hold at every port in every mode.
+- Global routing without overflow and detailed routing without violation,
+  DRC and antenna clean, LVS, IR drop, power, grid, routing, placement,
+  crossings and gate-level simulation (run 13).
+- Insertion delay within 2.7 ns and skew within its limits in every mode at
+  both corners on run 14's routed database (`clk_trl` 0.394 ns, run 12:
+  0.60 ns).
+- One `make signoff` builds and judges one commit from an empty build folder
+  at one thread count, in 1 h 54 min of flow and views and 1 h 11 min of
+  sign-off at 10 threads (run 13), and writes each stage's wall time and the
+  worst path of each group.
 
-Open, each with its figure in `signoff/pending` and its row in
-`doc/design_review.rst`:
+Open:
 
-- `clk_trl` skew is 0.60 ns against 0.5 ns at the slow corner in every mode
-  (0.42 ns on placement parasitics before repair). The latest sinks are
-  the add-compare-select write registers, whose gated leaf drives a long
-  stretch of the band. A tree with full clusters of eight was worse
-  (0.60 ns already placed), and no second attempt has been made.
-- One antenna net (ratio 222 against 200) is left after the router's three
-  repair rounds.
-- The survivor SRAMs' write address pins see up to 1.00 ns of slew against
-  0.595 ns, and 12 test ports meet logic without a buffer.
-- `hrdata[23]` misses output hold in `shift` at the fast corner by 8 ps.
-- The antenna, slew, port-buffer and hold items are for the scripted ECO
-  stage on the routed database (a diode, stronger address drivers, port
-  buffers and a delay cell), which has not been run on run 12. The ECO stage was last run on run 6
-  (`runs/eco_attempts.rst`).
-- One DRC marker (M2.b) between two south pins that the pin placer set
-  0.48 um apart, because two clock roots asked for one spot.
-  `flow/clock_roots.tcl` now keeps them 2 um apart, not yet built.
-- Mutants: 25 of 30 against 26, with five survivors that no test through
-  the ports can catch, each with its reason in the specification.
-- The bench runs take 59 s against a 40 s aim.
-- `make signoff` builds the base database, and the rename step is a
-  separate target. The clock hook now names its nets apart from its cells,
-  so a new build needs no rename, but no layout has been built with it yet.
+- The test-port buffers of ea3fb76 tied each buffer's output to its own
+  port, so structure, equivalence, rtl and the own checks on the netlist
+  fail on run 13. The hook is fixed (2c295cb) and passes structure,
+  equivalence and rtl on a placed database.
+- Hold at seven `u_pm1` write-data pins misses by up to 21 ps at the fast
+  corner. The flow SDC now repairs the SRAM inputs with 100 ps more hold
+  uncertainty (6ed41a6).
+- Three `u_pm1` address pins see 0.78 ns of slew against 0.595 ns. Every SRAM
+  input on a shared or distant net now has a driver at its pin (faf2b02,
+  0.15 ns at most in run 14).
+- Clock slew of 165 ps against 150 ps at four band registers. Wide leaves
+  now get `sg13g2_buf_8` (6ed41a6), tried in a tree trial only.
+- A release run counts mutants by the design's own bench alone, 23 of 30
+  against 26, because three mutants are caught only by the test-mode bench.
+- The bench runs take 41 to 44 s against a 40 s aim.
+- The antenna repair with a margin at global route found nothing to repair
+  on run 13, and the router still made three repair rounds.
 
 ## Repository
 
