@@ -414,9 +414,9 @@ does, gets the same review before it lands.
        routed run
      - tree trials on placement parasitics: 0.42 to 0.38 ns with the SRAM
        stand-in, 0.39 to 0.35 ns with the wide leaves. Run 14 (faf2b02, SRAM
-       stand-in) routed, flow extraction: 0.394 ns, every clock within its
-       insertion and skew limits in every mode at both corners. Met on run
-       14; open until a run judged by sign-off confirms it
+       stand-in) routed, flow extraction: 0.394 ns. Run 13 (ea3fb76) routed:
+       0.404 ns, and every clock within its insertion and skew limits in
+       every mode at both corners (worst insertion 2.365 ns). Closed
    * - C15
      - The flow repairs hold against the flow SDC alone, so the output hold
        of ``hrdata[23]`` in ``shift``, which only the test-mode SDCs time,

@@ -201,11 +201,39 @@ The worst ``clk_trl`` setup path is logic, not wire: the fill counter of
    6.789 ^ place25225/X (sg13g2_buf_8)     two repair buffers, 0.35 ns
    8.205 ^ u_bmu.fill[2]$_DFFE_PN0P_/D     6 cells, 1.42 ns
 
+Own checks
+----------
+
+``scripts/own_checks.sh`` on run 13's final netlist and database (37 min 52 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - not measured: the chain tracer did not end on the looped ``scan_out``
+       ports and was stopped after 512 s
+   * - four-state
+     - not measured: Icarus refuses ``scan_out`` with two drivers
+   * - controller on the netlist
+     - not measured: stopped after 19 minutes
+   * - long packets at +-50 ppm (RTL)
+     - pass (495 s)
+   * - clock report
+     - pass: every clock within 2.7 ns and its skew limit in every mode at
+       both corners; ``clk_trl`` skew 0.404 ns and ``clk_fe`` 0.292 ns
+       (slow), worst insertion 2.365 ns (``scan_clk`` at the ``clk_trl``
+       sinks, ``shift``, slow); placed utilization 53.3%
+
+The own checks now stop any check after an hour (d5634cf), so a hang like
+the scan shift one fails in bounded time.
+
 Not checked
 -----------
 
 - The hand-off views of this run were written and read back by ``make
   views``, but their netlist carries the port fault above, so they are not
   handed off. The integration notes keep run 12's views.
-- The own checks on this netlist ran with the port fault in it; their
-  results are in the table below as they ended.
+- The own checks on this netlist ran with the port fault in it, and three
+  of them could not measure, as the table above says.

@@ -27,8 +27,8 @@ test ports. The record is `runs/run13.rst`.
 |---|---|---|---|
 | setup, every mode and corner | >= 0 | met; `func` slow `clk_trl` +0.149 ns, `clk_fe` +0.410 ns, `hclk` +0.310 ns | signoff `slack` |
 | hold, recovery, removal | >= 0 | met except hold at seven `u_pm1` write-data pins at the fast corner, -0.021 ns, in every mode (not met); every port meets hold | signoff `slack` |
-| insertion delay | <= 2.7 ns every mode | run 14 (faf2b02, flow extraction): worst 2.34 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow) | own checks, clock report |
-| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | run 14 (faf2b02, flow extraction): `clk_trl` 0.394 ns, `clk_fe` 0.288 ns at the slow corner (run 12: 0.60 ns) | own checks, clock report |
+| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.365 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.236 ns in `func` | own checks, clock report |
+| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | met; `clk_trl` 0.404 ns, `clk_fe` 0.292 ns at the slow corner (run 12: 0.60 ns) | own checks, clock report |
 | clock slew | 150 ps | 165 ps at the typical corner at four add-compare-select write registers (not met) | signoff `clocks` |
 | starting utilization | 53% at 1.4:1 | 52.9%, core 2,144.64 x 1,534.68 um, die 3.370 mm2 | floorplan check |
 | global-route overflow | none | none | flow log |
@@ -116,12 +116,12 @@ Closed:
   DRC and antenna clean, LVS, IR drop, power, grid, routing, placement,
   crossings and gate-level simulation (run 13).
 - Insertion delay within 2.7 ns and skew within its limits in every mode at
-  both corners on run 14's routed database (`clk_trl` 0.394 ns, run 12:
-  0.60 ns).
+  both corners (`clk_trl` 0.404 ns, run 12: 0.60 ns), and the long packets
+  at +-50 ppm.
 - One `make signoff` builds and judges one commit from an empty build folder
-  at one thread count, in 1 h 54 min of flow and views and 1 h 11 min of
-  sign-off at 10 threads (run 13), and writes each stage's wall time and the
-  worst path of each group.
+  at one thread count, in 1 h 54 min of flow and views, 1 h 11 min of
+  sign-off and 38 min of own checks at 10 threads (run 13), and writes each
+  stage's wall time and the worst path of each group.
 
 Open:
 
