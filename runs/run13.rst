@@ -23,6 +23,7 @@ signoff``)::
    6_report                     5:06.80
    flow_and_views               1:53:34
    signoff run                  1:11:10
+   own checks                   0:37:52
 
 Detailed routing took 1 h 17 min, of which the three antenna rounds after
 the router's own passes (8, 3 and 1 diodes) took about 30 min. The margin

@@ -78,7 +78,7 @@ controller simulations on the final netlist, the long packets on the RTL,
 and insertion, skew and utilization on the routed database, each stopped
 after an hour). It then reports the worst path of each group in each mode
 (`scripts/worst_paths.sh`) and the wall time of every stage
-(`build/stage_times.txt`). It takes about three and a half hours at 10
+(`build/stage_times.txt`). It took 3 h 43 min at 10
 threads and runs outside CI. The design is flat,
 so no timing script across partitions is needed. The ECO stage (`make eco`)
 is a separate target on the routed database, and `make signoff` does not
