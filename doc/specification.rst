@@ -1391,10 +1391,14 @@ builder. ``flow/clock_roots.tcl`` runs after global placement and
   of it. Gated registers are grouped the same way, and each cluster gets its
   own copy of the unit's ``sg13g2_slgcp_1``, which drives one
   ``sg13g2_buf_4`` beside it. The ``sg13g2_buf_2`` stands in for the gate,
-  so both kinds of leaf arrive within about 0.05 ns of each other.
-- Each SRAM clock pin has an ``sg13g2_buf_4`` of its own with no stand-in,
-  so the macros are clocked slightly ahead of the registers that capture
-  their read data.
+  so both kinds of leaf arrive within about 0.05 ns of each other. A
+  cluster whose pins spread over more than 120 um (width plus height) gets an
+  ``sg13g2_buf_8`` instead, to keep the clock slew under 150 ps along the
+  band.
+- Each SRAM clock pin has an ``sg13g2_buf_4`` of its own behind the same
+  stand-in, so the macros are clocked with their registers. Without the
+  stand-in they were the earliest ``clk_trl`` sinks by 0.1 ns. The SRAM
+  inputs' hold is repaired with 100 ps more uncertainty at these pins.
 - The copies of one gate share an ``sg13g2_buf_4`` on the enable. The enable
   logic was sized for one gate. Without that buffer the copies of
   ``u_acq.g_back[3].u_coded_gate`` loaded the ``sg13g2_nor2_1`` that had
