@@ -43,3 +43,16 @@ The ``u_pm1`` address slew and the ``clk_trl`` skew of runs 12 and 13 are
 therefore met on this layout with the flow's extraction. Sign-off's own
 extraction, which gave run 13 its hold miss at the SRAM inputs, was not run
 here.
+
+Run 15: b2ec917 to global route
+-------------------------------
+
+A clean clone of b2ec917, with the port fix, the SRAM hold uncertainty and
+the wide clock leaves, was built at eight threads to global route to judge
+the flow before the next ``make signoff``. It placed 17 port buffers and 321
+SRAM pin drivers, built 569 of 1,707 leaves on ``sg13g2_buf_8``, and
+inserted 627 hold buffers after the tree (549 in run 13). Global routing had
+no overflow. On global-route parasitics with the mode SDCs, ``func`` setup
+read -0.004 ns at ``u_bmu.fill[5]`` (0.06% of the period), hold +0.026 ns or
+better in every mode, and the ``clk_trl`` tree 2.010 to 2.428 ns (0.418 ns)
+in ``func`` at the slow corner. It was not routed.

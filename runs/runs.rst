@@ -144,6 +144,15 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations, one antenna round of 12 diodes, 1 h 34 min
      - not read
+   * - run 15
+     - aacb0de, flow of b2ec917, clean clone, 8 threads
+     - global route, to judge the flow before the next ``make signoff`` (``runs/run14.rst``)
+     - -0.004 (``u_bmu.fill``, ``func`` slow, global-route parasitics, mode SDC)
+     - -0.004
+     - +0.026 (``capture``, fast corner)
+     - none
+     - not routed
+     - not read
    * - ECO on run 6
      - 3b08cfa
      - explicit ECO on the routed database
