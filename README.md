@@ -99,8 +99,9 @@ electrical). Each remaining miss stands in `signoff/pending` with its figure
 and the commit that addresses it. The flow of d5634cf holds a fix for every
 failure of run 13, but no layout of it has been routed and judged: run 14
 (faf2b02) was routed and read by the clock report only, and run 15 (b2ec917)
-reached global route with no overflow and every mode within 4 ps of setup. The figures come from
-runs 13 and 14 and the commits named in the table.
+reached global route with no overflow, `func` setup at -0.004 ns and hold
+met in every mode on global-route parasitics. The figures come from runs 13
+to 15 and the commits named in the table.
 
 Closed:
 
