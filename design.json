@@ -100,7 +100,9 @@
       "+test=backpressure",
       "+test=reset_each",
       "+test=reset_all",
-      "+test=regs"
+      "+test=regs",
+      "+test=capture",
+      "+test=fifo_full"
     ],
     "timescale": "1ns/1ps"
   },

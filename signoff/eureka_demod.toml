@@ -116,12 +116,3 @@ patch = "tests/faults/regs_unknown_after_reset.patch"
 build = "make synth"
 command = "bash scripts/run_four_state_sim.sh"
 says = "FAIL four_state"
-
-# TEST-MODE BENCH
-# Runs at RTL only, for coverage and mutants: the RTL has no scan path, and the
-# chains are flushed by the scan shift simulation of the netlist.
-[[extra_bench]]
-top = "eureka_demod_test_tb"
-files = ["tb/eureka_demod_test_tb.sv"]
-plusargs = ["+test=capture", "+test=fifo_full"]
-timescale = "1ns/1ps"

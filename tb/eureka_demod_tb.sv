@@ -54,9 +54,22 @@ module eureka_demod_tb;
   localparam bit RESETS_AT_START = 1'b1;
   localparam bit READY_AT_START = 1'b0;
 
+  // A scan netlist shifts its chains at every clock edge while scan_en is high,
+  // where the RTL and a netlist without chains capture as usual. Misses in the
+  // sections with such edges are held, and count unless the chains then carry a
+  // pattern from scan_in to scan_out.
+  bit hold_misses = 1'b0;
+  int held_misses = 0;
+
   `include "eureka_demod_ports.svh"
 
   function automatic void fail(input string message);
+    if (hold_misses) begin
+      held_misses++;
+      if (held_misses <= 10)
+        $display("[%0.3f ns] held %s", $realtime, message);
+      return;
+    end
     errors++;
     if (errors <= 40)
       $display("[%0.3f ns] ERROR %s", $realtime, message);
@@ -298,6 +311,7 @@ module eureka_demod_tb;
   int      pad_left = 0;
   logic [24:0] loose_words[$];
   int      idle_left = 0;
+  bit      bus_by_hand = 1'b0;               // a test-mode run steps the bus with scan_clk
 
   task automatic start_bus(input int line_limit);
     if (bus_fd != 0)
@@ -313,6 +327,28 @@ module eureka_demod_tb;
     pad_left = (line_limit == 0) ? 4_800 : 0;
     play_start = $realtime + SMP_PERIOD;
     bus_playing = 1'b1;
+  endtask
+
+  // Plays on from the current line of the open case.
+  task automatic resume_bus(input int lines);
+    @(posedge clk_smp);
+    bus_line_limit = bus_line + lines;
+    bus_playing = 1'b1;
+    wait (!bus_playing);
+  endtask
+
+  // Next line of the open case, or the bus held idle.
+  task automatic hand_line(input bit valid);
+    logic [31:0] word;
+    if (!valid || $fscanf(bus_fd, "%h", word) != 1) begin
+      smp_valid = 1'b0;
+      return;
+    end
+    smp_valid = word[24];
+    smp_tag = word[23:20];
+    smp_i = word[19:10];
+    smp_q = word[9:0];
+    bus_line++;
   endtask
 
   function automatic realtime line_time(input int line);
@@ -357,7 +393,7 @@ module eureka_demod_tb;
       smp_tag = word[23:20];
       smp_i = word[19:10];
       smp_q = word[9:0];
-    end else begin
+    end else if (!bus_by_hand) begin
       if (bus_playing)
         note($sformatf("bus stops after %0d lines", bus_line));
       bus_playing = 1'b0;
@@ -385,9 +421,25 @@ module eureka_demod_tb;
     logic [2:0]  size;
   } ahb_op_t;
 
+  // In test mode hclk_root is scan_clk, and the master gives each bus cycle as
+  // one scan_clk pulse, which ends just after its falling edge.
+  bit          on_scan = 1'b0;
   bit          ahb_busy = 1'b0;
   ahb_op_t     ahb_queue[$];
   logic [31:0] ahb_result[$];
+
+  task automatic scan_pulse;
+    #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+  endtask
+
+  task automatic bus_cycles(input int count);
+    repeat (count)
+      if (on_scan)
+        scan_pulse();
+      else
+        @(negedge hclk);
+  endtask
 
   task automatic ahb_acquire;
     while (ahb_busy)
@@ -410,8 +462,12 @@ module eureka_demod_tb;
     for (int i = 0; i < count; i++)
       ahb_result.push_back('0);
     for (int cycle = 0; cycle <= count; cycle++) begin
-      if (!(present_now && cycle == 0))
+      if (on_scan) begin
+        if (cycle > 0)
+          scan_pulse();
+      end else if (!(present_now && cycle == 0)) begin
         @(negedge hclk);
+      end
       if (previous >= 0) begin
         if (ahb_queue[previous].write)
           hwdata = ahb_queue[previous].data;
@@ -433,6 +489,9 @@ module eureka_demod_tb;
         previous = -1;
       end
     end
+    // scan_clk stops, so the last data phase needs a pulse of its own
+    if (on_scan)
+      scan_pulse();
   endtask
 
   function automatic ahb_op_t op_write(input logic [11:0] address, input logic [31:0] data);
@@ -838,13 +897,12 @@ module eureka_demod_tb;
     end
   endfunction
 
-  // The link layer acts half a cycle before each rising hclk edge.
-  always @(negedge hclk) begin
+  // The link layer acts half a cycle before each rising edge of the port's
+  // clock, which is scan_clk in test mode.
+  task automatic serve_port;
     bit ready;
     last_monitor_edge = $realtime;
     last_taken = 1'b0;
-    if (judge && (hreadyout !== 1'b1 || hresp !== 1'b0))
-      fail($sformatf("hreadyout %b hresp %b: the slave must answer OKAY with no wait state", hreadyout, hresp));
     if (!hresetn) begin
       if (judge && pkt_valid !== 1'b0)
         fail("pkt_valid is high while hresetn is asserted");
@@ -865,7 +923,20 @@ module eureka_demod_tb;
       previous_stall = judge && pkt_valid === 1'b1 && !ready;
       previous_word = {pkt_data, pkt_ctx, pkt_last};
     end
+  endtask
+
+  always @(negedge hclk) begin
+    if (judge && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("hreadyout %b hresp %b: the slave must answer OKAY with no wait state", hreadyout, hresp));
+    if (judge && !test_mode && scan_out !== 8'h00)
+      fail($sformatf("scan_out is %02h with test_mode low", scan_out));
+    if (!test_mode)
+      serve_port();
   end
+
+  always @(negedge scan_clk)
+    if (test_mode)
+      serve_port();
 
   // RESET DRIVERS
   task automatic assert_reset(input int domain);
@@ -1907,6 +1978,372 @@ module eureka_demod_tb;
     scan_clock_run = 1'b0;
   endtask
 
+  // TEST MODE
+  localparam int LOAD_EDGES = 3;             // edges of its domain that a configuration load needs
+  localparam int CHAIN_MOST = 2600;          // scan_clk pulses that flush the longest chain
+
+  realtime fe_rise = 0.0;
+  realtime trl_rise = 0.0;
+  realtime smp_rise = 0.0;
+  realtime h_rise = 0.0;
+
+  always @(posedge clk_fe) fe_rise = $realtime;
+  always @(posedge clk_trl) trl_rise = $realtime;
+  always @(posedge clk_smp) smp_rise = $realtime;
+  always @(posedge hclk) h_rise = $realtime;
+
+  // Waits for a falling clk_fe edge with no functional clock rising within the
+  // next nanosecond, and clk_smp and hclk low. Their roots are plain muxes, so
+  // a switch while either is high would be a rising edge with scan_en high,
+  // which a scan netlist takes as a shift.
+  task automatic quiet_moment;
+    forever begin
+      realtime now;
+      @(negedge clk_fe);
+      now = $realtime;
+      if (fe_rise + FE_PERIOD - now > 1.0 && trl_rise + TRL_PERIOD - now > 1.0 &&
+          smp_rise + SMP_PERIOD - now > 1.0 && h_rise + H_PERIOD - now > 1.0 &&
+          now - trl_rise > 0.5 && now - smp_rise > 0.5 && now - h_rise > 0.5 && !clk_smp && !hclk)
+        break;
+    end
+  endtask
+
+  // test_mode changes only while scan_en is high and scan_clk is low. With
+  // test_mode low, scan_en high opens the units' clock gates, so the switch is
+  // made between two functional clock edges.
+  task automatic enter_test_mode;
+    quiet_moment();
+    scan_en = 1'b1;
+    #0.2;
+    test_mode = 1'b1;
+    on_scan = 1'b1;
+    #(3.0 * TRL_PERIOD);
+  endtask
+
+  task automatic leave_test_mode;
+    if (!scan_en) begin
+      scan_en = 1'b1;
+      #(3.0 * TRL_PERIOD);
+    end
+    quiet_moment();
+    test_mode = 1'b0;
+    on_scan = 1'b0;
+    #0.2;
+    scan_en = 1'b0;
+    @(negedge hclk);
+  endtask
+
+  // One capture pattern without shift clocks: scan_en high for more than three
+  // radio periods, then low while the controllers give their loaded pulses. The
+  // last pulse ends at most 38.2 ns after the fall.
+  task automatic capture_pattern(input logic [1:0] fe_pulses, input logic [1:0] trl_pulses);
+    test_fe_pulses = fe_pulses;
+    test_trl_pulses = trl_pulses;
+    scan_en = 1'b1;
+    #(4.0 * TRL_PERIOD);
+    scan_en = 1'b0;
+    #45.0;
+  endtask
+
+  task automatic wait_loaded(input int most_reads, input string when);
+    logic [31:0] status;
+    for (int k = 0; k <= most_reads; k++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0] == 1'b0 && status[4:2] == 3'b000)
+        return;
+    end
+    fail($sformatf("%s: STATUS stays %08h", when, status));
+  endtask
+
+  // The same in capture, with two pulses in each fast domain between reads.
+  task automatic wait_loaded_in_capture(input int most_reads, input string when);
+    logic [31:0] status;
+    for (int k = 0; k <= most_reads; k++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0] == 1'b0 && status[4:2] == 3'b000)
+        return;
+      capture_pattern(2'd2, 2'd2);
+    end
+    fail($sformatf("%s: STATUS stays %08h", when, status));
+  endtask
+
+  // CLOCK PATH PROBES
+  // A configuration load needs three edges of its domain after the request
+  // toggle: two in the synchronizer and one that takes the hold register and
+  // returns the acknowledge. STATUS[0] therefore counts the capture pulses that
+  // reach a domain while scan_clk keeps hclk running.
+  task automatic start_load(input bit trl);
+    reg_write(trl ? REG_CRC_INIT : REG_CTRL, trl ? 32'h0055_5555 : 32'h0000_07FF);
+    bus_cycles(3);
+  endtask
+
+  task automatic expect_pending(input bit trl, input bit pending, input int edges);
+    logic [31:0] status;
+    bus_cycles(4);
+    reg_read(REG_STATUS, status);
+    if (status[0] != pending)
+      fail($sformatf("capture: STATUS[0] is %0d after %0d %s pulses, a load needs %0d", status[0], edges,
+                     domain_name(trl ? TRL : FE), LOAD_EDGES));
+  endtask
+
+  // Runs the load with the given pulse counts in turn and checks STATUS[0]
+  // after each pattern.
+  task automatic count_pulses(input bit trl, input int counts[$]);
+    int total = 0;
+    start_load(trl);
+    foreach (counts[k]) begin
+      int pulses = (counts[k] == 3) ? 2 : counts[k];
+      if (trl)
+        capture_pattern(2'd0, 2'(counts[k]));
+      else
+        capture_pattern(2'(counts[k]), 2'd0);
+      total += pulses;
+      expect_pending(trl, total < LOAD_EDGES, total);
+      if (total >= LOAD_EDGES)
+        break;
+    end
+  endtask
+
+  // Zeros through every chain, then ones, in shift. Each scan_out bit must stay
+  // low until the ones reach it and high after. The RTL ties scan_out low, so
+  // this passes only on a netlist with chains.
+  task automatic check_chains(output bit shifted);
+    int first_one[8];
+    scan_in = '0;
+    repeat (CHAIN_MOST)
+      scan_pulse();
+    shifted = scan_out === 8'h00;
+    scan_in = '1;
+    foreach (first_one[k])
+      first_one[k] = 0;
+    for (int cycle = 1; cycle <= CHAIN_MOST && scan_out !== 8'hFF; cycle++) begin
+      scan_pulse();
+      for (int k = 0; k < 8; k++)
+        if (first_one[k] == 0 && scan_out[k] === 1'b1)
+          first_one[k] = cycle;
+        else if (first_one[k] != 0 && scan_out[k] !== 1'b1)
+          shifted = 1'b0;
+    end
+    scan_in = '0;
+    if (scan_out !== 8'hFF)
+      shifted = 1'b0;
+    note($sformatf("scan_out bits rise after %p pulses of ones", first_one));
+  endtask
+
+  // CAPTURE RUN
+  // With only tag 8 enabled, the empty 802.15.4 packet of the lengths case passes
+  // the packet port first, so the pointers of the FIFO into hclk stand away from
+  // zero when the test-mode resets clear both of its sides. No word may follow it.
+  task automatic run_capture;
+    localparam int FIRST_PACKET_TO = 13_400; // bus lines past the end of that packet
+    int packet_words;
+    bit shifted;
+    watchdog_ns = 1_000_000.0;
+    power_up();
+
+    note("one packet through the packet port");
+    load_case("lengths");
+    reg_write(REG_CTRL, 32'h0000_0100);
+    wait_loaded(8, "802.15.4 stream 8 alone");
+    start_bus(FIRST_PACKET_TO);
+    wait (!bus_playing);
+    bus_cycles(400);
+    packet_words = words_seen;
+    if (packet_words != 2)
+      fail($sformatf("the empty 802.15.4 packet gave %0d words, expected a header and a status word", packet_words));
+
+    note("test mode: reset pins reach the domains directly");
+    enter_test_mode();
+    scan_en = 1'b0;
+    #45.0;
+    for (int domain = SMP; domain <= TRL; domain++) begin
+      logic [31:0] status;
+      case (domain)
+        SMP: smp_rst_n = 1'b0;
+        FE: fe_rst_n = 1'b0;
+        default: trl_rst_n = 1'b0;
+      endcase
+      bus_cycles(3);
+      reg_read(REG_STATUS, status);
+      if (status[4:2] != 3'(1 << domain))
+        fail($sformatf("test mode: STATUS %08h with only the %s reset pin low", status, domain_name(domain)));
+      smp_rst_n = 1'b1;
+      fe_rst_n = 1'b1;
+      trl_rst_n = 1'b1;
+      wait_loaded_in_capture(2 * LOAD_EDGES + 6, "test mode: reload after a reset");
+    end
+
+    note("capture: loaded pulse counts");
+    for (int trl = 0; trl < 2; trl++) begin
+      count_pulses(trl[0], '{0, 3, 1});
+      count_pulses(trl[0], '{1, 1, 1});
+      count_pulses(trl[0], '{2, 2});
+      count_pulses(trl[0], '{0, 0, 1, 2});
+    end
+
+    note("back to functional mode");
+    leave_test_mode();
+    reg_write(REG_CTRL, 32'h0000_07FF);
+    wait_loaded(8, "clk_fe load after test mode");
+    reg_write(REG_CRC_INIT, 32'h0055_5555);
+    wait_loaded(8, "clk_trl load after test mode");
+    bus_cycles(40);
+    if (words_seen != packet_words)
+      fail($sformatf("%0d packet words after the resets in test mode, with no traffic", words_seen - packet_words));
+
+    // SCAN_EN HIGH WITH CLOCKS
+    hold_misses = 1'b1;
+    note("functional mode with scan_en and the pulse counts toggling");
+    fork
+      begin
+        for (int k = 0; k < 60; k++) begin
+          #(real'(random_range(3, 40)));
+          scan_en = ~scan_en;
+          test_fe_pulses = 2'($urandom);
+          test_trl_pulses = 2'($urandom);
+        end
+        scan_en = 1'b0;
+      end
+      begin
+        repeat (2) begin
+          reg_write(REG_CTRL, 32'h0000_07FF);
+          wait_loaded(8, "clk_fe load with scan_en toggling in functional mode");
+          reg_write(REG_CRC_INIT, 32'h0055_5555);
+          wait_loaded(8, "clk_trl load with scan_en toggling in functional mode");
+        end
+      end
+    join
+    test_fe_pulses = 2'd0;
+    test_trl_pulses = 2'd0;
+
+    note("shift: scan_clk clocks every domain");
+    enter_test_mode();
+    for (int trl = 0; trl < 2; trl++) begin
+      start_load(trl[0]);
+      wait_loaded(2 * LOAD_EDGES + 4, {"shift: ", domain_name(trl ? TRL : FE), " load on scan_clk"});
+    end
+
+    note("back to functional mode after shift");
+    leave_test_mode();
+    reg_write(REG_CTRL, 32'h0000_07FF);
+    wait_loaded(8, "clk_fe load after shift");
+    bus_cycles(40);
+    if (words_seen != packet_words)
+      fail($sformatf("%0d packet words after shift, with no traffic", words_seen - packet_words));
+
+    if (held_misses > 0) begin
+      note($sformatf("%0d checks missed with scan_en high, so the chains are tried", held_misses));
+      enter_test_mode();
+      check_chains(shifted);
+      hold_misses = 1'b0;
+      if (shifted) begin
+        note("every chain shifts from scan_in to scan_out: the held checks do not apply to this netlist");
+      end else begin
+        errors += held_misses;
+        fail($sformatf("%0d checks missed with scan_en high, and no chain shifts in their place", held_misses));
+      end
+    end
+    hold_misses = 1'b0;
+  endtask
+
+  // FIFO-FULL RUN
+  // Only BLE stream 0 is enabled, so every entry into clk_trl is one of its
+  // samples or its slot request. clk_trl stops in capture while clk_fe takes
+  // two pulses a pattern, so the FIFO fills with the samples ahead of the request
+  // and the request finds it full. The request is dropped: no slot is taken and
+  // the packet writes no word.
+  task automatic run_fifo_full;
+    localparam int SAMPLES_AHEAD = 22;       // stream 0 samples between the stop and the request
+    localparam int LINES_AFTER = 15;         // bus lines after the request line before clk_trl runs again
+    int request = -1;
+    watchdog_ns = 1_000_000.0;
+    power_up();
+    load_case("replay");
+    foreach (expect_descriptor[i])
+      if (request < 0 && expect_descriptor[i][31:28] == 4'd0)
+        request = expect_request_line[i];
+    if (request < 0) begin
+      fail("the replay README gives no request line for stream 0");
+      return;
+    end
+    reg_write(REG_CTRL, 32'h0000_0001);
+    reg_write(REG_CHANNEL, 32'd8);
+    wait_loaded(12, "configuration before the play");
+
+    start_bus(request - 12 * SAMPLES_AHEAD);
+    wait (!bus_playing);
+    note($sformatf("clk_trl stops at bus line %0d, the request line is %0d", bus_line, request));
+    enter_test_mode();
+    scan_en = 1'b0;
+    #45.0;
+
+    // two patterns per bus word, so clk_fe reads the sample FIFO as fast as it fills
+    bus_by_hand = 1'b1;
+    while (bus_line < request + LINES_AFTER) begin
+      for (int k = 0; k < 2; k++) begin
+        capture_pattern(2'd2, 2'd0);
+        hand_line(k == 0);
+        scan_pulse();
+      end
+    end
+    smp_valid = 1'b0;
+    leave_test_mode();
+    bus_by_hand = 1'b0;
+    note($sformatf("clk_trl runs again after bus line %0d", bus_line));
+
+    resume_bus(12 * 40);
+    take_snapshot();
+    if (counter[SLOT_BUSY] != 32'h0)
+      fail($sformatf("SLOT_BUSY reads %04h: a request dropped at a full FIFO took a slot", counter[SLOT_BUSY]));
+    if (counter[CNT_AA_MATCH] != 32'd1)
+      fail($sformatf("CNT_AA_MATCH reads %0d, the stream sent one access address", counter[CNT_AA_MATCH]));
+    if (counter[CNT_OVERFLOW] < 32'd2 || counter[CNT_OVERFLOW] > 32'(SAMPLES_AHEAD))
+      fail($sformatf("CNT_OVERFLOW reads %0d, expected the request and the samples behind a full FIFO",
+                     counter[CNT_OVERFLOW]));
+    note($sformatf("CNT_OVERFLOW reads %0d", counter[CNT_OVERFLOW]));
+
+    resume_bus(12 * 100);
+    bus_cycles(40);
+    take_snapshot();
+    expect_counter(CNT_BLE_OK, 0);
+    expect_counter(CNT_BLE_CRC_ERR, 0);
+    expect_counter(CNT_ABORT, 0);
+    expect_counter(SLOT_BUSY, 0);
+    if (words_seen != 0)
+      fail($sformatf("%0d packet words after a dropped request", words_seen));
+  endtask
+
+  // SCAN_EN IN FUNCTIONAL MODE
+  // The four access addresses of the replay case must all be found while
+  // scan_en toggles with test_mode low. The run fails on the RTL, because
+  // scan_en opens the unit clock gates, so it stays out of the run list and
+  // the interface requires scan_en low in func.
+  task automatic run_func_scan_en;
+    int last_request = -1;
+    watchdog_ns = 1_000_000.0;
+    power_up();
+    load_case("replay");
+    foreach (expect_descriptor[i])
+      if (expect_descriptor[i][31:28] == 4'd3)
+        last_request = expect_request_line[i];
+    reg_write(REG_CHANNEL, 32'd8);
+    reg_write(REG_CHANNEL + 12'h4, 32'd19);
+    reg_write(REG_CHANNEL + 12'h8, 32'd33);
+    reg_write(REG_CHANNEL + 12'hC, 32'd2);
+    wait_loaded(12, "configuration before the play");
+    start_bus(last_request + 12 * 8);
+    while (bus_line < last_request) begin
+      #(real'(random_range(100, 3_000)));
+      scan_en = ~scan_en;
+    end
+    scan_en = 1'b0;
+    wait (!bus_playing);
+    take_snapshot();
+    if (counter[CNT_AA_MATCH] != 32'd4)
+      fail($sformatf("CNT_AA_MATCH reads %0d with scan_en toggling in functional mode, the bus sent 4 access addresses",
+                     counter[CNT_AA_MATCH]));
+  endtask
+
   // MAIN
   initial begin
     int unsigned seed;
@@ -1939,6 +2376,9 @@ module eureka_demod_tb;
       "reset_each": run_reset_each();
       "reset_all": run_reset_all();
       "regs": run_regs();
+      "capture": run_capture();
+      "fifo_full": run_fifo_full();
+      "func_scan_en": run_func_scan_en();
       default: fail({"unknown test ", test_name});
     endcase
 
