@@ -153,6 +153,27 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - not routed
      - not read
+   * - run 16
+     - aacb0de, flow of 08b07b2, one ``make signoff`` at 10 threads
+     - routed and filled, stopped in the views step; its layout judged by a
+       release run of f64a18e's configuration (``runs/run17.rst``)
+     - +0.284 (``func`` slow), sign-off extraction
+     - 0.00
+     - +0.020 (``shift``, fast corner)
+     - none
+     - 0 router violations, DRC clean, two antenna rounds (12 and 3 diodes)
+     - 1.559 final, without macros
+   * - run 17
+     - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
+       at 10 threads
+     - routed, filled and judged by a whole sign-off, ``SIGNOFF PASS``;
+       byte-identical to run 16 (``runs/run17.rst``)
+     - +0.284 (``func`` slow), sign-off extraction
+     - 0.00
+     - +0.020 (``shift``, fast corner)
+     - none
+     - 0 router violations, DRC clean, two antenna rounds (12 and 3 diodes)
+     - 1.559 final, without macros
    * - ECO on run 6
      - 3b08cfa
      - explicit ECO on the routed database
@@ -180,4 +201,11 @@ Records:
 - ``run11.rst``: the frozen RTL through the tree, and global routing that stopped
 - ``run12.rst``: the wider band, the routed frozen RTL, the net names and its
   whole sign-off
-- ``signoff.csv``: the main figures of run 12's sign-off, written by ``signoff run --record``
+- ``clock_root.rst``: the clock roots of the fast domains rebuilt on run 9's placement
+- ``clock_skew_trials.rst``: tree trials against the ``clk_trl`` skew of run 12, on the placement of 54d3438
+- ``run13.rst``: one ``make signoff`` of ea3fb76 and its failures
+- ``run14.rst``: the fixes of run 13's failures routed (run 14) and at
+  global route (run 15)
+- ``run17.rst``: one ``make signoff`` of f64a18e, signed off, with run 16
+  and the release run
+- ``signoff.csv``: the main figures of run 17's sign-off, written by ``signoff run --record``
