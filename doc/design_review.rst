@@ -9,8 +9,9 @@ specification.
 
 Findings C1 to C13 came out of the first routed layout and its whole sign-off
 (run 6) and the checks around it, and C14 to C24 out of run 12 and the
-reading of what had landed. They are being closed now, and the result
-column says how far each has got. A fix that changes the architecture, as C1
+reading of what had landed. The result column says how far each has got,
+and run 17 closes all but the bench time of C23 and the router's antenna
+rounds of C19. A fix that changes the architecture, as C1
 does, gets the same review before it lands.
 
 .. list-table::
@@ -124,8 +125,9 @@ does, gets the same review before it lands.
        the north-west gap on a buffered trunk.
      - clock-tree trial on the first placement, then the insertion and skew
        script in each mode after each tree
-     - open, continued as C2. ``clk_trl`` misses in every run so far. The
-       tree builder's delay buffers, which lift the ungated registers to the
+     - continued as C2 and C14, and closed by run 17, in which every clock
+       is within 2.7 ns and its skew limit in every mode at both corners.
+       Earlier runs missed ``clk_trl``, and the tree builder's delay buffers, which lift the ungated registers to the
        units' gated branches, cost about 0.5 ns
        (``runs/clock_tree_options.rst``)
    * - R9
@@ -228,7 +230,8 @@ does, gets the same review before it lands.
        within 2.7 ns in every mode at both corners (worst 2.46 ns, ``scan_clk``
        at the ``clk_trl`` sinks in ``shift``), but ``clk_trl`` skew 0.60 ns
        against 0.5 ns at the slow corner. A tree with full clusters of eight
-       was worse (``runs/run12.rst``). Insertion closed, skew open
+       was worse (``runs/run12.rst``). Insertion closed. Skew closed in run
+       17, 0.345 ns (C14)
    * - C3
      - The ``rtl`` check of run 6 finds 8,590 of 13,241 registers whose next
        state differs from the RTL, and 449 RTL registers unpaired. It read
@@ -257,7 +260,7 @@ does, gets the same review before it lands.
        gated-clock fanout are closed. Open: slew at the survivor SRAMs'
        ``A_ADDR`` up to 1.00 ns against 0.595 ns, where one buffered net
        takes each write address bit to three macros, and 12 test ports with
-       no buffer
+       no buffer. Both closed in run 17 (C16, C17)
    * - C5
      - Eight nets on Metal4 break the antenna rule, with a ratio up to 318.5
        against 200 (run 6). The flow left them to the ECO stage after fill,
@@ -273,7 +276,7 @@ does, gets the same review before it lands.
        rounds, and one net is left (ratio 222 against 200 on Metal2, at a
        gate copy's test enable). The first routing also showed that
        ``filler_placement`` cannot leave gaps free, and the hook now places
-       the decap cells by row. Open
+       the decap cells by row. Run 17: no antenna net left (C19). Closed
    * - C6
      - Test-mode timing of run 6. In ``shift``, setup -0.56 ns from
        ``u_ctl_fe.remaining`` to its own gate, output hold -0.34 ns on 55
@@ -309,7 +312,7 @@ does, gets the same review before it lands.
        routed: every setup, hold, recovery and removal item is met in
        ``shift`` and ``capture`` at all three corners except output hold at
        ``hrdata[23]`` in ``shift`` at the fast corner (-0.008 ns, 1 of 79
-       ports). Open for that port
+       ports). Run 17 meets every hold, that port too (C15). Closed
    * - C7
      - The crossing entries for 14 crossings in ``func`` and 16 in
        ``capture``, and the ``[[allow]]`` rows for ``hreadyout``, ``hresp``
@@ -385,12 +388,12 @@ does, gets the same review before it lands.
        port test can catch stays listed with its reason. The design is not
        changed for a mutant.
      - ``mutants`` check
-     - open. 25 of 30 against 26, and 18 of 20 in control against 14. The
+     - run 12: 25 of 30 against 26, and 18 of 20 in control against 14. The
        new cases catch mutants 29 (the play above the thresholds), 92
        (``capture``), 101 and 108 (``workload``). No port test can catch
        the survivors 4, 8, 16, 18 and 28, or 93 and 109 in control, and the
-       specification (Verification, Testbench) gives each reason. The miss
-       stays in ``signoff/pending``
+       specification (Verification, Testbench) gives each reason. Run 17:
+       26 of 30 and 18 of 20 by the design's own bench (C21). Closed
    * - C13
      - The layout picture draws every standard cell in one colour, so the
        floorplan cannot be judged against the data flow.
@@ -415,8 +418,9 @@ does, gets the same review before it lands.
      - tree trials on placement parasitics: 0.42 to 0.38 ns with the SRAM
        stand-in, 0.39 to 0.35 ns with the wide leaves. Run 14 (faf2b02, SRAM
        stand-in) routed, flow extraction: 0.394 ns. Run 13 (ea3fb76) routed:
-       0.404 ns, and every clock within its insertion and skew limits in
-       every mode at both corners (worst insertion 2.365 ns). Closed
+       0.404 ns. Run 17 (f64a18e, both fixes) routed: 0.345 ns, and every
+       clock within its insertion and skew limits in every mode at both
+       corners (worst insertion 2.308 ns). Closed
    * - C15
      - The flow repairs hold against the flow SDC alone, so the output hold
        of ``hrdata[23]`` in ``shift``, which only the test-mode SDCs time,
@@ -426,8 +430,9 @@ does, gets the same review before it lands.
        ``scan_clk``, so the flow's own repairs after the tree and at global
        route see them (ea3fb76).
      - ``slack`` check in every mode
-     - run 13: every port meets hold in every mode at every corner. Open
-       for the SRAM input hold of C18
+     - run 13: every port meets hold in every mode at every corner. Run
+       17: every hold met in every mode at every corner, +0.020 ns at worst.
+       Closed
    * - C16
      - Survivor SRAM ``A_ADDR`` slew is 1.00 ns against 0.595 ns (run 12).
        The flow repaired these pins to 1 ns, the library's default limit,
@@ -438,7 +443,8 @@ does, gets the same review before it lands.
      - ``electrical`` check
      - run 13 (shared nets only): survivor macros met, three ``u_pm1``
        address pins at up to 0.78 ns. Run 14 (faf2b02) routed, flow
-       extraction: every SRAM input at or below 0.15 ns. Open until judged
+       extraction: every SRAM input at or below 0.15 ns. Run 17: electrical
+       met, SRAM input slew 0.164 ns at most. Closed
    * - C17
      - 12 test ports meet logic with no buffer, because the flow buffers the
        ports before the scan chains are stitched (run 12).
@@ -448,8 +454,8 @@ does, gets the same review before it lands.
        a port's net after the port (2c295cb).
      - ``electrical`` and ``structure`` checks
      - run 13: electrical met for the ports, but structure, equivalence and
-       rtl failed on the port nets. The fixed hook passes structure 7 of 7,
-       equiv 6 of 6 and rtl 6 of 6 on a placed database. Open until routed
+       rtl failed on the port nets. Run 17: structure, equiv and rtl pass,
+       and no port meets logic without a buffer. Closed
    * - C18
      - The SRAMs ask for up to 0.37 ns of hold, and their routed clock
        arrives later than global routing estimates. Run 13 misses hold at
@@ -458,7 +464,8 @@ does, gets the same review before it lands.
      - 100 ps more hold uncertainty at the SRAM clock pins in the flow SDC
        (6ed41a6).
      - ``slack`` check
-     - not routed yet. Open
+     - run 17: every SRAM input meets hold at the fast corner, and the
+       worst hold of the block is +0.020 ns (``shift`` fast). Closed
    * - C19
      - One antenna net is left after three rounds of repair in the router
        (run 12), and each round costs a routing pass.
@@ -466,8 +473,9 @@ does, gets the same review before it lands.
      - A repair with a 20% margin at global route (ea3fb76).
      - ``antenna`` check, router log
      - run 13: antenna clean, but the router still made three rounds (8, 3
-       and 1 diodes), since the margin repair found no net within 20%.
-       Closed for the check, open for the run time
+       and 1 diodes), since the margin repair found no net within 20%. Run
+       17: antenna clean after two rounds (12 and 3 diodes). Closed for the
+       check, open for the run time
    * - C20
      - One M2.b marker between the south pins ``clk_smp`` and ``smp_rst_n``
        (run 12), set 0.48 um apart because two roots asked for one spot.
@@ -483,7 +491,8 @@ does, gets the same review before it lands.
        Testbench).
      - ``mutants`` check
      - 26 of 30 and 18 of 20 on 0f00909. A release run counts only the
-       design's own bench, 23 of 30, against 26. Open for the release
+       design's own bench, so f64a18e moves the test-mode runs into it. Run
+       17 and its release run: 26 of 30 and 18 of 20. Closed
    * - C22
      - A layout judged after a rename step, built on two flow commits, is not
        one build of one commit.
@@ -493,7 +502,8 @@ does, gets the same review before it lands.
        rename step is gone.
      - run 13
      - run 13 (ea3fb76, 10 threads): flow and views 1 h 54 min, sign-off run
-       1 h 11 min (``runs/run13.rst``). Closed
+       1 h 11 min (``runs/run13.rst``). Run 17 (f64a18e) ended ``SIGNOFF
+       PASS`` (``runs/run17.rst``). Closed
    * - C23
      - The bench runs take 59 s against the 40 s aim, and every mutant
        repeats them.
@@ -502,7 +512,8 @@ does, gets the same review before it lands.
        the simulator costs the same per microsecond busy or idle.
      - ``bench`` check
      - 9.04 ms simulated, 41 s by the bench check on a loaded machine
-       (44 s in run 13). Open, with its reason in the specification
+       (44 s in run 13). With the two test-mode runs in the design's own
+       bench, 58 s in run 17. Open, with its reason in the specification
    * - C24
      - The run records give no worst path per clock and mode, so a reader
        cannot see where the slack of a run goes.
@@ -512,7 +523,8 @@ does, gets the same review before it lands.
        in each mode, on sign-off's extracted parasitics, and ``make signoff``
        runs it.
      - run record
-     - run 13's excerpt is in ``runs/run13.rst``. Closed
+     - run 13's excerpt is in ``runs/run13.rst``, run 17's in
+       ``runs/run17.rst``. Closed
 
 Results of the covering runs so far:
 
@@ -560,6 +572,11 @@ Results of the covering runs so far:
        with ``slot_cycles_per_bit`` 288.0 and ``busy_slots`` 8. They take
        53 s together against the 40 s aim. Every run passes on aacb0de as
        well
+   * - run 17, one ``make signoff`` of f64a18e
+     - ``SIGNOFF PASS`` (30 checks) in every mode at the slow, typical and
+       fast corners, and every own check passes on the final netlist. The
+       eleven bench runs pass on the RTL and on both netlists
+       (``runs/run17.rst``)
 
 Review of the transport-cycle change
 ------------------------------------

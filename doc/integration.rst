@@ -8,21 +8,12 @@ its Liberty views, or from its netlist and SPEF. What is seen at the ports and
 registers is specified in the interface document (``interface.rst``), and the
 reasons behind the numbers below are in the specification.
 
-The block is not signed off. The figures in these notes come from two
-layouts:
-
-- Run 12 is the frozen RTL (aacb0de), placed and routed with no router
-  violations and no overflow, then written again with the clock hook's nets
-  renamed (``runs/run12.rst``). The views described below are written from
-  it.
-- Run 13 is the same RTL built and judged by one ``make signoff`` of
-  ea3fb76 (``runs/run13.rst``). Its netlist ties the buffers of the test
-  ports to their own inputs, so its views are not handed off, and these
-  notes keep run 12's. Its outline, pins and grid are the same as run 12's.
-- Run 6 holds the older RTL of 3b08cfa, from before the freeze, routed with
-  the flow of 276299b and judged by a whole ``signoff run``
-  (``runs/first_signoff.rst``). Its figures are kept only where run 12 has
-  none yet.
+The figures in these notes come from run 17, the frozen RTL (aacb0de)
+built by one ``make signoff NUM_CORES=10`` of f64a18e from a clean clone with
+an empty build folder. It is routed with no overflow and no router
+violations, and judged by a whole sign-off, which passes in every mode at
+both corners. The project's own checks pass on it as well. The views
+described below are written from it.
 
 Every figure names its run. A figure that misses its limit is marked "not
 met".
@@ -40,13 +31,13 @@ RTL, so the SoC takes it from the LEF of the release.
    :widths: 30 70
 
    * - item
-     - run 12 (aacb0de, routed)
+     - run 17 (aacb0de, routed)
    * - die (um)
      - 2,163.84 x 1,557.36 (3.370 mm2)
    * - core (um)
      - 2,144.64 x 1,534.68
    * - utilization
-     - 52.9% at the start, 55.4% placed
+     - 52.9% at the start, 55.5% after global placement, 59.0% routed
    * - macros
      - seven SRAMs, 381,550 um2
 
@@ -61,7 +52,7 @@ route over it on TopMetal2 only.
      - interface
      - pins
      - layer
-     - position in run 12 (um from the south-west corner)
+     - position in run 17 (um from the south-west corner)
    * - west
      - sample bus
      - 25
@@ -72,7 +63,7 @@ route over it on TopMetal2 only.
        ``trl_rst_n``
      - 6
      - Metal2
-     - x = 725.3, 725.8, 734.9, 720.5, 1,097.3, 1,083.8
+     - x = 727.2, 722.9, 737.3, 720.5, 1,098.7, 1,084.3
    * - east
      - AHB-Lite slave, ``hclk``, ``hresetn`` and the packet port
      - 128
@@ -91,8 +82,9 @@ and their resets are then moved under their clock controllers after global
 placement (``flow/clock_roots.tcl``), and the clock pins once more before the
 tree, when the controllers take their final place (``flow/clock_tree.tcl``).
 The pin placer keeps pins on one layer at least 1 um apart. The clock and
-reset pins that are moved afterwards sit on a 0.48 um grid and can come
-closer (``clk_smp`` and ``smp_rst_n`` are 0.48 um apart in run 12). Bit order within a bus is not kept, because
+reset pins that are moved afterwards sit on a 0.48 um grid, and the hooks
+keep them at least 2 um apart (``fe_rst_n`` and ``smp_rst_n`` are the
+closest in run 17, 2.4 um apart). Bit order within a bus is not kept, because
 an ordered pin group crashed the flow's pin placement step. The pin order view
 (``eureka_demod_pins.csv``, written by ``scripts/write_pin_order.tcl``) lists
 every signal pin by edge, west and east edges from south to north and north
@@ -113,8 +105,8 @@ to VDD inside the block.
 - TopMetal2 is left free over the whole block. The SoC grid connects by
   TopMetal2 straps that cross the TopMetal1 pins.
 
-Run 12's sign-off measured a static drop of 0.11% (1.31 mV) on VDD and
-0.10% (1.25 mV) on VSS at 97.6 mW, fed over the TopMetal1 pins, against the
+Run 17's sign-off measured a static drop of 0.16% (1.87 mV) on VDD and
+0.08% (1.01 mV) on VSS at 98.8 mW, fed over the TopMetal1 pins, against the
 specification's 2% (24 mV) per rail. The block is flat and holds the whole
 2% from its own pins, so the drop of the SoC grid down to those pins comes on
 top of it.
@@ -179,7 +171,7 @@ What the SoC sees at each clock pin:
   domain's tree. They synchronize ``scan_en`` and load the pulse counts, and
   run whenever the radio clock runs, in every mode.
 
-.. list-table:: Clock tree of run 12 (ns)
+.. list-table:: Clock tree of run 17 (ns)
    :header-rows: 1
    :widths: 12 18 12 12 12 12 22
 
@@ -193,111 +185,119 @@ What the SoC sees at each clock pin:
    * - ``clk_smp``
      - ``func``
      - ``clk_smp``
-     - 1.181
-     - 0.556
-     - 0.178
+     - 1.171
+     - 0.554
+     - 0.185
      - met
    * - ``clk_fe``
      - ``func``, ``capture``
      - ``clk_fe``
-     - 1.885
-     - 0.851
-     - 0.329
+     - 1.859
+     - 0.832
+     - 0.278
      - met
    * - ``clk_trl``
      - ``func``, ``capture``
      - ``clk_trl``
-     - 2.359
-     - 1.112
-     - 0.601
-     - insertion met, skew not met
+     - 2.148
+     - 0.994
+     - 0.345
+     - met
    * - ``hclk``
      - ``func``
      - ``hclk``
-     - 1.182
-     - 0.549
-     - 0.173
+     - 1.174
+     - 0.552
+     - 0.195
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``clk_smp``
-     - 1.526
-     - 0.744
-     - 0.177
+     - 1.532
+     - 0.747
+     - 0.186
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_fe``
-     - 2.097
-     - 0.987
-     - 0.329
+     - 2.053
+     - 0.957
+     - 0.278
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_trl``
-     - 2.464
-     - 1.202
-     - 0.601
-     - insertion met, skew not met
+     - 2.308
+     - 1.115
+     - 0.345
+     - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``hclk``
-     - 1.627
-     - 0.807
-     - 0.173
+     - 1.616
+     - 0.805
+     - 0.195
      - met
 
-The figures are routed, with the flow's own extracted parasitics, and come
-from ``scripts/clock_report.sh`` in every mode at both corners. Insertion is
-within the cap everywhere. The ``clk_trl`` skew is 0.601 ns at the slow
-corner in every mode, against 0.5 ns, and 0.316 ns at the fast corner. The
-controllers' own flops sit at 0.516 ns (``u_ctl_trl``) and 0.389 ns
-(``u_ctl_fe``) at the slow corner, and at 0.230 ns and 0.170 ns at the fast
-one. The clock report lists them without judging them.
+The figures are routed, with the flow's own extracted parasitics (one RC
+corner, read at both timing corners), and come from
+``scripts/clock_report.sh`` in every mode at both corners. Insertion is
+within the cap everywhere, 2.308 ns at worst, and every skew is within its
+limit. The controllers' own flops sit at 0.501 ns (``u_ctl_trl``) and
+0.414 ns (``u_ctl_fe``) at the slow corner, and at 0.224 ns and 0.181 ns at
+the fast one. The clock report lists them without judging them.
 
 
 Port timing
 -----------
 
-Every data port has a register right behind its pin, and the budgets count
-from the mean clock arrival at those port registers. The SoC must therefore
-treat the block's clock pin as a branch whose port registers sit that much
-later, and balance its own launching and capturing registers to it. In the
-hand-off SDCs each budget names, with ``-reference_pin``, the clock pin of the
-port register whose arrival is nearest that mean, so the SoC's timer counts
-the budget from that register's propagated clock.
+Every data port has a register right behind its pin. The budgets count from
+the mean clock arrival over the registers of the budget's clock, and the port
+registers sit close to that mean. The SoC must therefore treat the block's
+clock pin as a branch whose port registers sit that much later, and balance
+its own launching and capturing registers to it. In the hand-off SDCs each
+budget names, with ``-reference_pin``, the clock pin of the register whose
+arrival is nearest that mean, so the SoC's timer counts the budget from that
+register's propagated clock.
 
-.. list-table:: Mean clock arrival at the port registers, run 6 (ns)
+.. list-table:: Mean clock arrival, run 17 (ns)
    :header-rows: 1
-   :widths: 24 18 18 20 20
+   :widths: 16 14 14 14 14 28
 
    * - clock
      - mode
      - slow
      - fast
-     - spread at the slow corner
+     - port registers
+     - furthest port register from the mean, slow
    * - ``clk_smp``
      - ``func``
-     - 1.32
-     - 0.57
-     - 0.04
+     - 1.100
+     - 0.478
+     - 25
+     - 0.030
    * - ``hclk``
      - ``func``
-     - 1.13
-     - 0.47
-     - 0.03
+     - 1.114
+     - 0.479
+     - 253
+     - 0.160
    * - ``scan_clk``
      - ``shift``
-     - 2.45
-     - 1.06
-     - 0.99
+     - 2.015
+     - 0.903
+     - 9,913
+     - 0.705
    * - ``scan_clk``
      - ``capture``
-     - 1.63
-     - 0.71
-     - 0.17
+     - 1.504
+     - 0.690
+     - 702
+     - 0.194
 
-These arrivals have not been measured on run 12.
+The arrivals come from run 17's sign-off, with its own extraction, and every
+port register lies within the sign-off's limit of the mean. In ``shift`` the
+resets are data ports as well, so most registers count as port registers.
 
 The budgets are the external share of the period, each way, from the
 constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
@@ -312,7 +312,7 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - clock
      - input delay
      - output delay
-     - run 12, routed
+     - run 17, routed
    * - sample bus
      - ``clk_smp``
      - 8.3 ns
@@ -332,13 +332,13 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - ``scan_clk``
      - 16 ns
      - 16 ns
-     - ``scan_out`` is held low by ``test_mode``
+     - met. ``scan_out`` is held low by ``test_mode``
    * - every data port in ``shift`` and ``capture``
      - ``scan_clk``
      - 16 ns
      - 16 ns
-     - output hold in ``shift`` at the fast corner -0.008 ns on
-       ``hrdata[23]`` (1 of 79 outputs), not met. The rest met
+     - met. Output hold in ``shift`` at the fast corner is the thinnest,
+       +0.020 ns at ``pkt_data[22]``
    * - resets in ``func``
      - asynchronous
      - 5.208 ns at most to the synchronizers, no hold check
@@ -394,7 +394,7 @@ The first transfers assume a release synchronous to the domain clock. In test
 mode the synchronizers are bypassed and the tester drives each reset straight
 to its flops, steady through shift and capture.
 
-The four-state simulation of run 12's final netlist, in which no control
+The four-state simulation of run 17's final netlist, in which no control
 output may be unknown after reset, passes.
 
 
@@ -432,7 +432,7 @@ Eight chains, each inside one clock domain with no lockup latch:
 
    * - ``scan_in`` and ``scan_out`` bit
      - domain
-     - flops, run 12
+     - flops, run 17
    * - 0, 1
      - ``clk_fe``
      - 2,353 each
@@ -447,8 +447,9 @@ Eight chains, each inside one clock domain with no lockup latch:
      - 305
 
 One load of the longest chain takes 2,353 ``scan_clk`` cycles (94.1 us). The
-scan shift simulation of run 12's final netlist flushed all eight chains
-(13,996 flops). The controllers' own flops are not on a chain.
+scan shift simulation of run 17's final netlist flushed all eight chains
+(13,996 flops) in 2,653 shift cycles. The controllers' own flops are not on a
+chain.
 
 A capture pattern runs as follows (interface, Test ports, gives the timing):
 
@@ -466,7 +467,7 @@ A capture pattern runs as follows (interface, Test ports, gives the timing):
 
 ``test_mode`` changes only while ``scan_en`` is high and ``scan_clk`` is low.
 The controller simulation proves the pulse counts and the clean switches. It
-passes on run 12's final netlist.
+passes on run 17's final netlist (10 of 10 checks).
 
 
 Hand-off views
@@ -509,16 +510,16 @@ adds the SPEF of both corners from the sign-off extraction.
 Those four are read back by the tool that the SoC team uses for each, and
 the counts are printed in ``read_back_*.log``:
 
-- OpenROAD reads the LEF and reports the block's size and pin count (run 12:
+- OpenROAD reads the LEF and reports the block's size and pin count (run 17:
   2,163.84 x 1,557.36 um, 184 pins).
 - OpenROAD reads each Liberty file in a session of its own and requires the
-  cell ``eureka_demod`` with its pins (run 12: 198 pins at the slow corner
+  cell ``eureka_demod`` with its pins (run 17: 198 pins at the slow corner
   and 198 at the fast one).
 - OpenROAD links the netlist against the kit's and the SRAMs' Liberty and
-  requires as many ports as the LEF has signal pins (run 12: 216,654
+  requires as many ports as the LEF has signal pins (run 17: 81,581
   instances, 182 ports).
 - KLayout reads the GDS and requires ``eureka_demod`` as its only top cell
-  (run 12: 2,163.84 x 1,557.36 um, 328 cells).
+  (run 17: 2,163.84 x 1,557.36 um, 328 cells).
 
 A failed read stops ``make views``. The SDC and SPEF views are not read back.
 
@@ -531,15 +532,13 @@ Estimates
 
 These figures rest on a typical-only or abstract SRAM model and are estimates:
 
-- Power, 97.6 mW in the workload, and the IR drop at that power (run 12).
+- Power, 98.8 mW in the workload, and the IR drop at that power (run 17).
   The power check runs at the typical corner (1.2 V, 25 C) only, and counts
   the SRAMs from their Liberty tables.
-- LVS clean (run 12) and DRC with one M2.b marker between two south pins
-  (run 12, open). Both
-  treat the SRAMs as the kit's black boxes.
-- Antennas (run 12), which see an SRAM only through its LEF.
+- LVS and DRC clean (run 17). Both treat the SRAMs as the kit's black boxes.
+- Antennas (run 17), which see an SRAM only through its LEF.
 - Scan shift, the controller simulation and gate-level simulation
-  (run 12), which use the kit's behavioural SRAM models.
+  (run 17), which use the kit's behavioural SRAM models.
 
 Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 
@@ -547,20 +546,18 @@ Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 Open items
 ----------
 
-- Run 12 meets every setup check in ``func``, ``shift`` and ``capture`` at
-  the slow, typical and fast corners, and every hold, recovery and removal
-  check but one: output hold in ``shift`` at the fast corner, -0.008 ns at
-  ``hrdata[23]`` (1 of 79 outputs).
-- ``clk_trl`` skew is 0.601 ns at the slow corner in every mode, against
-  0.5 ns. Insertion is within 2.7 ns everywhere, 2.464 ns at worst.
-- One antenna net remains in run 12 (ratio 222 against 200).
-- Slew at the survivor SRAMs' ``A_ADDR`` pins reaches 1.00 ns against
-  0.595 ns in run 12, and 12 test ports have no buffer.
-- One DRC marker (M2.b) lies between the south pins ``clk_smp`` and
-  ``smp_rst_n``, 0.48 um apart in run 12. Their positions will move in the
-  next layout.
-- The ECO stage (``flow/eco_plan.tcl``, ``flow/eco.tcl``) ran on run 6 and
-  has not been run on run 12. The views come from run 12's routed database
-  without it.
+Nothing is open in run 17's sign-off, and ``signoff/pending`` is empty. Its
+worst setup slack is +0.284 ns (``func`` and ``capture``, slow corner) and
+its worst hold slack +0.020 ns (output hold at ``pkt_data[22]`` in ``shift``,
+fast corner). These limits of what was checked remain:
+
+- DRC ran without the kit's extra rules, which sign-off leaves out of a
+  release of over 10,000 cells, and density was not checked.
+- Equivalence was checked with ``scan_en`` low only and does not compare
+  ``scan_out``. The chains are covered by the scan shift simulation.
+- Power and IR drop have been judged at the typical corner only, and the IR
+  drop with ideal supplies at the TopMetal1 pins.
+- The ECO stage (``flow/eco_plan.tcl``, ``flow/eco.tcl``) ran on run 6 only
+  and is not part of ``make signoff``. The views come from run 17's routed
+  database without it.
 - Pin positions follow the placement and will move with the next layout.
-- Power and IR drop have been judged at the typical corner only.

@@ -1992,7 +1992,8 @@ one core, and a watchdog fails a run that passes its time limit.
 Common set-up:
 
 - Clocks at their periods with random start phases, ``clk_fe`` at exactly
-  four times ``clk_smp``. Test mode stays off.
+  four times ``clk_smp``. Test mode stays off outside ``capture`` and
+  ``fifo_full``.
 - All resets asserted from time 0 and released in random order, each after a
   falling edge of its own clock. Every reset lasts exactly the minimum of
   100 ns.
@@ -2002,10 +2003,12 @@ Common set-up:
   closed (6 us to 100 us), then ``smp_valid`` goes low. A case played in part
   simply stops.
 - The AHB master issues back-to-back pipelined transfers. ``hreadyout`` must
-  be high and ``hresp`` OKAY in every cycle.
-- The packet monitor decides once per ``hclk`` cycle. ``pkt_ready`` is always
-  high, random at 50 to 80%, or held low, as the run sets. A stalled word must
-  hold, and ``pkt_valid`` must be low during ``hresetn``. Words are
+  be high and ``hresp`` OKAY in every cycle, and ``scan_out`` must be 0 while
+  ``test_mode`` is low.
+- The packet monitor decides once per cycle of the port's clock, which is
+  ``scan_clk`` in test mode. ``pkt_ready`` is always high, random at 50 to
+  80%, or held low, as the run sets. A stalled word must hold, and
+  ``pkt_valid`` must be low during ``hresetn``. Words are
   reassembled by ``pkt_ctx`` and checked for format (markers, reserved bits,
   stream and phy fitting the context, 2 to 257 bytes for BLE and at most 125
   for 802.15.4, the data word count, ``crc_ok`` 0 when aborted or truncated).
@@ -2107,55 +2110,71 @@ every packet open at the port must be closed within 3 us of the release.
        after it. Then a ``clk_fe`` reset during which 48 words of tag 11, 5 of
        tag 13 and 24 of tags 3 and 9 arrive. ``CNT_OVERFLOW`` must rise by
        exactly 24 and ``CNT_TAG_DROP`` by 5, so spare words count nowhere
-
-A second bench of the same top (``tb/eureka_demod_test_tb.sv``) runs at RTL
-only, because the RTL has no scan path. Both benches take their clocks, ports,
-watchdog and helpers from ``tb/eureka_demod_ports.svh``. The second bench has
-two runs:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - run
-     - stimulus and checks
    * - ``capture``
      - one empty 802.15.4 packet of the lengths case with stream 8 alone
-       enabled (``CTRL`` = 0x100), which must give a header and a status
-       word and leaves the pointers of the FIFO into ``hclk`` away from zero.
-       Then pulse counts 0 to 3 loaded into both controllers, shift on
-       ``scan_clk`` and the reset pins acting directly in test mode. Port
-       words are counted on ``scan_clk`` in test mode, and no word may appear
-       after the test-mode resets
+       enabled (``CTRL`` = 0x100), which must come out exact as a header and
+       a status word and leaves the pointers of the FIFO into ``hclk`` away
+       from zero. Then, in test mode with ``scan_en`` low, each reset pin of
+       a radio domain alone in ``STATUS[4:2]`` and the reload after it, and
+       pulse counts 0 to 3 loaded into both controllers, with ``STATUS[0]``
+       read after each pattern. Back in ``func`` no word may follow the
+       test-mode resets. Last come loads with ``scan_en`` and the pulse counts
+       toggling in ``func`` and loads on ``scan_clk`` in shift
    * - ``fifo_full``
-     - ``clk_trl`` held in capture until the FIFO into ``clk_trl`` fills. A
-       slot request must then be dropped and counted
+     - the replay case with BLE stream 0 alone. ``clk_trl`` is held in
+       capture from 22 stream-0 samples before the slot request while
+       ``clk_fe`` takes two pulses per bus word, so the FIFO into ``clk_trl``
+       fills and the request finds it full. ``SLOT_BUSY`` must stay 0,
+       ``CNT_AA_MATCH`` must read 1 and ``CNT_OVERFLOW`` 2 to 22, and no
+       packet word or packet count may follow
 
-Its ``func_scan_en`` run, which toggles ``scan_en`` with ``test_mode`` low,
-fails because the unit clock gates open, and is not in the run list.
+In test mode ``hclk_root`` and ``clk_smp_root`` run on ``scan_clk``, which the
+bench gives one pulse per bus cycle, and the monitor follows it. ``test_mode``
+changes only while ``scan_en`` is high, between functional clock edges and
+with ``clk_smp`` and ``hclk`` low, so neither plain root mux makes an edge.
+In capture ``scan_en`` is high only while ``scan_clk`` and the controllers
+are still. The netlist shifts its chains at every edge with ``scan_en`` high,
+where the RTL captures, so the last two parts of ``capture`` would check
+shifted state on a netlist. Their misses are therefore held. They count
+unless ones, after 2,600 zeros, then reach every ``scan_out`` bit within
+2,600 ``scan_clk`` pulses and stay there, which only a netlist with working
+chains does. The RTL ties ``scan_out`` low, so on the RTL every held miss
+fails the run. On the final netlist those two parts passed from every start,
+so no flush was needed. A flush forced on that netlist found chains of
+2,353, 2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops, but the port
+monitor goes on judging the shifted netlist after the flush and reported a
+miss after ``BENCH PASS``. A netlist run that needs the flush therefore
+fails, which no run of the sign-off list does.
+
+``+test=func_scan_en`` toggles ``scan_en`` with ``test_mode`` low while four
+access addresses of the replay case arrive. It fails because the unit clock
+gates open, and is not in the run list.
 
 ``+test=rates`` and ``+test=lengths`` play those cases alone. They are not in
 the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole.
 
-All nine runs of the sign-off list pass on the frozen RTL, and so do
-``capture``, ``fifo_full`` and ``drift``. The nine runs simulate 9.04 ms
+All eleven runs of the sign-off list pass on the frozen RTL and on both
+netlists, and so does ``drift`` on the RTL. The eleven runs simulate 9.78 ms
 together (workload 1.83 ms, stress 1.49, ``reset_all`` 1.28, ``reset_each``
 1.24, ``saturate`` 0.91, ``thresholds`` 0.89, ``replay`` 0.66,
-``backpressure`` 0.60, ``regs`` 0.16), and the sign-off bench check took 41 s
-on a loaded machine against the 40 s aim. The simulator costs the same per
-simulated microsecond whether the design is busy or idle, so only less
-simulated time helps. Every BLE Coded packet spends about 420 us on its
-preamble and block 1 before its payload, and the last packet of each case
-ends within about 25 us of the case's end, so a shorter run would drop
-packets and their checks. ``drift`` alone takes 1 to 1.5 minutes.
+``backpressure`` 0.60, ``fifo_full`` 0.44, ``capture`` 0.30, ``regs`` 0.16).
+On a loaded machine the sign-off bench check counted 47 to 58 s for them,
+against the 40 s aim, where the nine functional runs of the earlier bench
+took 34 to 36 s. Because two runs drive ``test_mode`` and ``scan_en``,
+Verilator can no longer fold them to 0, and every run costs about a fifth
+more. The simulator costs the same per simulated microsecond whether the
+design is busy or idle, so only less simulated time helps. Every BLE Coded
+packet spends about 420 us on its preamble and block 1 before its payload,
+and the last packet of each case ends within about 25 us of the case's end,
+so a shorter run would drop packets and their checks. ``drift`` alone takes 1 to 1.5 minutes.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic. The benches catch 26 of the 30, at the bar of 26, and 18 of the 20
-against a bar of 14. The thresholds run catches mutant 4 since its preamble
-threshold was set to the lowest clean level. A release run leaves out the
-test-mode bench, which alone catches mutants 5, 20 and 25 (91 and 92 in
-control), so it counts 23 of 30 and 16 of 20. No test through the ports has
+logic. The bench catches 26 of the 30, at the bar of 26, and 18 of the 20
+against a bar of 14. It is the only bench, so a release run counts the same.
+The thresholds run catches mutant 4 since its preamble threshold was set to
+the lowest clean level. ``capture`` catches mutants 5 and 25 (91 and 92 in
+control) and ``fifo_full`` catches mutant 20. No test through the ports has
 caught the survivors. Each was run with the test named here:
 
 .. list-table::
@@ -2207,7 +2226,8 @@ caught the survivors. Each was run with the test named here:
 
 Not checked by the bench:
 
-- scan shift and capture of the whole block and ``scan_out``,
+- scan patterns through the whole block, and ``scan_out`` in test mode
+  except in the chain flush of ``capture``,
 - the exact ``PREAMBLE_THRESHOLD`` and ``ZB_THRESHOLD`` at which packets
   start to be lost,
 - the packet FIFO crossing cycle by cycle, since a reset of either side

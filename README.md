@@ -10,46 +10,45 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-![Placed layout of run 13 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the read and write registers and the add-compare-select array in the band and at its junction, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
+![Placed layout of run 17 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the read and write registers and the add-compare-select array in the band and at its junction, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
 
 ## Targets and results
 
-Every figure below comes from run 13 unless it says otherwise. Run 13 is one
-`make signoff NUM_CORES=10` of ea3fb76 in a clean clone with an empty build
-folder: the frozen RTL (aacb0de) placed, routed and filled, judged by a whole
-`signoff run signoff/eureka_demod.toml` (extracted parasitics, 5% OCV, slow,
-typical and fast corners), and checked by `scripts/own_checks.sh` on its final
-netlist. Its netlist carries a fault of the port-buffer hook, fixed since in
-2c295cb but not yet routed, which fails every check that reads the netlist's
-test ports. The record is `runs/run13.rst`.
+Every figure below comes from run 17, one `make signoff NUM_CORES=10` of
+f64a18e in a clean clone with an empty build folder: the frozen RTL
+(aacb0de) placed, routed and filled, judged by a whole `signoff run
+signoff/eureka_demod.toml` (extracted parasitics, 5% OCV, slow, typical and
+fast corners) and checked by `scripts/own_checks.sh` on its final netlist.
+It ended `SIGNOFF PASS` with every own check passing. The record is
+`runs/run17.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, every mode and corner | >= 0 | met; `func` slow `clk_trl` +0.149 ns, `clk_fe` +0.410 ns, `hclk` +0.310 ns | signoff `slack` |
-| hold, recovery, removal | >= 0 | met except hold at seven `u_pm1` write-data pins at the fast corner, -0.021 ns, in every mode (not met); every port meets hold | signoff `slack` |
-| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.365 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.236 ns in `func` | own checks, clock report |
-| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | met; `clk_trl` 0.404 ns, `clk_fe` 0.292 ns at the slow corner (run 12: 0.60 ns) | own checks, clock report |
-| clock slew | 150 ps | 165 ps at the typical corner at four add-compare-select write registers (not met) | signoff `clocks` |
+| setup, every mode and corner | >= 0 | met; worst +0.284 ns (`func` and `capture` slow) | signoff `slack` |
+| hold, recovery, removal | >= 0 | met; worst +0.020 ns (`shift` fast) | signoff `slack` |
+| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.308 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.148 ns in `func` | own checks, clock report |
+| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | met; `clk_trl` 0.345 ns, `clk_fe` 0.278 ns at the slow corner | own checks, clock report |
+| clock slew | 150 ps | 119.7 ps at the typical corner | signoff `clocks` |
 | starting utilization | 53% at 1.4:1 | 52.9%, core 2,144.64 x 1,534.68 um, die 3.370 mm2 | floorplan check |
 | global-route overflow | none | none | flow log |
-| router violations | none | none | flow log |
-| antennas | clean | clean, after three router rounds of 8, 3 and 1 diodes | signoff `antenna` |
-| slew, capacitance, fanout | the kit's limits | slew at `u_pm1` `A_ADDR[2]` 0.78 ns against 0.595 ns, 3 pins (not met); every port buffered; capacitance and fanout met | signoff `electrical` |
+| router violations | none | none | signoff `routing` |
+| antennas | clean | clean, after two router rounds of 12 and 3 diodes | signoff `antenna` |
+| slew, capacitance, fanout | the kit's limits | met; SRAM input slew 0.164 ns at most against 0.595 ns; every port buffered | signoff `electrical` |
 | DRC | clean | clean (SRAMs as the kit's black boxes, density not checked) | signoff `drc` |
 | LVS | clean | clean (SRAMs as the kit's black boxes) | signoff `lvs` |
-| static IR drop | 2% per rail | 0.16% on VDD (1.91 mV) and 0.08% on VSS at 98.3 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
-| equivalence, structure | pass | fail, only at the buffered test ports (8 loops, 9 undriven pins, 17 fighting drivers); the fixed hook passes both on a placed database of 54d3438 | signoff |
+| static IR drop | 2% per rail | 0.156% (1.87 mV) at 98.8 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
+| equivalence, structure | pass | pass | signoff `equiv`, `structure` |
 | crossings | pass | pass | signoff `crossings` |
-| RTL against layout | pass | fail, 6,665 registers, with `test_mode` among the miswired ports; the fixed hook passes on a placed database of 54d3438 (run 12: pass) | signoff `rtl` |
-| gate-level simulation | pass | pass (18 of 18) | signoff `gatesim` |
+| RTL against layout | pass | pass, 14,453 registers | signoff `rtl` |
+| gate-level simulation | pass | pass (22 of 22: 11 runs on each netlist) | signoff `gatesim` |
 | `bench_slot_cycles_per_bit` | <= 288.5 | 288.0 | signoff `bench` |
 | `bench_busy_slots` | >= 8 | 8 | signoff `bench` |
-| bench runs | all pass | 16 of 16 (44 s in run 13, 41 s on 0f00909, against a 40 s aim) | signoff `bench` |
-| coverage | 90% lines and branches | 99.1% lines, 97.4% branches by the design's own bench | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 on 0f00909 (a release run counts 23 of 30 by the design's own bench); 25 of 30 in run 13, whose clone had the older bench | signoff `mutants` |
-| scan chains | eight, whole | not measured: the chain tracer did not end on run 13's looped ports (run 12: all eight flushed) | own checks |
-| no unknown control output after reset | none | not measured: run 13's netlist does not compile with two drivers on `scan_out` (run 12: none) | own checks |
-| controller simulation | passes | not measured: stopped after 19 minutes on run 13's netlist (run 12: 10 of 10) | own checks |
+| bench runs | all pass | 11 of 11, in 58 s against a 40 s aim | signoff `bench` |
+| coverage | 90% lines and branches | 99.3% lines, 97.9% branches | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20, by the design's own bench | signoff `mutants` |
+| scan chains | eight, whole | all eight flushed | own checks |
+| no unknown control output after reset | none | none | own checks |
+| controller simulation | passes | passes on the final netlist | own checks |
 | long packets at +-50 ppm | decoded | decoded (RTL) | own checks |
 
 ## Tools
@@ -78,7 +77,7 @@ controller simulations on the final netlist, the long packets on the RTL,
 and insertion, skew and utilization on the routed database, each stopped
 after an hour). It then reports the worst path of each group in each mode
 (`scripts/worst_paths.sh`) and the wall time of every stage
-(`build/stage_times.txt`). It took 3 h 43 min at 10
+(`build/stage_times.txt`). It took 3 h 31 min at 10
 threads and runs outside CI. The design is flat,
 so no timing script across partitions is needed. The ECO stage (`make eco`)
 is a separate target on the routed database, and `make signoff` does not
@@ -92,65 +91,87 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**The design is not signed off, and no release has been tagged.** Run 13's
-whole sign-off ended `SIGNOFF FAIL` (failed: equiv, rtl, structure, clocks,
-and antenna and drc only for their stale pending rows; open: mutants, slack,
-electrical). Each remaining miss stands in `signoff/pending` with its figure
-and the commit that addresses it. The flow of d5634cf holds a fix for every
-failure of run 13, but no layout of it has been routed and judged: run 14
-(faf2b02) was routed and read by the clock report only, and run 15 (b2ec917)
-reached global route with no overflow, `func` setup at -0.004 ns and hold
-met in every mode on global-route parasitics. The figures come from runs 13
-to 15 and the commits named in the table.
+**Signed off.** Run 17, one `make signoff` of f64a18e from a clean clone,
+ended `SIGNOFF PASS` in every mode at the slow, typical and fast corners,
+and `scripts/own_checks.sh` passed on its final netlist (scan shift through
+all eight chains, four-state, controller simulation, long packets, insertion
+and skew). `signoff/pending` is empty.
 
 Closed:
 
 - Specification, interface, integration notes and review table (`doc/`),
   reference model and stimulus (`model/`, `tests/cases/`), and the full RTL
   at `SLOTS` = 16, frozen at aacb0de.
-- Testbench (`tb/`): 16 bench runs pass, with the back-to-back workload
-  (288.0 cycles per bit, 8 busy slots), the drift run at +-50 ppm (`make
-  long-packet`), the offset limit and the spare stream. Coverage 99.1% of
-  lines. Mutants 26 of 30 and 18 of 20 in control.
-- Setup in every mode at every corner, routed (run 6: -2.27 ns at the
-  add-compare-select), and hold at every port in every mode.
-- Global routing without overflow and detailed routing without violation,
-  DRC and antenna clean, LVS, IR drop, power, grid, routing, placement,
-  crossings and gate-level simulation (run 13).
-- Insertion delay within 2.7 ns and skew within its limits in every mode at
-  both corners (`clk_trl` 0.404 ns, run 12: 0.60 ns), and the long packets
-  at +-50 ppm.
+- Testbench (`tb/`): 11 runs, with the back-to-back workload (288.0 cycles
+  per bit, 8 busy slots) and the test-mode capture and FIFO-full runs, pass
+  on the RTL and on both netlists. Coverage 99.3% of lines. Mutants 26 of 30
+  and 18 of 20 in control by the design's own bench, as a release counts
+  them. The drift run at +-50 ppm (`make long-packet`) passes.
+- Setup, hold, slew, capacitance and fanout in every mode at every corner,
+  insertion within 2.7 ns and skew within its limits (`clk_trl` 0.345 ns).
+- Routing without overflow or violation, DRC, antennas, LVS, IR drop,
+  equivalence, structure, RTL against layout, crossings and gate-level
+  simulation.
 - One `make signoff` builds and judges one commit from an empty build folder
-  at one thread count, in 1 h 54 min of flow and views, 1 h 11 min of
-  sign-off and 38 min of own checks at 10 threads (run 13), and writes each
-  stage's wall time and the worst path of each group.
+  at one thread count and writes each stage's wall time and the worst path
+  of each group.
 
 Open:
 
-- The test-port buffers of ea3fb76 tied each buffer's output to its own
-  port, so structure, equivalence, rtl and the own checks on the netlist
-  fail on run 13. The hook is fixed (2c295cb) and passes structure,
-  equivalence and rtl on a placed database.
-- Hold at seven `u_pm1` write-data pins misses by up to 21 ps at the fast
-  corner. The flow SDC now repairs the SRAM inputs with 100 ps more hold
-  uncertainty (6ed41a6).
-- Three `u_pm1` address pins see 0.78 ns of slew against 0.595 ns. Every SRAM
-  input on a shared or distant net now has a driver at its pin (faf2b02,
-  0.15 ns at most in run 14).
-- Clock slew of 165 ps against 150 ps at four band registers. Wide leaves
-  now get `sg13g2_buf_8` (6ed41a6), tried in a tree trial only.
-- A release run counts mutants by the design's own bench alone, 23 of 30
-  against 26, because three mutants are caught only by the test-mode bench.
-- The bench runs take 41 to 44 s against a 40 s aim.
-- The antenna repair with a margin at global route found nothing to repair
-  on run 13, and the router still made three repair rounds.
+- The bench runs take 58 s against the sign-off's 40 s aim. Every packet
+  case needs its simulated time. Since two runs now drive `test_mode` and
+  `scan_en`, the simulator no longer folds them to 0, and every run costs
+  about a fifth more.
+- A netlist run of `capture` whose held checks miss flushes the chains and
+  then still judges the shifted port, so it would fail. No run of the
+  sign-off list needs the flush.
+- The router still makes two antenna repair rounds after its own passes (10
+  nets, then one), although the repair at global route clears 83 nets.
+- Four mutants (8, 16, 18, 28) and two in control (93, 109) survive, within
+  the bars. No test through the ports has caught them, and the
+  specification lists the test tried with each.
+
+## Release 1.0
+
+The tag `v1.0` is on f64a18e, the commit that run 17 built and judged.
+Later commits change only this README, `doc/` and `runs/`, with
+`runs/signoff.csv` now holding run 17's recorded figures.
+
+`make signoff` of the tag builds the layout and writes the hand-off views
+into `build/views/` (the integration notes describe each file). Run 17's
+views, with their MD5 sums, are listed below. The GDS and the SPEF carry the
+date of their writing, so only their sizes repeat from build to build.
+
+| view | file | MD5 (run 17) |
+|---|---|---|
+| layout | `eureka_demod.gds` (93,174,452 bytes) | date-stamped |
+| abstract | `eureka_demod.lef` | 925823c9d4012b8ad79cb9006683b451 |
+| timing, slow and fast | `eureka_demod_slow.lib`, `eureka_demod_fast.lib` | f54561d4899ccd902f41dbc7a1bf4cf3, ece01311d48e61e310a26911c147bef6 |
+| netlist | `eureka_demod.v` | 00d2c8636a687714345b8c9c3094043f |
+| parasitics | `eureka_demod_slow.spef`, `eureka_demod_fast.spef` (sign-off extraction), `eureka_demod.spef` (flow) | date-stamped |
+| constraints | `eureka_demod_func.sdc`, `_shift.sdc`, `_capture.sdc` | 8c63f2f788d3bf9ed41906ca57e6d02f, 94cca3dd13697324187f38038c3c5f1d, 92a73d3a56d87cf7eff74561c80328ab |
+| pin order | `eureka_demod_pins.csv` | 055af712c391644fa75dff1ab79ad0bb |
+
+The release run, `signoff run signoff/eureka_demod.toml --release` on run
+17's build from a checkout of f64a18e, ended
+
+    SIGNOFF PASS eureka_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the locked limits compared and run 13's recorded figures matched within
+2%. It counts mutants by the design's own bench alone, 26 of 30 and 18 of 20.
+No item is listed as a miss. The aims that the release does not bar are
+under Open above (bench time, antenna rounds), together with what sign-off
+leaves unchecked: DRC without the kit's extra rules and density in the
+release run (run 17's own sign-off ran the extra rules and passed), SRAMs
+as the kit's black boxes, and power at the typical corner only.
+
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level, test-mode, clock-controller, four-state and scan-shift testbenches |
+| `tb/` | top-level (with the test-mode runs), clock-controller, four-state and scan-shift testbenches |
 | `model/` | reference model, stimulus generator, independent receiver |
 | `tests/cases/` | generated stimulus (see its README); `tests/faults/` planted faults |
 | `constraints/` | SDC per mode, and the flow's SDC |
