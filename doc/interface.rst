@@ -506,8 +506,9 @@ The slave follows the AMBA AHB-Lite protocol specification:
    * - 0x000
      - ``ID``
      - RO
-     - 0x4544_0100
-     - block identity and version
+     - 0x4544_0101
+     - [31:16] block identity 0x4544, [15:8] major release, [7:0] minor
+       release (release 1.0 read 0x4544_0100)
    * - 0x004
      - ``CTRL``
      - RW
@@ -525,7 +526,9 @@ The slave follows the AMBA AHB-Lite protocol specification:
      - ``SNAPSHOT``
      - W1
      - 0
-     - writing 1 to bit 0 takes a snapshot of all counters, reads 0
+     - writing 1 to bit 0 takes a snapshot of all counters. With bit 1 also
+       set the snapshot clears the counters (see below). Bit 1 alone does
+       nothing. Reads 0
    * - 0x010
      - ``ACCESS_ADDR``
      - RW
@@ -664,10 +667,10 @@ old or the new values. Software changes a stream's configuration while the
 stream is disabled in ``CTRL`` when it needs a clean boundary.
 
 Counters and snapshots. Counters are 16 bits, saturate at 0xFFFF and clear
-only with the reset of their domain. They count in the domain of their event
-(``CNT_TAG_DROP`` at ``clk_smp``, ``CNT_AA_MATCH`` and ``CNT_SFD`` at
-``clk_fe``, ``CNT_OVERFLOW`` at both, summed at the read and saturating,
-the rest at ``clk_trl``) and are read as the last snapshot, not live. A write
+with the reset of their domain or at the copy edge of a clearing snapshot.
+They count in the domain of their event (``CNT_TAG_DROP`` at ``clk_smp``,
+``CNT_AA_MATCH`` and ``CNT_SFD`` at ``clk_fe``, ``CNT_OVERFLOW`` at both,
+summed at the read and saturating, the rest at ``clk_trl``) and are read as the last snapshot, not live. A write
 with bit 0 set to ``SNAPSHOT`` while ``STATUS[1]`` is low sets ``STATUS[1]``
 and sends a request to each domain out of reset. Each such domain copies its
 counters (and ``SLOT_BUSY``) on its second or third edge after the end of the
@@ -685,6 +688,26 @@ domains have acknowledged, at most 7 ``hclk`` cycles after the write.
 - A domain's counter registers read 0 from the cycle its reset is seen until
   the next snapshot after it leaves reset. After ``hresetn`` all counter
   registers read 0 until the first snapshot.
+
+Clearing snapshots. A ``SNAPSHOT`` write with bits 0 and 1 both set is
+accepted under the same rule as a plain one (``STATUS[1]`` low in its data
+phase) and takes the snapshot exactly as above. In addition, every counter of
+each domain that takes the snapshot restarts from 0 at that domain's copy
+edge. Firmware that takes only clearing snapshots therefore reads the events
+of each interval, from one copy edge to the next, saturating at 0xFFFF.
+
+- An event at the copy edge itself is not in the snapshot and is the first
+  event of the next interval, so the counter reads 1 after that edge.
+- A counter at 0xFFFF is copied as 0xFFFF and restarts like any other.
+- Both halves of ``CNT_OVERFLOW`` restart, so its next reading is the sum of
+  the two new intervals. ``SLOT_BUSY`` is a state, not a counter, and is
+  copied as by a plain snapshot.
+- A plain snapshot (bit 0 alone) leaves the counters running, cycle for
+  cycle as in release 1.0, also after a clearing one. It then reads the
+  events since the last clearing snapshot, or since the domain's reset.
+- The clear decision is taken with the accepted write and held until the
+  next accepted write. A write while ``STATUS[1]`` is high is ignored whole,
+  bit 1 included.
 
 
 Where requests meet
@@ -731,6 +754,27 @@ Where requests meet
        acknowledges
      - the domain is skipped and ``STATUS[1]`` does not wait for it. Its
        counter registers read 0 until the next snapshot after its reset
+   * - a clearing ``SNAPSHOT`` write while a snapshot (plain or clearing)
+       is pending
+     - ignored whole: no snapshot is taken and no counter restarts. The
+       snapshot in flight ends as it started
+   * - a domain reset during a clearing snapshot
+     - the domain's counters restart at 0 with its reset, and the domain is
+       skipped as for a plain snapshot: its counter registers read 0 until
+       the next snapshot after its reset, which counts from the reset. The
+       other domains copy and restart as usual
+   * - ``hresetn`` during a clearing snapshot
+     - the request is withdrawn and the clear decision is reset with it. A
+       domain whose copy edge falls on the edge of ``hresetn`` can be left
+       with counters that restarted only in part, so firmware begins its
+       intervals with a clearing snapshot after ``hresetn`` and discards that
+       reading
+   * - an event in the cycle of the copy edge of a clearing snapshot
+     - not in the snapshot, counted as the first event of the next interval
+   * - back-to-back clearing snapshots
+     - each is accepted only once ``STATUS[1]`` has fallen, and each reads
+       the events from the previous copy edge of its domain to its own. With
+       no event in between every counter register reads 0
    * - words of different contexts at the packet FIFO
      - interleave in any order. Words of one context keep their order
    * - packet FIFO full with ``pkt_ready`` low

@@ -1,15 +1,19 @@
 include = "signoff/eureka_demod.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 4
 
-# The routed base database is judged; -D variant=eco judges the ECO stage's.
-[vars]
-variant = "base"
-
+# Release 1.1 is release 1.0's routed database with the counter-clearing
+# snapshot patched in by the ECO stage (make eco). The RTL and bench are
+# release 1.0's with the patches of eco/ applied in build/eco/src.
 [files]
-synth = "build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/eureka_demod/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/eureka_demod/$variant/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/eureka_demod/eco/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are"
 
 # MODES
 [[mode]]
