@@ -647,3 +647,80 @@ write and a port B read of one row on one edge, so the in-flight rule and the
 plan timing rest on this review and on reasoning. Temporary probes in a copy
 of the bench saw no slot decided within six cycles of its previous
 operation.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the counter-clearing snapshot asked for by a change request
+from firmware, as a functional ECO on release 1.0's routed database. The RTL
+freeze is lifted for that change alone (``eco/rtl.patch``). The change adds
+one ``hclk`` flop and a restart term to each of the twelve counters and
+leaves the architecture as it is. We worked the cases of the change request
+through the plan before the RTL: a clearing write while a snapshot is in
+flight, a domain reset and ``hresetn`` during a clearing snapshot, a counter
+at 0xFFFF, an event at the copy edge and back-to-back clearing snapshots. The
+outcomes are in the interface document, and E1 and E2 record what they
+turned up. E3 to E6 are findings on release 1.0 that this release carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - Change request: firmware reads the counters once per reporting
+       interval and wants that interval's events, without subtracting
+       snapshots or meeting the 16-bit saturation over a long uptime.
+     - medium
+     - ``SNAPSHOT`` bit 1 makes an accepted snapshot restart the counters of
+       each domain that takes it at its copy edge. ``ID`` reads 0x4544_0101.
+       Pins, outline, placed cells and clock tree of 1.0 stay
+     - bench run ``clear``, ``[frozen]`` of sign-off
+     - see the release 1.1 record in ``runs/``
+   * - E2
+     - ``hresetn`` clears the clear flag asynchronously to the domains. A
+       domain whose copy edge meets the reset can restart some counter bits
+       and not others.
+     - low
+     - none in the logic, as for the configuration hold registers of 1.0.
+       The interface tells firmware to discard the first reading after
+       ``hresetn``
+     - interface, "Where requests meet"
+     - stated, not testable through the ports
+   * - E3
+     - A checkout of main as delivered carries no tag, so a release named by
+       its tag alone cannot be found.
+     - low
+     - the README names each release by its commit, and the tag stays
+     - README
+     - done
+   * - E4
+     - The netlist read-back gave 81,581 instances in run 17 against 216,654
+       in run 12, and sign-off records 128,042 synthesized cells against a
+       planned 63,000 logic cells.
+     - low
+     - none needed. Each figure counts something else: the read-back counts
+       the netlist without physical-only cells, run 12 counted its database
+       with fill and decap, and ``synth_cells`` includes ABC's 67,386
+       buffers. The integration notes give each count by kind
+     - ``make cell-counts`` on run 17
+     - done
+   * - E5
+     - A netlist run of ``capture`` whose held checks miss flushes the chains
+       and then still judges the shifted port, so it would fail.
+     - low
+     - the run ends unjudged after a passing flush
+     - bench run ``capture`` on a final netlist with the flush forced
+     - see the release 1.1 record in ``runs/``
+   * - E6
+     - The bench runs take 58 s against the 40 s aim.
+     - low
+     - none found that keeps every case and check (C23)
+     - ``bench`` check
+     - open

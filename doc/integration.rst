@@ -523,6 +523,42 @@ the counts are printed in ``read_back_*.log``:
 
 A failed read stops ``make views``. The SDC and SPEF views are not read back.
 
+Cell counts. The figures quoted for the block count different things, so we
+give each from one build, run 17's (release 1.0), counted by
+``make cell-counts`` on its synthesized netlist and final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - count
+     - run 17
+     - what it includes
+   * - logic cells, as planned
+     - 60,663
+     - the synthesized netlist without ABC's buffers: 40,504 gates, 5,983
+       inverters, 14,006 flops, 161 clock gates, 2 tie cells and the seven
+       macros
+   * - ``synth_cells`` of sign-off
+     - 128,042
+     - every standard cell of the synthesized netlist, with the 67,386
+       buffers and delay cells that ABC inserts and the flow removes at the
+       floorplan
+   * - instances of the netlist view
+     - 81,581
+     - the final netlist without physical-only cells: 40,512 gates, 6,240
+       inverters, 14,006 flops, 851 clock gates (the clock hook's copies),
+       13,626 buffers and delay cells of the clock trees and of repair, 6,339
+       tie cells (one for each tied pin) and the seven macros
+   * - instances of the final database
+     - 215,970
+     - the netlist view plus 90,888 decap cells, 43,422 fill cells and 79
+       antenna diodes. The kit's rows need no tap cells
+
+Run 12's read-back gave 216,654 instances because it counted its database,
+fill and decap included. Release 1.1 adds its ECO cells to the last three
+counts (see the release notes in the README).
+
 The Liberty views come from the flow's own SDC, which leaves ``test_mode``
 and ``scan_en`` free. The SoC sets the mode by case analysis on those ports.
 

@@ -943,11 +943,25 @@ Configuration load:
 
 Counters and snapshots:
 
-- Counters are 16 bits, saturating, cleared only by the reset of their
-  domain.
+- Counters are 16 bits, saturating, cleared by the reset of their domain
+  and by a clearing snapshot (release 1.1).
 - A snapshot flips a request toggle to each domain out of reset. The domain
   copies its counters into a hold register at its third edge at the latest
   and acknowledges.
+- A clearing snapshot is an accepted ``SNAPSHOT`` write with bits 0 and 1
+  set. Bit 1 is stored in one ``hclk`` flop, ``snapshot_clear``, by every
+  accepted write, so a plain snapshot stores 0. The flop is read by each
+  domain only at its copy edge, when the synchronized toggle differs from the
+  acknowledged one, and it changes only with an accepted write, which cannot
+  come before every domain has acknowledged. It therefore crosses like the
+  hold registers in the other direction, as a qualified signal.
+- At the copy edge of a clearing snapshot each counter of the domain loads
+  the event of that edge (0 or 1) in place of its count, so the event is the
+  first of the next interval, as it is for a plain snapshot.
+- ``hresetn`` clears ``snapshot_clear`` at once, asynchronously to the
+  domains. A domain whose copy edge meets that reset can see the flop change
+  at the edge, and its counters can then restart in part. The interface
+  document tells firmware to discard the first reading after ``hresetn``.
 - The hold registers have no reset, because a domain reset would otherwise
   change them while the host reads them. A readable flag in ``hclk``, set by
   an accepted snapshot and cleared by a host or domain reset, and the

@@ -513,6 +513,42 @@ def bus_split(words):
     return [np.array(s) for s in samples], dropped
 
 
+# COUNTERS AND SNAPSHOTS
+SNAPSHOT_TAKE = 0x1
+SNAPSHOT_CLEAR = 0x2
+COUNTER_LIMIT = 0xFFFF
+
+
+class CounterDomain:
+    """Event counters of one clock domain as the host reads them through snapshots.
+
+    Events are counted in the domain and copied at the domain's copy edge. An
+    event on the copy edge itself belongs to the next interval, so callers
+    pass it as edge_events rather than counting it first.
+    """
+
+    def __init__(self, names):
+        self.live = dict.fromkeys(names, 0)
+        self.held = dict.fromkeys(names, 0)
+
+    def count(self, name, events=1):
+        self.live[name] = min(COUNTER_LIMIT, self.live[name] + events)
+
+    def copy_edge(self, data, edge_events=None):
+        """Copy edge of an accepted SNAPSHOT write with this data word."""
+        if not data & SNAPSHOT_TAKE:
+            return
+        self.held = dict(self.live)
+        if data & SNAPSHOT_CLEAR:
+            self.live = dict.fromkeys(self.live, 0)
+        for name, events in (edge_events or {}).items():
+            self.count(name, events)
+
+    def reset(self):
+        self.live = dict.fromkeys(self.live, 0)
+        self.held = dict.fromkeys(self.held, 0)
+
+
 # SELF-CHECK AND WORKED EXAMPLE
 def self_check():
     """Cross-checks of the bit-level functions; raises AssertionError on a fault."""
@@ -530,6 +566,15 @@ def self_check():
     assert np.allclose(np.abs(steps[2:-4]), 32.0, atol=0.01)
     coded, state = conv_encode([1, 0, 1, 1, 0, 0, 0])
     assert coded == [1, 1, 1, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 1] and state == 0
+    domain = CounterDomain(["CNT_AA_MATCH"])
+    domain.count("CNT_AA_MATCH", 3)
+    domain.copy_edge(SNAPSHOT_CLEAR)
+    assert domain.held["CNT_AA_MATCH"] == 0 and domain.live["CNT_AA_MATCH"] == 3
+    domain.copy_edge(SNAPSHOT_TAKE | SNAPSHOT_CLEAR, {"CNT_AA_MATCH": 1})
+    assert domain.held["CNT_AA_MATCH"] == 3 and domain.live["CNT_AA_MATCH"] == 1
+    domain.count("CNT_AA_MATCH", 0x1FFFF)
+    domain.copy_edge(SNAPSHOT_TAKE)
+    assert domain.held["CNT_AA_MATCH"] == COUNTER_LIMIT == domain.live["CNT_AA_MATCH"]
 
 
 def worked_example():

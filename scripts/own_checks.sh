@@ -30,7 +30,7 @@ check four_state env BUILD_DIR="$OUT/four_state" bash scripts/run_four_state_sim
 check controller_netlist env BUILD_DIR="$OUT/controller" bash scripts/run_clock_controller_sim.sh --netlist "$NETLIST"
 
 # LONG PACKETS ON THE RTL
-check long_packet env BUILD_DIR="$OUT/long_packet" bash scripts/run_long_packet.sh
+check long_packet env BUILD_DIR="$OUT/long_packet" DESIGN_JSON="${DESIGN_JSON:-design.json}" bash scripts/run_long_packet.sh
 
 # CLOCK TREES AND UTILIZATION
 # The flow's extraction has one RC corner, so both timing corners read it.

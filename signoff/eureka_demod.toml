@@ -1,4 +1,4 @@
-include = "signoff/eureka_demod.limits.toml"
+include = ["signoff/eureka_demod.limits.toml", "eco/frozen.toml"]
 design = "eco/design.json"
 patience = 4
 
@@ -13,7 +13,7 @@ gds = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are"
+reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are. Excepted (eco/frozen.toml): fill and decap taken out to make room for the new cells, the cells and antenna diodes that the new cones left without loads, and the added flop as a new sink of the hclk tree"
 
 # MODES
 [[mode]]
@@ -60,6 +60,11 @@ reason = "toggle handshakes of the configuration loads and counter snapshots"
 scheme = "qualified"
 from = ["u_regs.u_fe_shadow.hold", "u_regs.u_trl_shadow.hold", "u_regs.u_smp_snapshot.hold", "u_regs.u_fe_snapshot.hold", "u_regs.u_trl_snapshot.hold"]
 reason = "hold registers stay stable from the request toggle until its acknowledge returns, and are taken only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_clear"]
+reason = "the clear flag changes only with an accepted snapshot, which waits until every domain has acknowledged the one before, and a domain reads it only on its synchronized request toggle"
 
 [[crossing]]
 scheme = "reset"

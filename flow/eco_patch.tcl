@@ -1,0 +1,592 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# LOAD THE ROUTED DESIGN
+read_db $::env(EUREKA_BASE_DIR)/6_final.odb
+set ::clock_tree_built 1
+source $::env(EUREKA_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(RESULTS_DIR)/eco_patch.rpt w]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# START STATE
+# Every instance of the start database, with its place, so that the new cells
+# alone are placed and the report can count what changed.
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# READ THE EDITS
+# eco_cones.py names each net of the new netlist. A net found in the routed
+# design has candidates there, and one is chosen per load below; the rest are
+# created with the eco_ prefix.
+set candidates [dict create]
+set new_cells {}
+set new_flops {}
+set drives {}
+set connects {}
+set swaps {}
+proc eco_reuse {net names} {
+  global candidates
+  set found {}
+  foreach name $names {
+    set candidate [find_net $name]
+    if {$candidate ne "NULL" && [$candidate getSigType] eq "SIGNAL"} {
+      lappend found $candidate
+    }
+  }
+  if {$found eq {}} {
+    error "ECO: no routed net for $net among $names"
+  }
+  dict set candidates $net $found
+}
+proc eco_flop {name master reference} {
+  lappend ::new_flops [list $name $master $reference]
+}
+proc eco_cell {name master} {
+  lappend ::new_cells [list $name $master]
+}
+proc eco_drive {inst pin net} {
+  lappend ::drives [list $inst $pin $net]
+}
+proc eco_connect {inst pin net} {
+  lappend ::connects [list $inst $pin $net]
+}
+proc eco_swap {inst master} {
+  lappend ::swaps [list $inst $master]
+}
+source $::env(EUREKA_EDITS)
+
+# The global router follows every edit from here on.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# NEW CELLS
+set created {}
+set is_new [dict create]
+set cell_of [dict create]
+foreach item $new_cells {
+  lassign $item name master
+  set inst [odb::dbInst_create $block [$db findMaster $master] "eco_$name"]
+  dict set cell_of $name $inst
+  lappend created $inst
+  dict set is_new $inst 1
+}
+
+# NEW FLOPS
+# A new flop takes the clock leaf of the nearest register of its domain, its
+# scan enable, and a place in that register's chain just ahead of it.
+set flop_reference [dict create]
+foreach item $new_flops {
+  lassign $item name master reference
+  set reference_inst [find_inst $reference]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  dict set cell_of $name $inst
+  dict set flop_reference $name $reference_inst
+  lappend created $inst
+  dict set is_new $inst 1
+}
+
+# NEW NETS
+set net_of [dict create]
+foreach item $drives {
+  lassign $item name pin net
+  if {[dict exists $net_of $net]} {
+    error "ECO: net $net driven twice"
+  }
+  set prefix [expr {[string match u_* $net] ? "" : "eco_net"}]
+  set new_net [odb::dbNet_create $block "$prefix$net"]
+  [[dict get $cell_of $name] findITerm $pin] connect $new_net
+  dict set net_of $net $new_net
+}
+
+# PLACES
+# Each new cell starts at the centre of the routed cells that it connects,
+# then moves to the mean of its neighbours, new cells included, for a few
+# rounds. The nearest candidate of a reused net is taken at the final place.
+set anchor [dict create]
+set neighbours [dict create]
+foreach item $connects {
+  lassign $item name pin net
+  if {[dict exists $cell_of $name]} {
+    set inst [dict get $cell_of $name]
+    if {[dict exists $net_of $net]} {
+      dict lappend neighbours $inst [driver_of [dict get $net_of $net]]
+    } elseif {[dict exists $candidates $net]} {
+      set driver [driver_of [lindex [dict get $candidates $net] 0]]
+      if {$driver ne "NULL"} {
+        dict lappend anchor $inst [centre $driver]
+      }
+    }
+  } else {
+    # A changed register pulls the cell that drives its new input.
+    set register [find_inst $name]
+    if {[dict exists $net_of $net]} {
+      dict lappend anchor [driver_of [dict get $net_of $net]] [centre $register]
+    }
+  }
+}
+foreach item $new_flops {
+  set inst [dict get $cell_of [lindex $item 0]]
+  dict lappend anchor $inst [centre [dict get $flop_reference [lindex $item 0]]]
+}
+foreach inst $created {
+  foreach net_iterm [$inst getITerms] {
+    set net [$net_iterm getNet]
+    if {$net eq "NULL" || ![$net_iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst && [dict exists $::is_new [$load getInst]]} {
+        dict lappend neighbours $inst [$load getInst]
+        dict lappend neighbours [$load getInst] $inst
+      }
+    }
+  }
+}
+
+set place [dict create]
+foreach inst $created {
+  set points {}
+  if {[dict exists $anchor $inst]} {
+    set points [dict get $anchor $inst]
+  }
+  if {$points eq {}} {
+    set points [list [centre [dict get $flop_reference [lindex [lindex $new_flops 0] 0]]]]
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $created {
+    set points {}
+    if {[dict exists $anchor $inst]} {
+      set points [dict get $anchor $inst]
+    }
+    if {[dict exists $neighbours $inst]} {
+      foreach other [dict get $neighbours $inst] {
+        if {$other ne "NULL" && [dict exists $place $other]} {
+          lappend points [dict get $place $other]
+        }
+      }
+    }
+    if {$points eq {}} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+foreach inst $created {
+  lassign [dict get $place $inst] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# CONNECTIONS
+# A load on a reused net takes the nearest copy of that signal whose driver
+# has room for one more load, so that the new pins do not lengthen the
+# routed nets much. Ports are taken only where nothing else carries the signal.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc nearest {net_list point} {
+  set inside {}
+  foreach net $net_list {
+    if {[llength [$net getBTerms]] == 0} {
+      lappend inside $net
+    }
+  }
+  if {$inside ne {}} {
+    set net_list $inside
+  }
+  set best NULL
+  set best_distance 0
+  foreach net $net_list {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [load_count $net] >= 7} {
+      continue
+    }
+    lassign [centre $driver] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    foreach net $net_list {
+      if {[driver_of $net] ne "NULL"} {
+        return $net
+      }
+    }
+    set best [lindex $net_list 0]
+  }
+  return $best
+}
+
+set old_inputs {}
+set reconnected 0
+foreach item $connects {
+  lassign $item name pin net
+  if {[dict exists $cell_of $name]} {
+    set inst [dict get $cell_of $name]
+  } else {
+    set inst [find_inst $name]
+  }
+  set iterm [$inst findITerm $pin]
+  if {[dict exists $net_of $net]} {
+    set target [dict get $net_of $net]
+  } elseif {[dict exists $candidates $net]} {
+    set target [nearest [dict get $candidates $net] [centre $inst]]
+  } else {
+    error "ECO: net $net of $name/$pin is neither new nor found"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {$old eq $target} {
+      continue
+    }
+    lappend old_inputs [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $target
+  incr reconnected
+}
+foreach item $swaps {
+  lassign $item name master
+  [find_inst $name] swapMaster [$db findMaster $master]
+}
+puts $report "pins connected: $reconnected"
+
+# NEW FLOPS IN THEIR DOMAIN AND CHAIN
+foreach item $new_flops {
+  lassign $item name master reference
+  set inst [dict get $cell_of $name]
+  set reference_inst [dict get $flop_reference $name]
+  [$inst findITerm CLK] connect [[$reference_inst findITerm CLK] getNet]
+  [$inst findITerm SCE] connect [[$reference_inst findITerm SCE] getNet]
+  set chain_in [[$reference_inst findITerm SCD] getNet]
+  [$reference_inst findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $chain_in
+  [$reference_inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+  puts $report "flop $name: clock [[[$reference_inst findITerm CLK] getNet] getName], chain ahead of [$reference_inst getName]"
+}
+
+# SWEEP
+# Cells left without loads are removed, back through their inputs. Antenna
+# diodes go with the net that they protected.
+set removed {}
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set queue $old_inputs
+while {$queue ne {}} {
+  set net [find_net [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [has_loads $net]} {
+    continue
+  }
+  set driver [driver_of $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$driver ne "NULL"} {
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    lappend queue {*}$inputs
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts $report "cells swept: [llength $removed]"
+
+# ROOM FOR THE NEW CELLS
+# Fill and decap come out within a few rows of each new cell, and fill alone
+# goes back after routing.
+set window [expr {12 * $dbu}]
+set cleared {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_fill_* $master] && ![string match sg13g2_decap_* $master]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  foreach new $created {
+    lassign [dict get $place $new] px py
+    if {abs($x - $px) < $window && abs($y - $py) < $window} {
+      lappend cleared [list [$inst getName] $master]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+puts $report "fill and decap cells taken out: [llength $cleared]"
+
+# LEGALIZE THE NEW CELLS ALONE
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    $inst setPlacementStatus [lindex [dict get $start $name] 2]
+  }
+}
+check_placement -verbose
+
+# FANOUT OF THE NEW NETS
+# Synthesis buffers were not copied, and the Liberty limit is eight loads. A
+# net of the patch with more loads is split by place into groups of at most
+# eight, each behind a buffer at its centre, until its driver sees eight or
+# fewer. The resizer is not used here: it would also rework routed nets.
+set buffer_master [$db findMaster sg13g2_buf_4]
+set buffer_count 0
+proc patch_nets {} {
+  set nets [dict create]
+  foreach inst $::created {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+proc split_loads {net} {
+  global block buffer_master buffer_count created is_new
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 0
+    }
+    lassign [centre [$iterm getInst]] x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    if {[llength $group] < 2} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    set name "eco_fanout_$buffer_count"
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    dict set is_new $buffer 1
+  }
+  return 1
+}
+for {set round 0} {$round < 4} {incr round} {
+  set split 0
+  foreach net [patch_nets] {
+    incr split [split_loads $net]
+  }
+  if {$split == 0} {
+    break
+  }
+}
+puts $report "fanout buffers: $buffer_count"
+
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    $inst setPlacementStatus [lindex [dict get $start $name] 2]
+  }
+}
+check_placement -verbose
+global_connect
+
+# ROUTE THE TOUCHED NETS
+set touched [dict create]
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $old_inputs {
+  set net [find_net $name]
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts $report "nets rerouted: [dict size $touched] ($destroyed with wires removed)"
+global_route -end_incremental
+
+# The base flow's margin repair at global route, on the new wiring, saves a
+# detailed routing round for each diode found after it.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL BACK
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# REPORT
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      incr added
+    }
+    continue
+  }
+  lassign [dict get $start $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set gone 0
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr gone
+  }
+}
+puts $report "cells added (without fill): $added"
+puts $report "start cells removed (swept, fill and decap): $gone"
+puts $report "start cells resized: $resized"
+puts $report "start cells moved: $moved"
+set listing [open $::env(RESULTS_DIR)/eco_removed.txt w]
+foreach name $removed {
+  puts $listing "swept $name"
+}
+foreach item $cleared {
+  puts $listing "cleared [lindex $item 0] [lindex $item 1]"
+}
+close $listing
+close $report
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
