@@ -530,13 +530,10 @@ dict for {name net} $touched {
 puts $report "nets rerouted: [dict size $touched] ($destroyed with wires removed)"
 global_route -end_incremental
 
-# The base flow's margin repair at global route, on the new wiring, saves a
-# detailed routing round for each diode found after it.
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+# Antennas are repaired only on detailed wires: diodes placed at global route
+# among the routed cells left a pin without access (DRT-1231).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
