@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final clock-trial check-floorplan layout-picture cell-counts
+.PHONY: synth floorplan place cts route final clock-trial check-floorplan layout-picture eco-picture cell-counts
 
 # FLOW
 synth:
@@ -169,6 +169,11 @@ PYTHON_EXE ?= python3
 layout-picture:
 	DATABASE=$(RESULTS)/3_place.odb BOXES=$(BUILD)/placed_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed_boxes.txt runs/placed.png
+
+# The same picture of release 1.1's final database, with the ECO's cells.
+eco-picture:
+	DATABASE=$(ECO_RESULTS)/6_final.odb BOXES=$(BUILD)/eco_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/eco_boxes.txt runs/eco.png
 
 # Instances by kind in the synthesized netlist and the final database.
 cell-counts:
