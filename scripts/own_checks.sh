@@ -24,13 +24,20 @@ check() {
   fi
 }
 
+# The benches of the design that DESIGN_JSON names (release 1.1's patched
+# copy under build/eco/src), with the netlist benches beside them.
+DESIGN_JSON=${DESIGN_JSON:-design.json}
+bench=$(python3 -c "import json; print(json.load(open('$DESIGN_JSON'))['bench']['files'][0])") || exit 1
+export TB_DIR
+TB_DIR=$(dirname "$bench")
+
 # SIMULATIONS ON THE FINAL NETLIST
 check scan_shift env BUILD_DIR="$OUT/scan_shift" bash scripts/run_scan_shift_sim.sh "$NETLIST"
 check four_state env BUILD_DIR="$OUT/four_state" bash scripts/run_four_state_sim.sh "$NETLIST"
 check controller_netlist env BUILD_DIR="$OUT/controller" bash scripts/run_clock_controller_sim.sh --netlist "$NETLIST"
 
 # LONG PACKETS ON THE RTL
-check long_packet env BUILD_DIR="$OUT/long_packet" DESIGN_JSON="${DESIGN_JSON:-design.json}" bash scripts/run_long_packet.sh
+check long_packet env BUILD_DIR="$OUT/long_packet" DESIGN_JSON="$DESIGN_JSON" bash scripts/run_long_packet.sh
 
 # CLOCK TREES AND UTILIZATION
 # The flow's extraction has one RC corner, so both timing corners read it.

@@ -2,6 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 source scripts/netlist_sim.sh
+TB_DIR=${TB_DIR:-tb}
 
 NETLIST=${1:-build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v}
 BUILD=${BUILD_DIR:-build/four_state_sim}
@@ -13,7 +14,7 @@ if [ ! -f "$NETLIST" ]; then
 fi
 
 # COMPILE
-if ! compile_netlist_bench four_state_tb tb/four_state_tb.sv "$NETLIST" "$BUILD" -Itb; then
+if ! compile_netlist_bench four_state_tb "$TB_DIR/four_state_tb.sv" "$NETLIST" "$BUILD" -I"$TB_DIR"; then
   echo "FAIL four_state: compile of $NETLIST"
   exit 1
 fi

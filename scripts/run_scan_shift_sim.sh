@@ -2,6 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 source scripts/netlist_sim.sh
+TB_DIR=${TB_DIR:-tb}
 
 BUILD=${BUILD_DIR:-build/scan_shift_sim}
 mkdir -p "$BUILD"
@@ -85,7 +86,7 @@ cycles=$((longest + 300))
 [ $cycles -lt 2600 ] && cycles=2600
 
 # COMPILE
-if ! compile_netlist_bench scan_shift_tb tb/scan_shift_tb.sv "$NETLIST" "$BUILD" -Itb; then
+if ! compile_netlist_bench scan_shift_tb "$TB_DIR/scan_shift_tb.sv" "$NETLIST" "$BUILD" -I"$TB_DIR"; then
   echo "FAIL scan_shift: compile of $NETLIST"
   exit 1
 fi
