@@ -1,14 +1,18 @@
 """Functional patch of a routed netlist from a resynthesised one.
 
 Registers keep their names through synthesis and layout, but ABC maps the same
-logic differently from run to run, so cones are compared by function and not
-by structure. Every register output, macro output and input port gets the same
-random words in all three netlists, at several densities of ones so that wide
-AND and OR terms are exercised, and each net's value follows from the cells'
-Liberty functions. A register whose next state has new values is changed. Its
-new cone is rebuilt from routed nets of equal value wherever they exist, and
-only the rest is copied. Equal values are not a proof: the equivalence check of
-sign-off proves the patched netlist against the new one.
+logic differently from run to run. Registers are therefore compared by
+function: every register output, macro output and input port gets the same
+random words in both synthesised netlists, at several densities of ones, and
+each net's value follows from the cells' Liberty functions. A register whose
+next state takes new values is changed. Equal values are no proof, and the
+equivalence check of sign-off proves the patched netlist against the new one.
+
+A changed register's new cone is copied, except where a routed net has the
+same structure: the same cells (drive strength, buffers and delay cells
+aside, inputs of symmetric gates in any order) down to the same registers,
+ports and constants. Random values alone can make two nets look alike where
+they differ in a few rare input states, so they are not used for that.
 
 Writes a Tcl file of edits for flow/eco_patch.tcl and a report.
 """
@@ -24,6 +28,8 @@ import numpy as np
 SEQUENTIAL = re.compile(r'^sg13g2_(s?df|dl[hl]|s?lgcp)')
 MACRO = re.compile(r'^RM_')
 BUFFER = re.compile(r'^sg13g2_(buf|dlygate)')
+INVERTER = re.compile(r'^sg13g2_inv_')
+SYMMETRIC = [('A', 'B', 'C', 'D'), ('A1', 'A2'), ('B1', 'B2')]
 OUTPUT_PINS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'L_HI', 'L_LO'}
 IGNORED_INPUTS = {'SCD', 'SCE', 'CLK'}
 
@@ -108,6 +114,7 @@ class Netlist:
 
         self.rename = {}
         self.memo = {}
+        self.shapes = {}
 
     def registers(self):
         return [name for name, (cell, _) in self.cells.items() if SEQUENTIAL.match(cell)]
@@ -153,6 +160,64 @@ class Netlist:
             sys.exit(f'eco_cones: no Liberty function for {cell} {pin}')
         v = {p: self.memo[n] for p, n in inputs.items()}
         return [], np.asarray(eval(expression), dtype=np.uint64)
+
+    def shape(self, net):
+        """Structural signature of a net, iteratively, since cones run deep."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.shapes:
+                stack.pop()
+                continue
+            pending, value = self.expand_shape(current)
+            if pending:
+                stack.extend(pending)
+                continue
+            self.shapes[current] = value
+            stack.pop()
+        return self.shapes[net]
+
+    def expand_shape(self, net):
+        if net in ("1'b0", "1'h0"):
+            return [], 'const0'
+        if net in ("1'b1", "1'h1"):
+            return [], 'const1'
+        if net in self.alias:
+            source = self.alias[net]
+            if source not in self.shapes:
+                return [source], None
+            return [], self.shapes[source]
+        if net not in self.driver:
+            return [], ('port ' if net in self.inputs else 'undriven ') + net
+        name, pin = self.driver[net]
+        cell, connections = self.cells[name]
+        if cell.startswith('sg13g2_tiehi'):
+            return [], 'const1'
+        if cell.startswith('sg13g2_tielo'):
+            return [], 'const0'
+        if SEQUENTIAL.match(cell) or MACRO.match(cell):
+            return [], f'state {self.rename.get(name, name)} {pin}'
+        inputs = {p: n for p, n in connections.items() if p not in OUTPUT_PINS}
+        missing = [n for n in inputs.values() if n not in self.shapes]
+        if missing:
+            return missing, None
+        if BUFFER.match(cell):
+            return [], self.shapes[inputs['A']]
+        if INVERTER.match(cell):
+            inner = self.shapes[inputs['A']]
+            return [], inner[4:] if inner.startswith('inv ') else 'inv ' + inner
+        ordered = []
+        used = set()
+        for group in SYMMETRIC:
+            present = [p for p in group if p in inputs]
+            if len(present) > 1:
+                ordered.append(tuple(sorted(self.shapes[inputs[p]] for p in present)))
+                used.update(present)
+        for p in sorted(inputs):
+            if p not in used:
+                ordered.append((p, self.shapes[inputs[p]]))
+        text = f"{re.sub(r'_[0-9]+$', '', cell)} {pin} {ordered}"
+        return [], hashlib.blake2b(text.encode(), digest_size=12).hexdigest()
 
     def next_state(self, register):
         cell, connections = self.cells[register]
@@ -227,10 +292,10 @@ def main():
     if missing:
         sys.exit(f'eco_cones: changed registers missing from the routed netlist: {missing}')
 
-    # ROUTED NETS BY VALUE
+    # ROUTED NETS BY STRUCTURE
     available = defaultdict(list)
     for net in list(routed.driver) + sorted(routed.inputs):
-        available[routed.value(net).tobytes()].append(net)
+        available[routed.shape(net)].append(net)
 
     # CONES TO COPY
     # Walk back from every changed register pin and every input of an added
@@ -252,7 +317,7 @@ def main():
         if net in seen:
             continue
         seen.add(net)
-        key = new.value(net).tobytes()
+        key = new.shape(net)
         if key in available:
             reused[net] = available[key]
             continue

@@ -1,7 +1,8 @@
-"""[frozen] exceptions of the ECO: the start cells that it took out and the flops that it added.
+"""[frozen] exceptions of the ECO: the logic cells that it swept and the flops that it added.
 
 Reads the ECO stage's list of removed cells and its edits, and writes a TOML
-fragment that signoff/eureka_demod.toml includes.
+fragment that signoff/eureka_demod.toml includes. Fill and decap taken out to
+make room are not listed, since the placement check does not count them.
 """
 import re
 import sys
@@ -12,7 +13,7 @@ def main():
     names = []
     for line in open(removed_path):
         words = line.split()
-        if len(words) >= 2:
+        if len(words) >= 2 and words[0] == 'swept':
             names.append(words[1])
     flops = []
     for line in open(edits_path):
@@ -23,9 +24,8 @@ def main():
         sys.exit('eco_frozen: no removed cell or no added flop found')
     with open(output_path, 'w') as out:
         out.write('# Written by flow/eco_frozen.py from the ECO stage (make eco-frozen).\n')
-        out.write('# Fill and decap taken out for the new cells, the cells that the new cones\n')
-        out.write('# left without loads, with their antenna diodes, and the added flops as\n')
-        out.write('# new sinks of the clock tree.\n')
+        out.write('# The cells that the new cones left without loads, with their antenna\n')
+        out.write('# diodes, and the added flops as new sinks of the clock tree.\n')
         out.write('[frozen]\n')
         out.write('except = [\n')
         for name in flops + names:

@@ -135,39 +135,27 @@ foreach item $drives {
 }
 
 # PLACES
-# Each new cell starts at the centre of the routed cells that it connects,
-# then moves to the mean of its neighbours, new cells included, for a few
-# rounds. The nearest candidate of a reused net is taken at the final place.
-set anchor [dict create]
+# Each new cell starts at the centre of the registers that it feeds through
+# other new cells, and then moves halfway to the mean of its new neighbours
+# for a few rounds, so that a cone stays together beside its registers.
+# Reused nets pull no cell, since the nearest copy is taken afterwards.
+set sinks [dict create]
 set neighbours [dict create]
 foreach item $connects {
   lassign $item name pin net
-  if {[dict exists $cell_of $name]} {
-    set inst [dict get $cell_of $name]
-    if {[dict exists $net_of $net]} {
-      dict lappend neighbours $inst [driver_of [dict get $net_of $net]]
-    } elseif {[dict exists $candidates $net]} {
-      set driver [driver_of [lindex [dict get $candidates $net] 0]]
-      if {$driver ne "NULL"} {
-        dict lappend anchor $inst [centre $driver]
-      }
-    }
-  } else {
-    # A changed register pulls the cell that drives its new input.
-    set register [find_inst $name]
-    if {[dict exists $net_of $net]} {
-      dict lappend anchor [driver_of [dict get $net_of $net]] [centre $register]
-    }
+  if {[dict exists $cell_of $name] || ![dict exists $net_of $net]} {
+    continue
   }
+  dict lappend sinks [driver_of [dict get $net_of $net]] [centre [find_inst $name]]
 }
 foreach item $new_flops {
-  set inst [dict get $cell_of [lindex $item 0]]
-  dict lappend anchor $inst [centre [dict get $flop_reference [lindex $item 0]]]
+  lassign $item name master reference
+  dict lappend sinks [dict get $cell_of $name] [centre [dict get $flop_reference $name]]
 }
 foreach inst $created {
-  foreach net_iterm [$inst getITerms] {
-    set net [$net_iterm getNet]
-    if {$net eq "NULL" || ![$net_iterm isOutputSignal]} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
       continue
     }
     foreach load [$net getITerms] {
@@ -179,46 +167,61 @@ foreach inst $created {
   }
 }
 
-set place [dict create]
-foreach inst $created {
-  set points {}
-  if {[dict exists $anchor $inst]} {
-    set points [dict get $anchor $inst]
+# Registers reached through new cells, from the outputs back.
+for {set round 0} {$round < 40} {incr round} {
+  set grown 0
+  foreach inst $created {
+    if {![dict exists $neighbours $inst]} {
+      continue
+    }
+    foreach other [dict get $neighbours $inst] {
+      if {![dict exists $sinks $other]} {
+        continue
+      }
+      foreach point [dict get $sinks $other] {
+        if {![dict exists $sinks $inst] || [lsearch -exact [dict get $sinks $inst] $point] < 0} {
+          dict lappend sinks $inst $point
+          incr grown
+        }
+      }
+    }
   }
-  if {$points eq {}} {
-    set points [list [centre [dict get $flop_reference [lindex [lindex $new_flops 0] 0]]]]
+  if {$grown == 0} {
+    break
   }
+}
+
+proc mean_point {points} {
   set x 0
   set y 0
   foreach point $points {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
-for {set round 0} {$round < 8} {incr round} {
+set home [dict create]
+set fallback [centre [dict get $flop_reference [lindex [lindex $new_flops 0] 0]]]
+foreach inst $created {
+  if {[dict exists $sinks $inst]} {
+    dict set home $inst [mean_point [dict get $sinks $inst]]
+  } else {
+    dict set home $inst $fallback
+  }
+}
+set place $home
+for {set round 0} {$round < 4} {incr round} {
   foreach inst $created {
-    set points {}
-    if {[dict exists $anchor $inst]} {
-      set points [dict get $anchor $inst]
-    }
-    if {[dict exists $neighbours $inst]} {
-      foreach other [dict get $neighbours $inst] {
-        if {$other ne "NULL" && [dict exists $place $other]} {
-          lappend points [dict get $place $other]
-        }
-      }
-    }
-    if {$points eq {}} {
+    if {![dict exists $neighbours $inst]} {
       continue
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
+    set points {}
+    foreach other [dict get $neighbours $inst] {
+      lappend points [dict get $place $other]
     }
-    dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    lassign [mean_point $points] nx ny
+    lassign [dict get $home $inst] hx hy
+    dict set place $inst [list [expr {($hx + $nx) / 2}] [expr {($hy + $ny) / 2}]]
   }
 }
 foreach inst $created {
@@ -310,10 +313,41 @@ foreach item $swaps {
 puts $report "pins connected: $reconnected"
 
 # NEW FLOPS IN THEIR DOMAIN AND CHAIN
+# The clock leaf is the nearest one of the reference register's tree that has
+# room for a ninth load, and the chain place is just ahead of a register on
+# that leaf.
+proc leaf_root {name} {
+  regsub {^clknet_leaf_[0-9]+_} $name {} root
+  return $root
+}
 foreach item $new_flops {
   lassign $item name master reference
   set inst [dict get $cell_of $name]
   set reference_inst [dict get $flop_reference $name]
+  set root [leaf_root [[[$reference_inst findITerm CLK] getNet] getName]]
+  lassign [centre $reference_inst] rx ry
+  set best NULL
+  set best_distance 0
+  foreach other [$block getInsts] {
+    set clock [$other findITerm CLK]
+    if {$clock eq "NULL" || [$other findITerm SCD] eq "NULL" || [$clock getNet] eq "NULL" || $other eq $inst} {
+      continue
+    }
+    set leaf [$clock getNet]
+    if {[leaf_root [$leaf getName]] ne $root || [load_count $leaf] >= 8} {
+      continue
+    }
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $rx) + abs($oy - $ry)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "ECO: no leaf of $root with room for $name"
+  }
+  set reference_inst $best
   [$inst findITerm CLK] connect [[$reference_inst findITerm CLK] getNet]
   [$inst findITerm SCE] connect [[$reference_inst findITerm SCE] getNet]
   set chain_in [[$reference_inst findITerm SCD] getNet]

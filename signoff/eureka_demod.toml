@@ -13,7 +13,7 @@ gds = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are. Excepted (eco/frozen.toml): fill and decap taken out to make room for the new cells, the cells and antenna diodes that the new cones left without loads, and the added flop as a new sink of the hclk tree"
+reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are. Excepted (eco/frozen.toml): the cells and antenna diodes that the new cones left without loads, and the added flop as a new sink of the hclk tree"
 
 # MODES
 [[mode]]
