@@ -372,6 +372,9 @@ proc has_loads {net} {
   }
   return 0
 }
+# Dead nets are destroyed only after routing: the global router keeps the nets
+# that an edit touched, and run 19's first try crashed in it on a destroyed one.
+set dead_nets {}
 set queue $old_inputs
 while {$queue ne {}} {
   set net [find_net [lindex $queue 0]]
@@ -403,7 +406,7 @@ while {$queue ne {}} {
     lappend queue {*}$inputs
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+    lappend dead_nets [$net getName]
   }
 }
 puts $report "cells swept: [llength $removed]"
@@ -573,6 +576,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+foreach name $dead_nets {
+  set net [find_net $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 
 # FILL BACK
 filler_placement $::env(FILL_CELLS)
