@@ -688,6 +688,9 @@ domains have acknowledged, at most 7 ``hclk`` cycles after the write.
 - A domain's counter registers read 0 from the cycle its reset is seen until
   the next snapshot after it leaves reset. After ``hresetn`` all counter
   registers read 0 until the first snapshot.
+- ``CNT_OVERFLOW`` adds the two halves as they read, so while one of its
+  domains is in reset or has its copy in flight it reads the other half
+  alone.
 
 Clearing snapshots. A ``SNAPSHOT`` write with bits 0 and 1 both set is
 accepted under the same rule as a plain one (``STATUS[1]`` low in its data

@@ -2140,7 +2140,23 @@ every packet open at the port must be closed within 3 us of the release.
        ``clk_fe`` takes two pulses per bus word, so the FIFO into ``clk_trl``
        fills and the request finds it full. ``SLOT_BUSY`` must stay 0,
        ``CNT_AA_MATCH`` must read 1 and ``CNT_OVERFLOW`` 2 to 22, and no
-       packet word or packet count may follow
+       packet word or packet count may follow. Then a clearing snapshot and
+       a plain one, which must read every counter 0, so that the ``clk_fe``
+       half of ``CNT_OVERFLOW`` is seen to restart (release 1.1)
+   * - ``clear``
+     - release 1.1's clearing snapshot, through the ports. One 802.15.4
+       packet of stream 8 read by a plain snapshot exactly as in release
+       1.0. A write of bit 1 alone, which must leave ``STATUS[1]`` low and
+       every reading as it was. A clearing write right behind a plain one,
+       ignored whole. A reset of each radio domain 1 to 30 ns after a
+       clearing write: that domain reads 0, the others copy and restart, and
+       the next snapshot counts from the reset. 900 words of tag 13, an event
+       on every ``clk_smp`` edge and so on every copy edge, under eleven
+       snapshots (clearing, plain, bit 1 alone, writes right behind, two
+       clearing ones back to back). Each reading must lie within one edge of
+       the edges since the last clearing snapshot, and the clearing readings
+       must add up to exactly 900. Last, 65,540 tag-13 words: a plain
+       snapshot and a clearing one read 0xFFFF, and three more words read 3
 
 In test mode ``hclk_root`` and ``clk_smp_root`` run on ``scan_clk``, which the
 bench gives one pulse per bus cycle, and the monitor follows it. ``test_mode``
@@ -2157,8 +2173,11 @@ fails the run. On the final netlist those two parts passed from every start,
 so no flush was needed. A flush forced on that netlist found chains of
 2,353, 2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops, but the port
 monitor goes on judging the shifted netlist after the flush and reported a
-miss after ``BENCH PASS``. A netlist run that needs the flush therefore
-fails, which no run of the sign-off list does.
+miss after ``BENCH PASS``. Since release 1.1 the run ends unjudged after a
+passing flush. With the flush forced on release 1.0's final netlist the run
+then passes from all ones and from a random start, with the chain lengths
+above, where without the change it reported a context beyond the last after
+``BENCH PASS``.
 
 ``+test=func_scan_en`` toggles ``scan_en`` with ``test_mode`` low while four
 access addresses of the replay case arrive. It fails because the unit clock
@@ -2168,9 +2187,11 @@ gates open, and is not in the run list.
 the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole.
 
-All eleven runs of the sign-off list pass on the frozen RTL and on both
-netlists, and so does ``drift`` on the RTL. The eleven runs simulate 9.78 ms
-together (workload 1.83 ms, stress 1.49, ``reset_all`` 1.28, ``reset_each``
+Release 1.0's eleven runs of the sign-off list pass on its frozen RTL and on
+both netlists, and so does ``drift`` on the RTL. Release 1.1 adds ``clear``
+(1.69 ms simulated, about 6 s of bench time, most of it the 1.37 ms needed to
+count to 0xFFFF at one event per ``clk_smp`` cycle). Release 1.0's eleven
+runs simulate 9.78 ms together (workload 1.83 ms, stress 1.49, ``reset_all`` 1.28, ``reset_each``
 1.24, ``saturate`` 0.91, ``thresholds`` 0.89, ``replay`` 0.66,
 ``backpressure`` 0.60, ``fifo_full`` 0.44, ``capture`` 0.30, ``regs`` 0.16).
 On a loaded machine the sign-off bench check counted 47 to 58 s for them,
@@ -2215,7 +2236,7 @@ caught the survivors. Each was run with the test named here:
        exist in the 4 cycles after the release. ``reset_each`` now overlaps the
        ``clk_trl`` and ``hclk`` resets, ``clk_trl`` released 100 ns first, and
        the mutant passes it.
-   * - 18
+   * - 18 (17 in release 1.1's draw)
      - snapshot request of the ``clk_smp`` counters not reset
      - ``domain_alive`` clears it at the first ``hclk`` edge of ``hresetn``.
        Only an ``hresetn`` shorter than about 78 ns shows it, and the minimum
@@ -2246,8 +2267,11 @@ Not checked by the bench:
   start to be lost,
 - the packet FIFO crossing cycle by cycle, since a reset of either side
   clears it and only one point per refill fits the time budget,
-- exact counters in the reset runs before the final clean play, and
-  saturation at 0xFFFF,
+- exact counters in the reset runs before the final clean play,
+- an event on the copy edge in the ``clk_fe`` and ``clk_trl`` domains (the
+  ``clear`` run places one on every copy edge of ``clk_smp`` only),
+- ``hresetn`` during a clearing snapshot, whose outcome the interface leaves
+  open,
 - the first samples after ``smp_rst_n`` one by one (the tag-drop count allows
   for them),
 - a fault left by one reset that a later reset of the same domain clears.
