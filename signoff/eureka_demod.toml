@@ -125,3 +125,21 @@ patch = "tests/faults/regs_unknown_after_reset.patch"
 build = "make synth"
 command = "bash scripts/run_four_state_sim.sh"
 says = "FAIL four_state"
+
+# Release 1.1's sources are generated in build/eco/src, so these faults are
+# planted in that copy. Each breaks one rule of the clearing snapshot.
+[[fault]]
+patch = "tests/faults/clear_edge_event_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_every_snapshot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_bit1_starts_snapshot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_skipped_at_limit.patch"
+fails = "bench"
