@@ -10,17 +10,33 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-![Placed layout of run 17 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the read and write registers and the add-compare-select array in the band and at its junction, survivor SRAMs and traceback east, tracker and registers south-east](runs/placed.png)
+Release 1.1 adds a counter-clearing snapshot for firmware, put in as a
+functional ECO on release 1.0's routed database, so that pins, outline,
+placed cells and clock tree stay as chip integration has them.
+
+![Final layout of the release 1.1 ECO (run 18) coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east, and the ECO's new cells in red among the registers](runs/eco.png)
+
+## Releases
+
+| release | commit | what | state |
+|---|---|---|---|
+| 1.0 | f64a18e (tag `v1.0`) | the block as first handed to chip integration | signed off (run 17 and its release run) |
+| 1.1 | not yet released | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) as an ECO | in progress, see Status |
+
+Release 1.0 rebuilds from its commit: `git checkout f64a18e && make signoff
+NUM_CORES=10`. At the head of `main`, `make signoff NUM_CORES=10` builds
+release 1.0's layout from files that `make base` checks against f64a18e's
+(`eco/base_inputs.sha256`), runs the ECO stage and judges release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run 17, one `make signoff NUM_CORES=10` of
-f64a18e in a clean clone with an empty build folder: the frozen RTL
-(aacb0de) placed, routed and filled, judged by a whole `signoff run
-signoff/eureka_demod.toml` (extracted parasitics, 5% OCV, slow, typical and
-fast corners) and checked by `scripts/own_checks.sh` on its final netlist.
-It ended `SIGNOFF PASS` with every own check passing. The record is
-`runs/run17.rst`.
+The figures below come from run 17, one `make signoff NUM_CORES=10` of
+f64a18e (release 1.0) in a clean clone with an empty build folder, judged by
+a whole `signoff run` (extracted parasitics, 5% OCV, slow, typical and fast
+corners) and `scripts/own_checks.sh` on its final netlist. It ended
+`SIGNOFF PASS` with every own check passing (`runs/run17.rst`). Release 1.1
+has no figures of a whole build yet. Its ECO runs and what they measured
+are in `runs/run18.rst` and under Status.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,79 +79,105 @@ scratch folder, and every result rebuilds from the committed files.
 ## CI and sign-off
 
 CI runs `bash scripts/ci.sh` on every landing. It runs two groups side by
-side. One is `signoff run signoff/eureka_demod.toml --only
-lock,design,bench,mutants,coverage` with the clock-controller simulation. The
-other is the flow through global placement with its constraint checks
-(`make place`), `signoff run --early` on the placed database and the
-floorplan rules (`scripts/check_floorplan.sh`).
+side. One makes release 1.1's sources (`make eco-src`, which applies the
+patches of `eco/` to a copy of `rtl/` and `tb/` in `build/eco/src`) and runs
+`signoff run signoff/eureka_demod.toml --only
+lock,design,bench,mutants,coverage` with the clock-controller simulation.
+The other is release 1.0's flow through global placement with its
+constraint checks (`make place`), `signoff run --early` on the placed
+database and the floorplan rules (`scripts/check_floorplan.sh`).
 
-`make signoff` rebuilds the design from the checkout to GDS and the hand-off
-views (`make views`), then runs `signoff run signoff/eureka_demod.toml`
-(every check, every mode, at the slow, typical and fast corners) and the
+`make signoff` builds release 1.0's layout (`make base`, skipped when the
+build folder already holds one from the same inputs), runs the ECO stage
+(`make eco`) and writes the hand-off views from the ECO database (`make
+views`). It then runs `signoff run signoff/eureka_demod.toml` (every check,
+every mode, at the slow, typical and fast corners, with the `[frozen]`
+comparison against release 1.0's final database) and, beside it, the
 project's own checks (`scripts/own_checks.sh`: scan shift, four-state and
 controller simulations on the final netlist, the long packets on the RTL,
 and insertion, skew and utilization on the routed database, each stopped
-after an hour). It then reports the worst path of each group in each mode
+after an hour). Last it reports the worst path of each group in each mode
 (`scripts/worst_paths.sh`) and the wall time of every stage
-(`build/stage_times.txt`). It took 3 h 31 min at 10
-threads and runs outside CI. The design is flat,
-so no timing script across partitions is needed. The ECO stage (`make eco`)
-is a separate target on the routed database, and `make signoff` does not
-read its result.
+(`build/stage_times.txt`). Release 1.0's whole `make signoff` took 3 h 31
+min at 10 threads here. The own checks (19 min, 14 of them the long packets)
+now run beside the sign-off run instead of after it. The design is flat, so
+no timing script across partitions is needed.
+
+The ECO stage (`make eco`):
+
+- synthesizes the patched RTL with the flow's own script (`make eco-synth`),
+- compares the old and new synthesized netlists register by register and
+  writes the edits (`flow/eco_cones.py`): the changed registers' new cones,
+  built from routed nets of the same structure wherever they exist,
+- applies them to release 1.0's routed database (`flow/eco_patch.tcl`):
+  new cells placed beside the registers they feed with every start cell
+  locked, fill and decap taken out around them, nets of more than eight
+  loads split, new flops on the nearest leaf of their tree with room and in
+  the chain of a register on it, dead cells swept, touched nets rerouted,
+  antennas repaired on the routed wires and fill put back,
+- writes the final database, netlist, SPEF and GDS of the `eco` flow variant,
+  and checks that the `[frozen]` exceptions in `eco/frozen.toml` are those
+  of this ECO (`make eco-frozen` writes them).
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `eco`, `clock-trial`, `clock-report`,
-`layout-picture`, `controller-sim`, `long-packet`, `four-state` and
+`final`, `base`, `base-inputs`, `eco-src`, `eco-synth`, `eco-frozen`,
+`clock-trial`, `clock-report`, `cell-counts`, `layout-picture`,
+`eco-picture`, `controller-sim`, `long-packet`, `four-state` and
 `scan-shift`. `python3 model/make_cases.py` and `python3
 tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**Signed off.** Run 17, one `make signoff` of f64a18e from a clean clone,
-ended `SIGNOFF PASS` in every mode at the slow, typical and fast corners,
-and `scripts/own_checks.sh` passed on its final netlist (scan shift through
-all eight chains, four-state, controller simulation, long packets, insertion
-and skew). `signoff/pending` is empty.
+**Release 1.0 is signed off. Release 1.1 is not released yet.** Its RTL,
+bench and ECO stage have landed, and its function checks pass, but no
+layout of it has passed a whole sign-off run, and no clean-checkout `make
+signoff` of it has run.
 
-Closed:
+Closed for release 1.1:
 
-- Specification, interface, integration notes and review table (`doc/`),
-  reference model and stimulus (`model/`, `tests/cases/`), and the full RTL
-  at `SLOTS` = 16, frozen at aacb0de.
-- Testbench (`tb/`): 11 runs, with the back-to-back workload (288.0 cycles
-  per bit, 8 busy slots) and the test-mode capture and FIFO-full runs, pass
-  on the RTL and on both netlists. Coverage 99.3% of lines. Mutants 26 of 30
-  and 18 of 20 in control by the design's own bench, as a release counts
-  them. The drift run at +-50 ppm (`make long-packet`) passes.
-- Setup, hold, slew, capacitance and fanout in every mode at every corner,
-  insertion within 2.7 ns and skew within its limits (`clk_trl` 0.345 ns).
-- Routing without overflow or violation, DRC, antennas, LVS, IR drop,
-  equivalence, structure, RTL against layout, crossings and gate-level
-  simulation.
-- One `make signoff` builds and judges one commit from an empty build folder
-  at one thread count and writes each stage's wall time and the worst path
-  of each group.
+- The change request in the interface (`SNAPSHOT` bit 1, every case where it
+  meets something else), the specification, the model (`CounterDomain`),
+  the review table (rows E1 to E6) and the RTL patch (`eco/rtl.patch`).
+- The bench (`eco/tb.patch`): 12 runs, the new `clear` run among them, pass
+  on the patched RTL (48 s against the 40 s aim). Coverage 99.3% of lines
+  and 97.9% of branches, mutants 26 of 30 and 18 of 20 in control. Four
+  planted faults of the clearing logic (`tests/faults/clear_*.patch`) must
+  each fail the bench. The `clear` run fails on the 1.0 RTL.
+- The capture run ends unjudged after a passing chain flush. With the flush
+  forced on release 1.0's final netlist it passes, with chains of 2,353,
+  2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops.
+- The cell counts of the documents are explained from run 17 in the
+  integration notes (`make cell-counts`).
+- Run 18, the first ECO on run 17's database: DRC, LVS, routing, antenna,
+  IR, grid, power, crossings, structure, placement and the scan flush pass
+  on its layout, and `[frozen]` passes for placement and clock tree.
 
-Open:
+Open for release 1.1:
 
-- The bench runs take 58 s against the sign-off's 40 s aim. Every packet
-  case needs its simulated time. Since two runs now drive `test_mode` and
-  `scan_en`, the simulator no longer folds them to 0, and every run costs
-  about a fifth more.
-- A netlist run of `capture` whose held checks miss flushes the chains and
-  then still judges the shifted port, so it would fail. No run of the
-  sign-off list needs the flush.
-- The router still makes two antenna repair rounds after its own passes (10
-  nets, then one), although the repair at global route clears 83 nets.
-- Four mutants (8, 16, 18, 28) and two in control (93, 109) survive, within
-  the bars. No test through the ports has caught them, and the
-  specification lists the test tried with each.
+- Run 18 also failed equivalence (`u_regs.hrdata[0]`, a net reused on
+  random values alone), setup (-0.568 ns on one counter bit, new cells
+  placed far from it), one clock leaf at 9 loads, and the `rtl` check, which
+  reported 6,656 registers as differing in units that the ECO did not touch.
+  The first three are fixed in the ECO stage and await its next run. The
+  `rtl` result is not explained yet: a run of the same check on release
+  1.0's layout with release 1.0's configuration was started to tell a fault
+  of this build from one of the check.
+- A clean-checkout `make signoff` of the release commit, the release run and
+  the release notes (views and what changed for the chip).
+- The bench runs take 48 s against the 40 s aim (C23, E6).
+- No drawn mutant fell in the new logic of `event_counter` or `ahb_regs`.
+  The one in `counter_snapshot` (17, the `clk_smp` request never reset)
+  survives, as in release 1.0 under number 18. The planted faults cover the
+  new logic instead.
+- The router still makes two antenna repair rounds after its own passes in
+  release 1.0's flow, and one more in the ECO.
 
 ## Release 1.0
 
-The tag `v1.0` is on f64a18e, the commit that run 17 built and judged.
-Later commits change only this README, `doc/` and `runs/`, with
-`runs/signoff.csv` now holding run 17's recorded figures.
+Release 1.0 is commit f64a18e, which also carries the tag `v1.0`; a
+checkout without tags finds it by that commit. Run 17 built and judged it,
+and `runs/signoff.csv` holds run 17's recorded figures. `git checkout
+f64a18e && make signoff NUM_CORES=10` rebuilds and judges it.
 
 `make signoff` of the tag builds the layout and writes the hand-off views
 into `build/views/` (the integration notes describe each file). Run 17's
@@ -175,7 +217,8 @@ as the kit's black boxes, and power at the typical corner only.
 | `model/` | reference model, stimulus generator, independent receiver |
 | `tests/cases/` | generated stimulus (see its README); `tests/faults/` planted faults |
 | `constraints/` | SDC per mode, and the flow's SDC |
-| `flow/` | ORFS configuration and the floorplan, grid, scan, placement, clock, decap and ECO hooks |
+| `flow/` | ORFS configuration, the floorplan, grid, scan, placement, clock and decap hooks, and the ECO scripts |
+| `eco/` | release 1.1's patches to the RTL and benches, its design list, the checksums of release 1.0's inputs and the `[frozen]` exceptions |
 | `scripts/` | CI, checks, reports and table generators |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
