@@ -127,3 +127,46 @@ Causes and fixes
 - The fill and decap exceptions are dropped from ``eco/frozen.toml``.
 - Bench and four-state: release 1.1's bench and four-state bench
   (``eco/tb.patch``, ``eco/four_state.patch``).
+
+Run 19
+------
+
+Run 19 is ``make eco`` with those fixes: routed nets reused only on equal
+structure, new cells placed at the centre of the registers that they feed,
+and the new flop on a leaf with room. Its first try crashed in the global
+router's incremental update (signal 11 in ``updateDirtyRoutes``) after the
+cells were placed. Dead nets had been destroyed after the router began to
+follow the edits, so they are now destroyed only after routing. The second
+try got through global routing.
+
+Structural reuse copies 1,040 cells instead of 569. Placed at their
+registers, where fill and decap had been cleared only within 12 um of each
+cell's first place, they moved 98 um on average in legalization (187.8 um at
+most, against 4 um on average in run 18), and the routed wire length grew by
+about 375 mm over run 17 (run 18: 50 mm). The router did not converge like
+run 18's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - run 18 violations
+     - run 19 violations
+   * - 0
+     - 1,730
+     - 10,882
+   * - 1
+     - 883
+     - 7,413
+   * - 2
+     - 861
+     - 6,492
+   * - 3
+     - 20
+     - 6,164
+
+Run 19 was stopped there, because its sign-off could not have finished in
+this session. The next ECO run should keep run 18's placement of new cells
+beside their sources and sinks, take fill out in proportion to the cells
+that a cluster needs, and keep structural reuse, which is what makes the
+patched netlist provably equal. Its result was not judged.

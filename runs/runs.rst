@@ -163,6 +163,28 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations, DRC clean, two antenna rounds (12 and 3 diodes)
      - 1.559 final, without macros
+   * - run 18
+     - aacb0de with ``eco/rtl.patch`` (release 1.1), ECO on run 17's routed
+       database at 10 threads
+     - ECO routed and filled, whole sign-off, ``SIGNOFF FAIL``
+       (``runs/run18.rst``)
+     - -0.568 (``func`` and ``capture`` slow, one ``clk_fe`` counter bit),
+       sign-off extraction
+     - -1.22
+     - met
+     - not run (incremental)
+     - 0 router violations, DRC clean, one extra antenna round (5 diodes)
+     - 619 cells added, 280 removed
+   * - run 19
+     - as run 18, with reuse by structure and new cells at their registers
+     - ECO, detailed routing, stopped (``runs/run18.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not run (incremental)
+     - 10,882 router violations after the first pass and 6,164 after the
+       fourth, against 1,730 and 20 in run 18
+     - 1,040 cells copied
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -208,4 +230,6 @@ Records:
   global route (run 15)
 - ``run17.rst``: one ``make signoff`` of f64a18e, signed off, with run 16
   and the release run
+- ``run18.rst``: the first ECO of release 1.1 on run 17's database, its
+  sign-off, and run 19
 - ``signoff.csv``: the main figures of run 17's sign-off, written by ``signoff run --record``
