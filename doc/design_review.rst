@@ -681,8 +681,11 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries.
      - ``SNAPSHOT`` bit 1 makes an accepted snapshot restart the counters of
        each domain that takes it at its copy edge. ``ID`` reads 0x4544_0101.
        Pins, outline, placed cells and clock tree of 1.0 stay
-     - bench run ``clear``, ``[frozen]`` of sign-off
-     - see the release 1.1 record in ``runs/``
+     - bench run ``clear``, four planted faults, ``[frozen]`` of sign-off
+     - ``clear`` passes on the patched RTL and fails on 1.0's, and each
+       planted fault fails it. Run 18's ECO passed ``[frozen]`` placement
+       and clock tree and failed equivalence and setup (``runs/run18.rst``).
+       Open until a release build passes
    * - E2
      - ``hresetn`` clears the clear flag asynchronously to the domains. A
        domain whose copy edge meets the reset can restart some counter bits
@@ -715,12 +718,14 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries.
      - A netlist run of ``capture`` whose held checks miss flushes the chains
        and then still judges the shifted port, so it would fail.
      - low
-     - the run ends unjudged after a passing flush
+     - the run ends unjudged after a passing flush (``eco/tb.patch``)
      - bench run ``capture`` on a final netlist with the flush forced
-     - see the release 1.1 record in ``runs/``
+     - on release 1.0's final netlist, from all ones and from a random
+       start, the run passes after the flush. Without the change it
+       reported a context beyond the last after ``BENCH PASS``. Closed
    * - E6
      - The bench runs take 58 s against the 40 s aim.
      - low
      - none found that keeps every case and check (C23)
      - ``bench`` check
-     - open
+     - 48 s for release 1.1's twelve runs. Open

@@ -142,8 +142,8 @@ try got through global routing.
 Structural reuse copies 1,040 cells instead of 569. Placed at their
 registers, where fill and decap had been cleared only within 12 um of each
 cell's first place, they moved 98 um on average in legalization (187.8 um at
-most, against 4 um on average in run 18), and the routed wire length grew by
-about 375 mm over run 17 (run 18: 50 mm). The router did not converge like
+most, against 4 um on average in run 18), and the router's wire length after its
+second pass was about 375 mm over run 17's (run 18's final: 50 mm over). The router did not converge like
 run 18's:
 
 .. list-table::
