@@ -99,7 +99,7 @@ it:
        ``u_regs.g_fe_counter[2].u_counter.count[0]`` to itself, 3 endpoints
    * - rtl
      - 6,656 of 13,902 registers reported as differing, in units that the
-       ECO did not touch, against none in run 17. Not explained yet
+       ECO did not touch, against none in run 17 (see below)
    * - own checks
      - scan shift (all eight chains, the new flop included) and the
        controller simulation pass. Four-state failed on the ID, whose bench
@@ -125,6 +125,17 @@ Causes and fixes
   has fewer than eight loads, and its chain place ahead of a register on that
   leaf.
 - The fill and decap exceptions are dropped from ``eco/frozen.toml``.
+- The ``rtl`` check: three runs of that check alone, each 13 to 17 minutes,
+  told the cases apart. Run 17's layout against release 1.0's configuration
+  passes (6 of 6). The same layout against release 1.0's RTL copied under
+  ``build/eco/`` passes too, so the place of the sources does not matter.
+  The same layout against release 1.1's patched RTL fails just as run 18
+  did (6,742 registers reported, 399 without partner), although only
+  ``u_regs`` differs. So the check reports a layout that differs from its
+  RTL in a few registers with thousands of points, and run 18's failure is
+  taken to follow its real difference at ``u_regs.hrdata[0]``. That rests
+  on these runs and was not proved: the next ECO's ``rtl`` result settles
+  it.
 - Bench and four-state: release 1.1's bench and four-state bench
   (``eco/tb.patch``, ``eco/four_state.patch``).
 

@@ -158,10 +158,15 @@ Open for release 1.1:
   random values alone), setup (-0.568 ns on one counter bit, new cells
   placed far from it), one clock leaf at 9 loads, and the `rtl` check, which
   reported 6,656 registers as differing in units that the ECO did not touch.
-  The first three are fixed in the ECO stage and await its next run. The
-  `rtl` result is not explained yet: a run of the same check on release
-  1.0's layout with release 1.0's configuration was started to tell a fault
-  of this build from one of the check.
+  The first three are fixed in the ECO stage. The same `rtl` check reports
+  release 1.0's layout against the patched RTL just as widely, and passes it
+  against release 1.0's RTL from either place, so its result is taken to
+  follow the real difference at `hrdata[0]` (not proved; `runs/run18.rst`).
+- Run 19, the ECO stage with those fixes, copied 1,040 cells (structural
+  reuse), whose placement at their registers crowded them, and its router
+  did not converge (6,164 violations after four passes). It was stopped.
+  The next ECO run needs the new cells spread beside their sources and
+  sinks as in run 18, with fill taken out in proportion.
 - A clean-checkout `make signoff` of the release commit, the release run and
   the release notes (views and what changed for the chip).
 - The bench runs take 48 s against the 40 s aim (C23, E6).
