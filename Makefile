@@ -54,13 +54,26 @@ eco-synth: eco-src
 
 # Registers whose next state changed get their new cones, built from routed
 # nets of equal function where those exist; the rest of the database stays.
+# The stage is redone when the content of its inputs changes: release 1.0's
+# inputs (the base stamp), the patches, the ECO scripts, the flow settings and
+# the resynthesised netlist.
+ECO_INPUTS = $(RESULTS)/base_inputs.sha256 eco/rtl.patch flow/eco_cones.py flow/eco_patch.tcl flow/config.mk \
+  $(ECO_RESULTS)/1_2_yosys.v
 eco: eco-synth
-	python3 flow/eco_cones.py --liberty $(STDCELL_SLOW_LIB) $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
-	  $(RESULTS)/6_final.v $(ECO_RESULTS)/eco_edits.tcl $(ECO_RESULTS)/eco_cones.rpt
-	$(ECO) EUREKA_BASE_DIR=$(RESULTS) EUREKA_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO) do-6_report do-gds
+	test -f $(RESULTS)/base_inputs.sha256 || { echo "eco: no base built (make base)"; exit 1; }
+	sha256sum $(ECO_INPUTS) | sed 's|  .*/|  |' > $(ECO_RESULTS)/eco_inputs.new
+	if [ -f $(ECO_RESULTS)/6_final.odb ] && cmp -s $(ECO_RESULTS)/eco_inputs.new $(ECO_RESULTS)/eco_inputs.sha256; then \
+	  echo "eco: built from these inputs already"; \
+	else \
+	  rm -f $(ECO_RESULTS)/eco_inputs.sha256 $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/eco_removed.txt && \
+	  python3 flow/eco_cones.py --liberty $(STDCELL_SLOW_LIB) $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	    $(RESULTS)/6_final.v $(ECO_RESULTS)/eco_edits.tcl $(ECO_RESULTS)/eco_cones.rpt && \
+	  $(ECO) EUREKA_BASE_DIR=$(RESULTS) EUREKA_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco_patch run && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	  $(ECO) do-6_report do-gds && \
+	  mv $(ECO_RESULTS)/eco_inputs.new $(ECO_RESULTS)/eco_inputs.sha256 || exit 1; \
+	fi
 	cat $(ECO_RESULTS)/eco_cones.rpt $(ECO_RESULTS)/eco_patch.rpt | grep -v "^  u_"
 	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_removed.txt $(ECO_RESULTS)/eco_edits.tcl $(ECO_RESULTS)/frozen.toml
 	cmp $(ECO_RESULTS)/frozen.toml eco/frozen.toml || \

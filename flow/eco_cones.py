@@ -8,11 +8,16 @@ each net's value follows from the cells' Liberty functions. A register whose
 next state takes new values is changed. Equal values are no proof, and the
 equivalence check of sign-off proves the patched netlist against the new one.
 
-A changed register's new cone is copied, except where a routed net has the
-same structure: the same cells (drive strength, buffers and delay cells
-aside, inputs of symmetric gates in any order) down to the same registers,
-ports and constants. Random values alone can make two nets look alike where
-they differ in a few rare input states, so they are not used for that.
+A changed register's new cone is copied, except where a routed net carries
+the same function. Such a net is found in two ways: by an equal structure
+(the same cells, drive strength, buffers and delay cells aside, inputs of
+symmetric gates in any order, down to the same registers, ports and
+constants), which is equal by construction; or by equal random values,
+which is only a hint, and is taken only once both cones have been simulated
+on every state of their registers, ports and macro outputs together (at most
+MAX_SUPPORT of them). Random values alone made two nets of a read
+multiplexer look alike where they differ in a few address states (run 18),
+so a hint without that proof is dropped.
 
 Writes a Tcl file of edits for flow/eco_patch.tcl and a report.
 """
@@ -47,6 +52,10 @@ DENSITIES = [0.5] * 32 + [0.1, 0.9, 0.03, 0.97, 0.01, 0.99, 0.25, 0.75] * 4
 WORDS = len(DENSITIES)
 ALL_ONES = np.full(WORDS, np.uint64(0xFFFFFFFFFFFFFFFF))
 ZEROS = np.zeros(WORDS, dtype=np.uint64)
+
+# Functional matches are proved on every input state up to this many inputs.
+MAX_SUPPORT = 20
+MAX_CANDIDATES = 16
 
 
 def random_words(key):
@@ -149,6 +158,10 @@ class Netlist:
             return [], random_words(f'{kind} {net}')
         name, pin = self.driver[net]
         cell, connections = self.cells[name]
+        if cell.startswith('sg13g2_tiehi'):
+            return [], ALL_ONES if pin == 'L_HI' else ZEROS
+        if cell.startswith('sg13g2_tielo'):
+            return [], ZEROS
         if SEQUENTIAL.match(cell) or MACRO.match(cell):
             return [], random_words(f'state {self.rename.get(name, name)} {pin}')
         inputs = {p: n for p, n in connections.items() if p not in OUTPUT_PINS}
@@ -219,6 +232,87 @@ class Netlist:
         text = f"{re.sub(r'_[0-9]+$', '', cell)} {pin} {ordered}"
         return [], hashlib.blake2b(text.encode(), digest_size=12).hexdigest()
 
+    def leaf(self, net):
+        """Name of a cone input (register, macro or port), a constant, or None."""
+        while net in self.alias:
+            net = self.alias[net]
+        if net in ("1'b0", "1'h0"):
+            return net, 'const0'
+        if net in ("1'b1", "1'h1"):
+            return net, 'const1'
+        if net not in self.driver:
+            return net, ('port ' if net in self.inputs else 'undriven ') + net
+        name, pin = self.driver[net]
+        cell = self.cells[name][0]
+        if cell.startswith('sg13g2_tiehi'):
+            return net, 'const1' if pin == 'L_HI' else 'const0'
+        if cell.startswith('sg13g2_tielo'):
+            return net, 'const0'
+        if SEQUENTIAL.match(cell) or MACRO.match(cell):
+            return net, f'state {self.rename.get(name, name)} {pin}'
+        return net, None
+
+    def support(self, net):
+        """Cone inputs of a net, or None beyond MAX_SUPPORT."""
+        if not hasattr(self, 'supports'):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            source, key = self.leaf(current)
+            if key is not None:
+                self.supports[current] = frozenset() if key.startswith('const') else frozenset([key])
+                stack.pop()
+                continue
+            name, pin = self.driver[source]
+            inputs = [n for p, n in self.cells[name][1].items() if p not in OUTPUT_PINS]
+            missing = [n for n in inputs if n not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            total = frozenset()
+            for n in inputs:
+                part = self.supports[n]
+                if part is None:
+                    total = None
+                    break
+                total = total | part
+                if len(total) > MAX_SUPPORT:
+                    total = None
+                    break
+            self.supports[current] = total
+            stack.pop()
+        return self.supports[net]
+
+    def evaluate(self, net, assignment, ones):
+        """Value of a net with its cone inputs set by assignment."""
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source, key = self.leaf(current)
+            if key is not None:
+                memo[current] = ones & 0 if key == 'const0' else ones if key == 'const1' else assignment[key]
+                stack.pop()
+                continue
+            name, pin = self.driver[source]
+            cell, connections = self.cells[name]
+            inputs = {p: n for p, n in connections.items() if p not in OUTPUT_PINS}
+            missing = [n for n in inputs.values() if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            v = {p: memo[n] for p, n in inputs.items()}
+            memo[current] = np.asarray(eval(self.functions[(cell, pin)]), dtype=np.uint64) & ones
+            stack.pop()
+        return memo[net]
+
     def next_state(self, register):
         cell, connections = self.cells[register]
         pins = {}
@@ -227,6 +321,36 @@ class Netlist:
                 continue
             pins[pin] = self.value(net).tobytes()
         return re.sub(r'_\d+$', '', cell.replace('sg13g2_sdf', 'sg13g2_df')), pins
+
+
+def every_state(keys):
+    """Words that take every state of the keys once, and the mask of used bits."""
+    count = len(keys)
+    words = max(1, 1 << max(0, count - 6))
+    patterns = {}
+    index = np.arange(words, dtype=np.uint64)
+    for position, key in enumerate(sorted(keys)):
+        if position < 6:
+            word = 0
+            for bit in range(64):
+                if (bit >> position) & 1:
+                    word |= 1 << bit
+            patterns[key] = np.full(words, np.uint64(word))
+        else:
+            high = (index >> np.uint64(position - 6)) & np.uint64(1)
+            patterns[key] = high * np.uint64(0xFFFFFFFFFFFFFFFF)
+    used = (1 << (1 << count)) - 1 if count < 6 else 0xFFFFFFFFFFFFFFFF
+    return patterns, np.full(words, np.uint64(used))
+
+
+def proved_equal(new, net, routed, candidate):
+    """Both cones simulated on every state of their inputs together."""
+    left = new.support(net)
+    right = routed.support(candidate)
+    if left is None or right is None or len(left | right) > MAX_SUPPORT:
+        return False
+    patterns, ones = every_state(left | right)
+    return np.array_equal(new.evaluate(net, patterns, ones), routed.evaluate(candidate, patterns, ones))
 
 
 def clean(name):
@@ -292,10 +416,13 @@ def main():
     if missing:
         sys.exit(f'eco_cones: changed registers missing from the routed netlist: {missing}')
 
-    # ROUTED NETS BY STRUCTURE
+    # ROUTED NETS BY STRUCTURE AND BY VALUE
     available = defaultdict(list)
+    by_value = defaultdict(list)
     for net in list(routed.driver) + sorted(routed.inputs):
         available[routed.shape(net)].append(net)
+        by_value[routed.value(net).tobytes()].append(net)
+    proofs = {'structure': 0, 'proved': 0, 'refuted': 0, 'too wide': 0}
 
     # CONES TO COPY
     # Walk back from every changed register pin and every input of an added
@@ -320,7 +447,20 @@ def main():
         key = new.shape(net)
         if key in available:
             reused[net] = available[key]
+            proofs['structure'] += 1
             continue
+        hints = by_value.get(new.value(net).tobytes(), [])
+        if hints:
+            if new.support(net) is None:
+                proofs['too wide'] += 1
+            else:
+                equal = [candidate for candidate in hints[:MAX_CANDIDATES]
+                         if proved_equal(new, net, routed, candidate)]
+                if equal:
+                    reused[net] = equal
+                    proofs['proved'] += 1
+                    continue
+                proofs['refuted'] += 1
         if net not in new.driver:
             sys.exit(f'eco_cones: net {net} has no driver and no match in the routed netlist')
         name, pin = new.driver[net]
@@ -382,7 +522,10 @@ def main():
         out.write(f'registers with a new next state: {len(changed)}\n')
         out.write(f'registers added: {len(added)}\n')
         out.write(f'cells copied from the new netlist: {len(order)}\n')
-        out.write(f'nets taken from the routed netlist: {len(reused)}\n')
+        out.write(f'nets taken from the routed netlist: {len(reused)}'
+                  f' ({proofs["structure"]} by structure, {proofs["proved"]} by value, proved on every input state)\n')
+        out.write(f'value hints dropped: {proofs["refuted"]} not equal on every state,'
+                  f' {proofs["too wide"]} with more than {MAX_SUPPORT} inputs\n')
         kinds = defaultdict(int)
         for name in order:
             kinds[new.cells[name][0]] += 1

@@ -135,62 +135,13 @@ foreach item $drives {
 }
 
 # PLACES
-# Each new cell starts at the centre of the registers that it feeds through
-# other new cells, and then moves halfway to the mean of its new neighbours
-# for a few rounds, so that a cone stays together beside its registers.
-# Reused nets pull no cell, since the nearest copy is taken afterwards.
-set sinks [dict create]
-set neighbours [dict create]
-foreach item $connects {
-  lassign $item name pin net
-  if {[dict exists $cell_of $name] || ![dict exists $net_of $net]} {
-    continue
-  }
-  dict lappend sinks [driver_of [dict get $net_of $net]] [centre [find_inst $name]]
-}
-foreach item $new_flops {
-  lassign $item name master reference
-  dict lappend sinks [dict get $cell_of $name] [centre [dict get $flop_reference $name]]
-}
-foreach inst $created {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load getInst] ne $inst && [dict exists $::is_new [$load getInst]]} {
-        dict lappend neighbours $inst [$load getInst]
-        dict lappend neighbours [$load getInst] $inst
-      }
-    }
-  }
-}
-
-# Registers reached through new cells, from the outputs back.
-for {set round 0} {$round < 40} {incr round} {
-  set grown 0
-  foreach inst $created {
-    if {![dict exists $neighbours $inst]} {
-      continue
-    }
-    foreach other [dict get $neighbours $inst] {
-      if {![dict exists $sinks $other]} {
-        continue
-      }
-      foreach point [dict get $sinks $other] {
-        if {![dict exists $sinks $inst] || [lsearch -exact [dict get $sinks $inst] $point] < 0} {
-          dict lappend sinks $inst $point
-          incr grown
-        }
-      }
-    }
-  }
-  if {$grown == 0} {
-    break
-  }
-}
-
+# Each new cell is pulled by every pin that it joins: the routed registers that
+# it feeds, the routed driver nearest to it of each signal that it takes from
+# the routed design, and its new neighbours. Rounds of moving each cell to the
+# mean of those pins give a placement of least squared wire length, so that a
+# cone lies between its sources and its registers rather than heaped on
+# either (run 18 placed at sources and sinks, run 19 at sinks alone, which
+# crowded).
 proc mean_point {points} {
   set x 0
   set y 0
@@ -200,31 +151,96 @@ proc mean_point {points} {
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
-set home [dict create]
+set fixed [dict create]
+set sources [dict create]
+set neighbours [dict create]
+foreach item $connects {
+  lassign $item name pin net
+  if {[dict exists $cell_of $name]} {
+    set inst [dict get $cell_of $name]
+    if {[dict exists $net_of $net]} {
+      set driver [driver_of [dict get $net_of $net]]
+      dict lappend neighbours $inst $driver
+      dict lappend neighbours $driver $inst
+    } elseif {[dict exists $candidates $net]} {
+      set points {}
+      foreach candidate [dict get $candidates $net] {
+        set driver [driver_of $candidate]
+        if {$driver ne "NULL"} {
+          lappend points [centre $driver]
+        }
+      }
+      if {$points ne {}} {
+        dict lappend sources $inst $points
+      }
+    }
+  } elseif {[dict exists $net_of $net]} {
+    # A routed register counts four times, so that the gate that drives it
+    # sits near it and the longer wires fall on stronger routed drivers.
+    set point [centre [find_inst $name]]
+    dict lappend fixed [driver_of [dict get $net_of $net]] $point $point $point $point
+  }
+}
+foreach item $new_flops {
+  lassign $item name master reference
+  dict lappend fixed [dict get $cell_of $name] [centre [dict get $flop_reference $name]]
+}
+
+proc nearest_point {points point} {
+  set best {}
+  set best_distance 0
+  foreach candidate $points {
+    set distance [expr {abs([lindex $candidate 0] - [lindex $point 0]) + abs([lindex $candidate 1] - [lindex $point 1])}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+# Start: the mean of the fixed pins and of every copy of each source.
+set place [dict create]
 set fallback [centre [dict get $flop_reference [lindex [lindex $new_flops 0] 0]]]
 foreach inst $created {
-  if {[dict exists $sinks $inst]} {
-    dict set home $inst [mean_point [dict get $sinks $inst]]
-  } else {
-    dict set home $inst $fallback
+  set points {}
+  if {[dict exists $fixed $inst]} {
+    lappend points {*}[dict get $fixed $inst]
   }
+  if {[dict exists $sources $inst]} {
+    foreach copies [dict get $sources $inst] {
+      lappend points [mean_point $copies]
+    }
+  }
+  dict set place $inst [expr {$points eq {} ? {} : [mean_point $points]}]
 }
-set place $home
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
   foreach inst $created {
-    if {![dict exists $neighbours $inst]} {
-      continue
-    }
     set points {}
-    foreach other [dict get $neighbours $inst] {
-      lappend points [dict get $place $other]
+    set current [dict get $place $inst]
+    if {[dict exists $fixed $inst]} {
+      lappend points {*}[dict get $fixed $inst]
     }
-    lassign [mean_point $points] nx ny
-    lassign [dict get $home $inst] hx hy
-    dict set place $inst [list [expr {($hx + $nx) / 2}] [expr {($hy + $ny) / 2}]]
+    if {[dict exists $sources $inst]} {
+      foreach copies [dict get $sources $inst] {
+        lappend points [expr {$current eq {} ? [mean_point $copies] : [nearest_point $copies $current]}]
+      }
+    }
+    if {[dict exists $neighbours $inst]} {
+      foreach other [dict get $neighbours $inst] {
+        if {[dict get $place $other] ne {}} {
+          lappend points [dict get $place $other]
+        }
+      }
+    }
+    if {$points ne {}} {
+      dict set place $inst [mean_point $points]
+    }
   }
 }
 foreach inst $created {
+  if {[dict get $place $inst] eq {}} {
+    dict set place $inst $fallback
+  }
   lassign [dict get $place $inst] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -412,26 +428,67 @@ while {$queue ne {}} {
 puts $report "cells swept: [llength $removed]"
 
 # ROOM FOR THE NEW CELLS
-# Fill and decap come out within a few rows of each new cell, and fill alone
-# goes back after routing.
-set window [expr {12 * $dbu}]
-set cleared {}
+# Fill and decap nearest to each new cell's place come out until the area
+# freed there is half as large again as the cell, so that a cluster of new
+# cells finds room in proportion to its size (run 19 cleared a fixed window
+# and its cells moved 98 um on average in legalization). Fill alone goes back
+# after routing.
+set bin [expr {10 * $dbu}]
+set spare [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_fill_* $master] && ![string match sg13g2_decap_* $master]} {
     continue
   }
   lassign [centre $inst] x y
-  foreach new $created {
-    lassign [dict get $place $new] px py
-    if {abs($x - $px) < $window && abs($y - $py) < $window} {
-      lappend cleared [list [$inst getName] $master]
+  dict lappend spare "[expr {$x / $bin}],[expr {$y / $bin}]" [list $x $y [$inst getName]]
+}
+set cleared {}
+proc make_room {point area} {
+  global spare bin block cleared
+  lassign $point px py
+  set bx [expr {$px / $bin}]
+  set by [expr {$py / $bin}]
+  set freed 0
+  for {set ring 0} {$ring < 8 && $freed < 1.5 * $area} {incr ring} {
+    set found {}
+    for {set ix [expr {$bx - $ring}]} {$ix <= $bx + $ring} {incr ix} {
+      for {set iy [expr {$by - $ring}]} {$iy <= $by + $ring} {incr iy} {
+        if {max(abs($ix - $bx), abs($iy - $by)) != $ring || ![dict exists $spare "$ix,$iy"]} {
+          continue
+        }
+        foreach item [dict get $spare "$ix,$iy"] {
+          lassign $item x y name
+          lappend found [list [expr {abs($x - $px) + abs($y - $py)}] $name "$ix,$iy"]
+        }
+      }
+    }
+    foreach item [lsort -integer -index 0 $found] {
+      if {$freed >= 1.5 * $area} {
+        break
+      }
+      lassign $item distance name key
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
+      lappend cleared [list $name [$master getName]]
       odb::dbInst_destroy $inst
-      break
     }
   }
+  return $freed
 }
-puts $report "fill and decap cells taken out: [llength $cleared]"
+set demand 0
+set freed 0
+foreach new $created {
+  set master [$new getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set demand [expr {$demand + $area}]
+  set freed [expr {$freed + [make_room [dict get $place $new] $area]}]
+}
+puts $report "fill and decap cells taken out: [llength $cleared], freeing [format %.0f [expr {$freed / $dbu / $dbu}]] um2 for [format %.0f [expr {$demand / $dbu / $dbu}]] um2 of new cells"
 
 # LEGALIZE THE NEW CELLS ALONE
 foreach inst [$block getInsts] {
@@ -470,6 +527,9 @@ proc patch_nets {} {
 proc split_loads {net} {
   global block buffer_master buffer_count created is_new
   set loads {}
+  set count 0
+  set driver [driver_of $net]
+  set routed_driver [expr {$driver ne "NULL" && ![dict exists $is_new $driver]}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
       continue
@@ -477,10 +537,17 @@ proc split_loads {net} {
     if {[[$iterm getMTerm] getName] eq "CLK"} {
       return 0
     }
+    incr count
+    # On a routed net only the new loads move behind a buffer, so that the
+    # routed paths keep their delay (run 20's trial put a routed buffer
+    # behind a new one on a counter's saturation path).
+    if {$routed_driver && ![dict exists $is_new [$iterm getInst]]} {
+      continue
+    }
     lassign [centre [$iterm getInst]] x y
     lappend loads [list $x $y $iterm]
   }
-  if {[llength $loads] <= 8} {
+  if {$count <= 8 || [llength $loads] < 2} {
     return 0
   }
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
@@ -508,7 +575,9 @@ proc split_loads {net} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    set point [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    make_room $point [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight]}]
+    $buffer setLocation [lindex $point 0] [lindex $point 1]
     $buffer setPlacementStatus PLACED
     lappend created $buffer
     dict set is_new $buffer 1
@@ -540,6 +609,31 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
+
+# TIMING AT PLACEMENT
+# Paths through the patch, with wires estimated from placement, so that a
+# run can be judged before routing (EUREKA_ECO_STOP=placed ends it here).
+# The resizer is not run: with every start cell and routed net held, run 20's
+# trial showed it repairing nothing, since the worst paths of each endpoint
+# that it works on are routed ones.
+estimate_parasitics -placement
+set patch_pins {}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend patch_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set worst_patch [sta::worst_slack -max]
+puts $report "worst setup slack at placement (all paths): [format %.3f $worst_patch] ns"
+report_checks -through [get_pins $patch_pins] -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_placed_timing.rpt
+report_checks -through [get_pins $patch_pins] -path_delay max -fields {cap slew fanout} >> $::env(REPORTS_DIR)/eco_placed_timing.rpt
+if {[info exists ::env(EUREKA_ECO_STOP)] && $::env(EUREKA_ECO_STOP) eq "placed"} {
+  close $report
+  write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  exit
+}
 
 # ROUTE THE TOUCHED NETS
 set touched [dict create]

@@ -108,13 +108,20 @@ The ECO stage (`make eco`):
 - synthesizes the patched RTL with the flow's own script (`make eco-synth`),
 - compares the old and new synthesized netlists register by register and
   writes the edits (`flow/eco_cones.py`): the changed registers' new cones,
-  built from routed nets of the same structure wherever they exist,
+  built from routed nets of the same function wherever they exist. A routed
+  net is taken when its structure is the same, or when its random values
+  are the same and a simulation of both cones on every state of their
+  inputs together (20 at most) shows them equal; other cells are copied,
 - applies them to release 1.0's routed database (`flow/eco_patch.tcl`):
-  new cells placed beside the registers they feed with every start cell
-  locked, fill and decap taken out around them, nets of more than eight
-  loads split, new flops on the nearest leaf of their tree with room and in
-  the chain of a register on it, dead cells swept, touched nets rerouted,
-  antennas repaired on the routed wires and fill put back,
+  new cells placed where their wires are shortest (the routed registers
+  that they feed weigh four times, the nearest routed copy of each input
+  once) with every start cell locked, fill and decap taken out nearest each
+  new cell until half as much area again is free, new loads on a routed net
+  of more than eight loads put behind buffers, new flops on the nearest
+  leaf of their tree with room and in the chain of a register on it, dead
+  cells swept, the patch's paths reported at placement
+  (`eco_placed_timing.rpt`), touched nets rerouted, antennas repaired on
+  the routed wires and fill put back,
 - writes the final database, netlist, SPEF and GDS of the `eco` flow variant,
   and checks that the `[frozen]` exceptions in `eco/frozen.toml` are those
   of this ECO (`make eco-frozen` writes them).
