@@ -264,15 +264,20 @@ except = [
   "_201590_",
   "_201570_",
   "_203837_",
+  "_203842_",
   "_203775_",
-  "place30504",
   "_202292_",
   "_201804_",
   "_201736_",
+  "_203793_",
   "_203835_",
+  "_203840_",
   "_203829_",
+  "_203833_",
   "_203819_",
+  "_203838_",
   "_203828_",
+  "_203831_",
   "_203797_",
   "_203802_",
   "_203805_",
@@ -282,6 +287,12 @@ except = [
   "_203795_",
   "_203800_",
   "_203799_",
+  "_203804_",
   "_203816_",
   "_203825_",
+  "_203814_",
+  "_203812_",
+  "_203808_",
+  "_203813_",
+  "_203807_",
 ]
