@@ -75,6 +75,8 @@ eco: eco-synth
 	  mv $(ECO_RESULTS)/eco_inputs.new $(ECO_RESULTS)/eco_inputs.sha256 || exit 1; \
 	fi
 	cat $(ECO_RESULTS)/eco_cones.rpt $(ECO_RESULTS)/eco_patch.rpt | grep -v "^  u_"
+	python3 flow/eco_changes.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def > $(ECO_RESULTS)/eco_changes.rpt
+	cat $(ECO_RESULTS)/eco_changes.rpt
 	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_removed.txt $(ECO_RESULTS)/eco_edits.tcl $(ECO_RESULTS)/frozen.toml
 	cmp $(ECO_RESULTS)/frozen.toml eco/frozen.toml || \
 	  { echo "eco: the committed [frozen] exceptions differ from this ECO's (make eco-frozen writes them)"; exit 1; }
