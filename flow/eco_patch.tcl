@@ -527,6 +527,7 @@ proc patch_nets {} {
 proc split_loads {net} {
   global block buffer_master buffer_count created is_new
   set loads {}
+  set old_loads {}
   set count 0
   set driver [driver_of $net]
   set routed_driver [expr {$driver ne "NULL" && ![dict exists $is_new $driver]}]
@@ -541,17 +542,41 @@ proc split_loads {net} {
     # On a routed net only the new loads move behind a buffer, so that the
     # routed paths keep their delay (run 20's trial put a routed buffer
     # behind a new one on a counter's saturation path).
+    lassign [centre [$iterm getInst]] x y
     if {$routed_driver && ![dict exists $is_new [$iterm getInst]]} {
+      lappend old_loads [list $x $y $iterm]
       continue
     }
-    lassign [centre [$iterm getInst]] x y
     lappend loads [list $x $y $iterm]
   }
-  if {$count <= 8 || [llength $loads] < 2} {
+  if {$count <= 8 || $loads eq {}} {
     return 0
   }
+  set new_count [llength $loads]
+  if {$routed_driver && ($new_count < 2 || $count - $new_count + ($new_count + 7) / 8 > 8)} {
+    # Moving the new loads alone cannot bring the routed driver to eight
+    # (run 20 left two routed drivers at nine, each with one new load). One
+    # buffer then takes the new loads and the routed loads nearest to them.
+    set need [expr {max(2, $count - 7)}]
+    if {$need > 8} {
+      error "ECO: [$net getName] has $count loads, too many to split behind one buffer"
+    }
+    lassign [mean_point $loads] cx cy
+    set nearest_old {}
+    foreach load $old_loads {
+      lappend nearest_old [list [expr {abs([lindex $load 0] - $cx) + abs([lindex $load 1] - $cy)}] $load]
+    }
+    foreach item [lrange [lsort -integer -index 0 $nearest_old] 0 [expr {$need - $new_count - 1}]] {
+      set load [lindex $item 1]
+      lappend loads $load
+      set iterm [lindex $load 2]
+      puts $::report "routed load behind a fanout buffer: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName]"
+    }
+    set groups 1
+  } else {
+    set groups [expr {([llength $loads] + 7) / 8}]
+  }
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
-  set groups [expr {([llength $loads] + 7) / 8}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
