@@ -213,3 +213,9 @@ four-state:
 
 scan-shift:
 	PLACED_DB=$(RESULTS)/3_place.odb bash scripts/run_scan_shift_sim.sh
+
+# What changed for chip integration against another build's views
+# (make compare-views OLD_VIEWS=folder of release 1.0's views).
+compare-views:
+	test -n "$(OLD_VIEWS)" || { echo "compare-views: set OLD_VIEWS"; exit 1; }
+	python3 scripts/compare_views.py $(OLD_VIEWS) $(VIEWS)

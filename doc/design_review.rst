@@ -661,7 +661,7 @@ through the plan before the RTL: a clearing write while a snapshot is in
 flight, a domain reset and ``hresetn`` during a clearing snapshot, a counter
 at 0xFFFF, an event at the copy edge and back-to-back clearing snapshots. The
 outcomes are in the interface document, and E1 and E2 record what they
-turned up. E3 to E6 are findings on release 1.0 that this release carries.
+turned up. E3 to E6 are findings on release 1.0 that this release carries, and E7 and E8 findings of its own ECO runs.
 
 .. list-table::
    :header-rows: 1
@@ -729,3 +729,28 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries.
      - none found that keeps every case and check (C23)
      - ``bench`` check
      - 48 s for release 1.1's twelve runs. Open
+   * - E7
+     - Run 18's ECO reused routed nets whose random values equalled the new
+       cone's, and one net of the register read multiplexer differed in a
+       few address states: ``u_regs.hrdata[0]`` failed equivalence.
+     - high
+     - a routed net is reused on equal random values only when both cones,
+       simulated on every state of their inputs together (20 at most),
+       agree (``flow/eco_cones.py``)
+     - ``equiv`` of sign-off on the ECO's final netlist
+     - run 20: 19 value hints refuted by that simulation and dropped,
+       ``equiv`` passes. Closed
+   * - E8
+     - Run 18's ECO missed setup by 0.568 ns on a counter bit, with new
+       cells placed at the mean of far routed drivers; run 19's, placed at
+       their registers alone, crowded and did not route. Run 20 left two
+       routed drivers at nine loads, each with one new load.
+     - high
+     - new cells at the mean of every pin they join, registers counted four
+       times; fill freed in proportion; new loads behind buffers, with the
+       nearest routed loads where the new ones alone are not enough
+       (``flow/eco_patch.tcl``)
+     - ``slack``, ``electrical`` and ``routing`` of sign-off; the patch's
+       paths at placement
+     - run 20: slack met in every mode at every corner, routed in four
+       passes; fanout fixed in run 21 (``runs/run20.rst``)

@@ -120,10 +120,14 @@ patch = "tests/faults/controller_extra_pulse.patch"
 command = "bash scripts/run_clock_controller_sim.sh"
 says = "FAIL capture"
 
+# The build folder is over 3 GB with release 1.1's ECO beside release 1.0's
+# base, and the copy then leaves out the synthesized netlist that the clean
+# run of this command reads (run 20).
 [[fault]]
 patch = "tests/faults/regs_unknown_after_reset.patch"
 build = "make synth"
 command = "bash scripts/run_four_state_sim.sh"
+needs = ["build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"]
 says = "FAIL four_state"
 
 # Release 1.1's sources are generated in build/eco/src, so these faults are
