@@ -159,3 +159,37 @@ in its date line. In the same clone at 6608ca6, ``make eco NUM_CORES=10``
 took 38.6 min (two routing rounds of 11.0 and 12.0 min) and wrote a
 ``6_1_fill.odb``, ``6_final.odb``, netlist and DEF with the same MD5 sums
 as run 20's at 5 threads.
+
+Sign-off of run 20
+------------------
+
+``signoff run signoff/eureka_demod.toml -j 12 --record`` on run 20's
+database, with ``scripts/own_checks.sh`` beside it, took 80 min (21:16 to
+22:36 UTC):
+
+.. code-block:: text
+
+   SIGNOFF FAIL eureka_demod (not signed off): 29 passed; failed: electrical, faults; not applicable: rebuilt, levels, record
+
+- Passed: lock, design, structure, size, antenna, placement, bench (19 of
+  19), equiv (6 of 6), grid, parasitics, corners, slack (63 of 63; setup
+  +0.284 ns and hold +0.022 ns, as in release 1.0, on paths that the ECO
+  does not touch), frozen (7 of 7, with the 291 swept cells and the added
+  flop excepted), crossings, coverage, exceptions, constrained, clocks, sdc,
+  macros, lvs, power, routing, gatesim (24 of 24), ir, mutants, drc, goals
+  and rtl (6 of 6). The ``rtl`` check, which reported 6,656 registers in
+  run 18, passes once ``hrdata[0]`` is right, as run 18's probes suggested.
+- electrical: ``_202614_/Y`` and ``u_regs.write_index[2]$_DFFE_PN0P_/Q``
+  drive nine loads, one over the kit's limit. Each is a routed driver that
+  had eight loads and took one new load: every copy of its signal was full,
+  and a single new load cannot go behind a buffer alone. Fixed in run 21,
+  where one buffer takes the new load and a routed load nearest it.
+- faults: ``regs_unknown_after_reset`` failed on the clean copy, which had
+  no synthesized netlist of release 1.0: the build folder is over 3 GB
+  with the ECO beside the base, and sign-off's copy then leaves out built
+  files of over 1 MB that no check reads. The fault now names the netlist
+  under ``needs``; ``--only faults`` then passed 6 of 6 (419 s).
+- record: figures written, not compared (``runs/signoff.csv``).
+- Own checks: scan shift (all eight chains, the new flop among them),
+  four-state and the controller simulation on the final netlist passed; the
+  long packets passed on the RTL.

@@ -15,7 +15,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   "$models/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$models/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
   "$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   tb/cell_models.sv $rtl $bench > "$BUILD_DIR/verilate.log" 2>&1
-make -s -C "$BUILD_DIR/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$BUILD_DIR/make.log" 2>&1
+make -s -C "$BUILD_DIR/obj" -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1 > "$BUILD_DIR/make.log" 2>&1
 
 "$BUILD_DIR/obj/bench" +test=drift > "$BUILD_DIR/drift.log" 2>&1 || true
 grep -h "ERROR" "$BUILD_DIR/drift.log" | head -5 || true
