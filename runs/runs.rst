@@ -185,6 +185,20 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 10,882 router violations after the first pass and 6,164 after the
        fourth, against 1,730 and 20 in run 18
      - 1,040 cells copied
+   * - run 20
+     - 6608ca6: reuse by structure or by value proved on every input state,
+       new cells at the mean of their pins, fill freed in proportion; ECO on
+       run 17's database at 5 threads
+     - ECO routed and filled, whole sign-off, ``SIGNOFF FAIL`` on two
+       fanouts of nine and one fault's copy (``runs/run20.rst``)
+     - +0.284 (``func`` slow, a path that the ECO does not touch), sign-off
+       extraction
+     - 0.00
+     - +0.022 (fast corner)
+     - not run (incremental)
+     - 0 router violations after four passes, DRC clean, one extra antenna
+       round (3 diodes)
+     - 648 logic cells added, 291 removed, none moved or resized
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -232,4 +246,6 @@ Records:
   and the release run
 - ``run18.rst``: the first ECO of release 1.1 on run 17's database, its
   sign-off, and run 19
+- ``run20.rst``: the ECO with proved reuse and spread placement, its
+  placement trials and sign-off, and the clean-clone rebuild of the base
 - ``signoff.csv``: the main figures of run 17's sign-off, written by ``signoff run --record``

@@ -14,7 +14,7 @@ Release 1.1 adds a counter-clearing snapshot for firmware, put in as a
 functional ECO on release 1.0's routed database, so that pins, outline,
 placed cells and clock tree stay as chip integration has them.
 
-![Final layout of the release 1.1 ECO (run 18) coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east, and the ECO's new cells in red among the registers](runs/eco.png)
+![Final layout of the release 1.1 ECO (run 20) coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east, and the ECO's new cells in red among the registers](runs/eco.png)
 
 ## Releases
 
@@ -35,8 +35,9 @@ f64a18e (release 1.0) in a clean clone with an empty build folder, judged by
 a whole `signoff run` (extracted parasitics, 5% OCV, slow, typical and fast
 corners) and `scripts/own_checks.sh` on its final netlist. It ended
 `SIGNOFF PASS` with every own check passing (`runs/run17.rst`). Release 1.1
-has no figures of a whole build yet. Its ECO runs and what they measured
-are in `runs/run18.rst` and under Status.
+has no figures of a release build yet. Its ECO runs and what they measured
+are in `runs/run18.rst` and `runs/run20.rst`, and under Status; run 20's
+sign-off figures are in `runs/signoff.csv`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -99,9 +100,13 @@ and insertion, skew and utilization on the routed database, each stopped
 after an hour). Last it reports the worst path of each group in each mode
 (`scripts/worst_paths.sh`) and the wall time of every stage
 (`build/stage_times.txt`). Release 1.0's whole `make signoff` took 3 h 31
-min at 10 threads here. The own checks (19 min, 14 of them the long packets)
-now run beside the sign-off run instead of after it. The design is flat, so
-no timing script across partitions is needed.
+min at 10 threads here. The own checks run beside the sign-off run instead
+of after it, and the long-packet bench is compiled at `-O0`: at `-O1`, gcc
+spent 50 min under load on one 191,000-line coroutine that Verilator makes
+of the bench's initial block (run 20), and the check now takes about 5 min.
+The base and ECO stages are each skipped when the checksums of their inputs
+equal those of the build folder's last run. The design is flat, so no
+timing script across partitions is needed.
 
 The ECO stage (`make eco`):
 
@@ -136,15 +141,18 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 ## Status
 
 **Release 1.0 is signed off. Release 1.1 is not released yet.** Its RTL,
-bench and ECO stage have landed, and its function checks pass, but no
-layout of it has passed a whole sign-off run, and no clean-checkout `make
-signoff` of it has run.
+bench and ECO stage have landed. Run 20, the ECO stage on release 1.0's
+database, passed 29 of sign-off's checks, `[frozen]`, `equiv`, `rtl`,
+`slack`, DRC and LVS among them, and every own check. It failed two fanouts
+of nine and one fault whose project copy lacked a netlist; both are fixed in
+the committed scripts. No clean-checkout `make signoff` of a release commit
+and no release run of 1.1 has run yet.
 
 Closed for release 1.1:
 
 - The change request in the interface (`SNAPSHOT` bit 1, every case where it
   meets something else), the specification, the model (`CounterDomain`),
-  the review table (rows E1 to E6) and the RTL patch (`eco/rtl.patch`).
+  the review table (rows E1 to E8) and the RTL patch (`eco/rtl.patch`).
 - The bench (`eco/tb.patch`): 12 runs, the new `clear` run among them, pass
   on the patched RTL (48 s against the 40 s aim). Coverage 99.3% of lines
   and 97.9% of branches, mutants 26 of 30 and 18 of 20 in control. Four
@@ -155,34 +163,37 @@ Closed for release 1.1:
   2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops.
 - The cell counts of the documents are explained from run 17 in the
   integration notes (`make cell-counts`).
-- Run 18, the first ECO on run 17's database: DRC, LVS, routing, antenna,
-  IR, grid, power, crossings, structure, placement and the scan flush pass
-  on its layout, and `[frozen]` passes for placement and clock tree.
+- The ECO stage (run 20, `runs/run20.rst`): 612 cells copied and 536 routed
+  nets reused, each by equal structure or by equal value on every state of
+  its inputs; 648 logic cells added, 291 swept, no start cell of logic moved
+  or resized; routed in four passes with one antenna round; wire 28.9 mm
+  over release 1.0's. Its sign-off passed `[frozen]` (placement, ports,
+  pins, pin order, outline and clock tree, the swept cells and the added
+  flop excepted), `equiv`, `rtl`, `slack` (setup +0.284 ns and hold +0.022
+  ns, on paths that the ECO does not touch), DRC, LVS, routing, antenna, IR
+  and the rest, and scan shift with the new flop in its chain.
+- Release 1.0's base rebuilt in a clean clone at 10 threads in 66 min; its
+  databases at every stage have run 17's MD5 sums. The ECO stage at 10
+  threads gave run 20's databases bit for bit.
+- The long-packet own check takes about 5 min instead of up to 51 (its
+  bench is compiled at `-O0`).
 
 Open for release 1.1:
 
-- Run 18 also failed equivalence (`u_regs.hrdata[0]`, a net reused on
-  random values alone), setup (-0.568 ns on one counter bit, new cells
-  placed far from it), one clock leaf at 9 loads, and the `rtl` check, which
-  reported 6,656 registers as differing in units that the ECO did not touch.
-  The first three are fixed in the ECO stage. The same `rtl` check reports
-  release 1.0's layout against the patched RTL just as widely, and passes it
-  against release 1.0's RTL from either place, so its result is taken to
-  follow the real difference at `hrdata[0]` (not proved; `runs/run18.rst`).
-- Run 19, the ECO stage with those fixes, copied 1,040 cells (structural
-  reuse), whose placement at their registers crowded them, and its router
-  did not converge (6,164 violations after four passes). It was stopped.
-  The next ECO run needs the new cells spread beside their sources and
-  sinks as in run 18, with fill taken out in proportion.
-- A clean-checkout `make signoff` of the release commit, the release run and
-  the release notes (views and what changed for the chip).
+- The two fanouts of nine in run 20: the fanout split now puts the new load
+  and the routed loads nearest it behind one buffer. Run 21, the ECO stage
+  with that fix at 3 threads in the clean clone, needed more antenna rounds
+  than run 20 (see `runs/run20.rst`); its sign-off has not run.
+- A clean-checkout `make signoff` of the release commit, the release run,
+  the views of the ECO database compared with release 1.0's (`make
+  compare-views`) and the release notes.
 - The bench runs take 48 s against the 40 s aim (C23, E6).
 - No drawn mutant fell in the new logic of `event_counter` or `ahb_regs`.
   The one in `counter_snapshot` (17, the `clk_smp` request never reset)
   survives, as in release 1.0 under number 18. The planted faults cover the
   new logic instead.
 - The router still makes two antenna repair rounds after its own passes in
-  release 1.0's flow, and one more in the ECO.
+  release 1.0's flow, and one or more in the ECO.
 
 ## Release 1.0
 
