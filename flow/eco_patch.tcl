@@ -690,7 +690,20 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_e
 detailed_route {*}$route_args
 # Antennas are repaired only on detailed wires: diodes placed at global route
 # among the routed cells left a pin without access (DRT-1231).
+# Fill cells (not decap) come out first, since they carry no wire and go back
+# at the end: in run 21 the ECO region was full, and three rounds put their
+# diodes 80 um from the new inverter whose gate broke the rule.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  if {$round == 0} {
+    set fill_removed 0
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+      }
+    }
+    puts $report "fill cells taken out for antenna repair: $fill_removed"
+  }
   repair_antennas
   detailed_route {*}$route_args
 }

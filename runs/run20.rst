@@ -193,3 +193,40 @@ database, with ``scripts/own_checks.sh`` beside it, took 80 min (21:16 to
 - Own checks: scan shift (all eight chains, the new flop among them),
   four-state and the controller simulation on the final netlist passed; the
   long packets passed on the RTL.
+
+Run 21
+------
+
+Run 21 is ``make eco`` of 075b4ef (run 20 with the fanout fix) in the clean
+clone, at 3 threads while run 20's sign-off ran beside it. The fix worked:
+one fanout buffer each took the new load and the nearest routed load of
+``u_regs.write_index[2]`` and ``_017683_`` (37 fanout buffers, 650 logic
+cells added, 291 swept, no start cell of logic moved or resized; the
+``[frozen]`` exceptions equal run 20's). The router's first round ended
+clean after four passes (1,437, 876, 787, 10, 0), but the antenna check
+then needed three repair rounds (2, 1 and 1 diodes), each with a whole
+router pass, and one net still broke the rule after the third. The stage
+took 3 h 03 min.
+
+``signoff run --only electrical,antenna,routing,frozen,equiv,slack -j 12``
+on its database:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 76 s
+           fail nets: 1 nets break an antenna rule: net31482 on Metal3 at eco__200967_/A (ratio 374.00, at most 200.00)
+   PASS  equiv        6 of 6 items passed, 89 s
+   PASS  electrical   28 of 28 items passed, 113 s
+   PASS  slack        63 of 63 items passed, 114 s
+   PASS  frozen       7 of 7 items passed, 133 s
+
+(routing had not finished when this was written.) ``net31482`` is a routed
+net of release 1.0, about 950 um from its driver ``place31483`` to its
+farthest load, which the ECO reused as the nearest copy of its signal for
+a new ``sg13g2_inv_1`` and a new ``nand2_1``. The three diodes that the
+repair rounds added went to x = 882 um, 80 um from the new inverter at
+x = 803 um, whose small gate the long Metal3 segment breaks: the region
+around the new cells had no free site left. The ECO now takes every fill
+cell out (not decap) before its first antenna repair, so that a diode can
+stand next to the gate it protects; fill goes back at the end as before.
+Not yet run.

@@ -199,6 +199,18 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 0 router violations after four passes, DRC clean, one extra antenna
        round (3 diodes)
      - 648 logic cells added, 291 removed, none moved or resized
+   * - run 21
+     - 075b4ef: run 20 with the fanout fix; ECO in the clean clone at 3
+       threads
+     - ECO routed and filled; ``--only`` sign-off: antenna failed (one
+       net), equiv, electrical, slack and frozen passed (``runs/run20.rst``)
+     - +0.284 (``func`` slow), sign-off extraction
+     - 0.00
+     - met
+     - not run (incremental)
+     - 0 router violations; three antenna rounds (2, 1, 1 diodes), one net
+       over the ratio after them
+     - 650 logic cells added, 291 removed, none moved or resized
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads

@@ -145,7 +145,8 @@ bench and ECO stage have landed. Run 20, the ECO stage on release 1.0's
 database, passed 29 of sign-off's checks, `[frozen]`, `equiv`, `rtl`,
 `slack`, DRC and LVS among them, and every own check. It failed two fanouts
 of nine and one fault whose project copy lacked a netlist; both are fixed in
-the committed scripts. No clean-checkout `make signoff` of a release commit
+the committed scripts, and run 21 then failed one antenna net, fixed but not
+yet run. No clean-checkout `make signoff` of a release commit
 and no release run of 1.1 has run yet.
 
 Closed for release 1.1:
@@ -180,10 +181,14 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The two fanouts of nine in run 20: the fanout split now puts the new load
-  and the routed loads nearest it behind one buffer. Run 21, the ECO stage
-  with that fix at 3 threads in the clean clone, needed more antenna rounds
-  than run 20 (see `runs/run20.rst`); its sign-off has not run.
+- Run 21, the ECO stage with the fanout fix (the new load and the routed
+  load nearest it behind one buffer), passed `electrical`, `equiv`, `slack`
+  and `[frozen]`, but after three antenna rounds one new inverter on a
+  950 um routed net still breaks the Metal3 ratio (374 against 200): its
+  diodes stood 80 um away, since the ECO region had no free site. The ECO
+  stage at the head of `main` therefore takes all fill (not decap) out
+  before its first antenna repair. That version has not run yet, so `make
+  signoff` at the head of `main` is untried (`runs/run20.rst`).
 - A clean-checkout `make signoff` of the release commit, the release run,
   the views of the ECO database compared with release 1.0's (`make
   compare-views`) and the release notes.
