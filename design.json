@@ -101,6 +101,7 @@
       "+test=reset_each",
       "+test=reset_all",
       "+test=regs",
+      "+test=clear",
       "+test=capture",
       "+test=fifo_full"
     ],

@@ -7,6 +7,7 @@ module counter_snapshot #(
   input  logic             hresetn,
   input  logic             domain_alive,  // synchronized, low while the domain is in reset
   input  logic             start,         // accepted SNAPSHOT write
+  input  logic             clear,         // held from an accepted write until the next one
   output logic             pending,
   output logic             readable,      // hold is stable and belongs to a snapshot since the last reset
 
@@ -14,7 +15,8 @@ module counter_snapshot #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] live,
-  output logic [WIDTH-1:0] hold
+  output logic [WIDTH-1:0] hold,
+  output logic             restart
 );
 
   logic request;
@@ -23,6 +25,7 @@ module counter_snapshot #(
   logic busy;
   logic request_synced;
   logic seen;
+  logic copy;
 
   // HOST SIDE
   assign busy = request ^ acknowledge;
@@ -67,10 +70,17 @@ module counter_snapshot #(
     end
   end
 
+  assign copy = request_synced != seen;
+
+  // clear is written together with the request toggle and is stable for at
+  // least two domain edges when the toggle arrives, like hold in the other
+  // direction.
+  assign restart = copy && clear;
+
   // The hold register has no reset. A domain reset would otherwise change it
   // asynchronously while the host may be reading it.
   always_ff @(posedge clk) begin
-    if (request_synced != seen) begin
+    if (copy) begin
       hold <= live;
     end
   end

@@ -1,19 +1,11 @@
-include = ["signoff/eureka_demod.limits.toml", "eco/frozen.toml"]
-design = "eco/design.json"
+include = "signoff/eureka_demod.limits.toml"
+design = "design.json"
 patience = 4
 
-# Release 1.1 is release 1.0's routed database with the counter-clearing
-# snapshot patched in by the ECO stage (make eco). The RTL and bench are
-# release 1.0's with the patches of eco/ applied in build/eco/src.
 [files]
-synth = "build/flow/results/ihp-sg13g2/eureka_demod/eco/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/eureka_demod/eco/6_final.gds"
-
-[frozen]
-start = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "chip integration holds release 1.0's views, so pins, outline, placed cells and clock tree stay as they are. Excepted (eco/frozen.toml): the cells and antenna diodes that the new cones left without loads, and the added flop as a new sink of the hclk tree"
+synth = "build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/eureka_demod/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -120,9 +112,8 @@ patch = "tests/faults/controller_extra_pulse.patch"
 command = "bash scripts/run_clock_controller_sim.sh"
 says = "FAIL capture"
 
-# The build folder is over 3 GB with release 1.1's ECO beside release 1.0's
-# base, and the copy then leaves out the synthesized netlist that the clean
-# run of this command reads (run 20).
+# Past 3 GB the copy of the build leaves out the synthesized netlist that
+# this command reads.
 [[fault]]
 patch = "tests/faults/regs_unknown_after_reset.patch"
 build = "make synth"
@@ -130,8 +121,7 @@ command = "bash scripts/run_four_state_sim.sh"
 needs = ["build/flow/results/ihp-sg13g2/eureka_demod/base/1_2_yosys.v"]
 says = "FAIL four_state"
 
-# Release 1.1's sources are generated in build/eco/src, so these faults are
-# planted in that copy. Each breaks one rule of the clearing snapshot.
+# Each breaks one rule of the clearing snapshot.
 [[fault]]
 patch = "tests/faults/clear_edge_event_lost.patch"
 fails = "bench"
