@@ -24,7 +24,6 @@ step() {
 
 # FUNCTION
 function_checks() {
-  step eco_src make eco-src
   step function signoff run signoff/eureka_demod.toml -j "$FUNCTION_CORES" \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
   step controller_sim bash scripts/run_clock_controller_sim.sh
@@ -51,7 +50,7 @@ cat build/ci/function_group.log build/ci/flow_group.log
 passed=0
 failed=0
 failures=()
-for name in eco_src function controller_sim place early floorplan_rules; do
+for name in function controller_sim place early floorplan_rules; do
   if [ -f "build/ci/$name.status" ] && [ "$(cut -d' ' -f1 "build/ci/$name.status")" = ok ]; then
     passed=$((passed + 1))
   else

@@ -11,7 +11,6 @@ import klayout.lay as lay
 # (most synthesized logic has no hierarchical name) takes the unit of the
 # nearest named cell over short signal nets.
 UNITS = [
-    ("release 1.1 ECO", ["eco_*", "u_regs.snapshot_clear*"], 0xff0000),
     ("clock control", ["u_ctl_*", "u_mux_*"], 0x000000),
     ("clock tree", ["clkbuf*", "clkload*", "delaybuf*"], 0x707070),
     ("read_metric", ["u_acs.read_metric*"], 0x6a0d5a),
@@ -30,7 +29,7 @@ UNITS = [
     ("u_pkt", ["u_pkt.*"], 0x1f5fb4),
     ("u_regs", ["u_regs.*"], 0x8ec4ea),
 ]
-FIXED = {"clock tree", "clock control", "release 1.1 ECO"}
+FIXED = {"clock tree", "clock control"}
 JOINS = {"read_metric": "u_acs", "array_*": "u_acs", "write_metric": "u_acs", "store_*": "u_acs"}
 OTHER = ("other logic", 0xd4d4d4)
 MACRO = ("macro", 0xbdbdbd)

@@ -24,8 +24,7 @@ check() {
   fi
 }
 
-# The benches of the design that DESIGN_JSON names (release 1.1's patched
-# copy under build/eco/src), with the netlist benches beside them.
+# The netlist benches sit beside the bench of the design that DESIGN_JSON names.
 DESIGN_JSON=${DESIGN_JSON:-design.json}
 bench=$(python3 -c "import json; print(json.load(open('$DESIGN_JSON'))['bench']['files'][0])") || exit 1
 export TB_DIR

@@ -1,15 +1,13 @@
 #!/bin/bash
 set -u
 BUILD=${BUILD:-build}
-for variant in base eco; do
-LOGS=$BUILD/flow/logs/ihp-sg13g2/eureka_demod/$variant
+LOGS=$BUILD/flow/logs/ihp-sg13g2/eureka_demod/base
 [ -d "$LOGS" ] || { echo "stage_times: no flow logs in $LOGS"; exit 1; }
 
 for log in "$LOGS"/*.log; do
   line=$(grep -h "^Elapsed time:" "$log" | tail -1)
   [ -n "$line" ] || { echo "stage_times: no elapsed time in $log"; exit 1; }
-  printf "%-28s %s\n" "$variant/$(basename "$log" .log)" "$(echo "$line" | awk '{ print $3 }' | sed 's/\[h:\]min:sec\.//')"
-done
+  printf "%-28s %s\n" "$(basename "$log" .log)" "$(echo "$line" | awk '{ print $3 }' | sed 's/\[h:\]min:sec\.//')"
 done
 
 if [ -f "$BUILD/stage_stamps.txt" ]; then
