@@ -100,10 +100,10 @@
       "+test=backpressure",
       "+test=reset_each",
       "+test=reset_all",
-      "+test=regs",
       "+test=clear",
-      "+test=capture",
-      "+test=fifo_full"
+      "+test=test_modes",
+      "+test=acquisition",
+      "+test=noise"
     ],
     "timescale": "1ns/1ps"
   },

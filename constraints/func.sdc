@@ -64,8 +64,8 @@ set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # RESETS
 set reset_inputs [get_ports {smp_rst_n fe_rst_n trl_rst_n hresetn}]
-# The resets are asynchronous at the pins and reach only reset synchronizers and
-# FIFO pointer clears, so the bound is the fastest period they can meet.
+# The resets are asynchronous at the pins and reach only reset synchronizers, so
+# the bound is the fastest period they can meet.
 set_max_delay -ignore_clock_latency 5.208 -from $reset_inputs
 # Asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from $reset_inputs

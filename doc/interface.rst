@@ -446,6 +446,24 @@ sent low byte first (0x07 0x39). After the SFD the symbols are 7 0, 1 4 8 8 1
 If both packets are in flight together, their seven words may arrive in any
 interleaving that keeps the order within each packet.
 
+Latency. With ``pkt_ready`` high, data word ``k`` of a BLE packet is offered
+at most 12 us after the last sample of block-2 step ``32k + 64`` was on the
+sample bus, and the status word at most 13 us after the last sample of the
+packet. For an empty PDU, whose length comes from the first traceback window
+five steps after TERM2, the status bound grows by 11.25 us at S=2 and
+41.25 us at S=8 (five steps and up to five late timing adjusts). Alone, a
+data word takes about 0.9 us (0.2 us from the pins into ``clk_trl``, 0.65 us
+for the step, a 48-read traceback window and the tracker, and up to three
+``hclk`` edges through the packet FIFO's pointer synchronizers and the port
+register), and a status word up to 1.6 us with its final traceback passes,
+``END`` message and status drain. The rest is work queued ahead, mostly in
+the tracker, up to four data messages and an ``END`` message of each other
+slot (0.7 us per slot), which builds up only when many packets end within a
+few microseconds. On the RTL of commit 7541ca2, with the workload, stress and
+lengths cases played with ``pkt_ready`` held high, data words took 0.88 to
+1.26 us and status words 1.0 to 2.0 us, or 11.4 to 11.9 us for empty PDUs at
+S=2 and 41.5 us at S=8.
+
 Full packet FIFO. The packet FIFO holds 16 words. When the link layer holds
 ``pkt_ready`` low and the FIFO fills:
 
@@ -490,7 +508,9 @@ The slave follows the AMBA AHB-Lite protocol specification:
   ``hrdata`` keeps its value between reads.
 - A read that directly follows a write returns the written value, also for
   the same register. A write to a configuration register, or an accepted
-  ``SNAPSHOT`` write, shows in a ``STATUS`` read in the next cycle.
+  ``SNAPSHOT`` write, shows in a ``STATUS`` read that directly follows it. A
+  counter register read in that same cycle still returns the previous
+  snapshot.
 - Unmapped addresses read 0 and ignore writes. Writes to read-only registers
   are ignored. Bits not listed read 0.
 
@@ -551,7 +571,8 @@ The slave follows the AMBA AHB-Lite protocol specification:
      - RW
      - 0x0000_0040
      - [7:0] half the symbol score taken as above threshold in the SHR and
-       SFD search. A clean symbol scores 248
+       SFD search. A clean symbol sampled on the chip boundaries scores 248,
+       and less when sampled between them
    * - 0x020
      - ``CRC_INIT``
      - RW
@@ -827,10 +848,12 @@ lasts at least 100 ns with the domain's clock running.
      - while the logic behind it is in reset
      - first transfer after the reset ends
    * - sample bus
-     - words are ignored during ``smp_rst_n``. During ``fe_rst_n`` and until
-       the write side of the sample FIFO leaves reset (two ``clk_smp`` edges
-       after ``fe_rst_n`` rises) words with tags 0 to 10 are dropped and
-       counted in ``CNT_OVERFLOW``
+     - words are ignored during ``smp_rst_n``. The write side of the sample
+       FIFO sees ``fe_rst_n`` two to three ``clk_smp`` edges after it falls,
+       and words taken before that are lost. From then until it sees the
+       ``clk_fe`` reset end (two ``clk_fe`` edges and then two to three
+       ``clk_smp`` edges after ``fe_rst_n`` rises) words with tags 0 to 10
+       are dropped and counted in ``CNT_OVERFLOW``
      - the word on the third rising ``clk_smp`` edge after the pin rises is
        taken
    * - AHB-Lite
@@ -854,12 +877,16 @@ lasts at least 100 ns with the domain's clock running.
        ``hresetn`` rises. The first word offered is the header of a packet
        that is then delivered in full
    * - packet port, ``trl_rst_n``
-     - the packet FIFO is cleared. A word already offered stays until it
-       moves. Then for each open context (header offered, status word not),
-       in ascending context order, the port offers a status word with
-       ``aborted`` = 1 (0x5A00_0004). Then
-       ``pkt_valid`` stays low until the ``clk_trl`` side is out of reset
-     - words of packets that start after the reset, each from its header
+     - the host side sees the reset two to three ``hclk`` edges after the
+       pin falls. Words that it loads into the port register before then
+       are offered as usual, and the words still in the packet FIFO are
+       lost. A word already offered stays until it moves. Then for each open
+       context (header offered, status word not), in ascending context
+       order, the port offers a status word with ``aborted`` = 1
+       (0x5A00_0004), also when the reset ends first. Then ``pkt_valid``
+       stays low until the host side sees the ``clk_trl`` side out of reset
+     - words of packets that start after the reset, each from its header and
+       after every aborted status word that the reset owes
    * - packet port, ``fe_rst_n``
      - all BLE slots and open 802.15.4 contexts are aborted. A packet
        whose header was written ends with an aborted status word, a packet
@@ -885,9 +912,11 @@ Test ports
      - 0
      - any
      - radio clocks and ``hclk``. ``scan_in`` and the pulse counts are
-       ignored and ``scan_out`` is low. ``scan_en`` must be held low: the
-       clock controllers ignore it, but it reaches the scan enable of every
-       flop and the test enable of every clock gate
+       ignored and ``scan_out`` is low. ``scan_en`` is held low and rises
+       only to enter test mode, before ``test_mode`` rises. The clock
+       controllers ignore it, but it reaches the scan enable of every flop
+       and the test enable of every clock gate, and the functional state is
+       lost once it rises
    * - ``shift``
      - 1
      - 1
@@ -919,8 +948,8 @@ Capture pattern:
    clock passes as one whole high phase while the count is not zero. The
    pulse counts hold until at least 4 radio-clock periods after the fall.
 #. For the ``clk_smp`` and ``hclk`` domains the tester gives one ``scan_clk``
-   pulse after the radio pulses have ended. ``scan_clk`` never reaches a
-   controller output in capture.
+   pulse or more after the radio pulses have ended. ``scan_clk`` never
+   reaches a controller output in capture.
 #. Keep ``scan_en`` low for at least 8 periods of the slower controlled clock
    (56 ns, two ``scan_clk`` periods are enough), then raise it while
    ``scan_clk`` is low. The gates are then closed and the switch back to

@@ -327,23 +327,39 @@ Preamble detection, on each sample at the timing phase:
   symbols back was 1, so ``t`` is positive on the preamble,
 - quality ``Q = Q - (Q >>> 3) + t`` (9 bits, signed).
 
-A detection is a symbol with ``Q >= PREAMBLE_THRESHOLD`` (unsigned) and the
-last four decisions 0011 or 1100. On a clean preamble ``Q`` settles between
+A detection is a symbol whose last four decisions are 0011 or 1100 and whose
+``Q``, compared as a signed value, is at least ``PREAMBLE_THRESHOLD`` taken as
+0 to 255. A negative ``Q`` therefore never detects. On a clean preamble ``Q`` settles between
 111 and 116 after about 30 symbols and first reaches 0x40 after about 12, so
 the reset value is about 55% of the clean level.
 
-Lock and access-address search:
+Lock and access-address search. A lock has a sample phase, a coded-bit
+boundary every four symbols at that phase, a count of confirmations (0 to 2)
+and a lock quality. Each coded bit can be confirmed once, by a detection on
+its boundary or on the sample just before or after it, and a further
+detection on those three samples is ignored. The timing phase of a
+preamble whose symbol boundaries lie near the middle between two samples
+moves between those two phases, and noise moves it at lower SNR, so the lock
+follows it instead of starting again:
 
 - A detection while unlocked starts a lock at its sample phase, counting
   symbols in fours from the next one, with the coded register cleared and the
   lock quality set to ``Q``.
-- A detection on a coded-bit boundary of the lock confirms it (up to two
-  confirmations) and raises the lock quality to ``Q`` if higher.
-- A lock with fewer than two confirmations is dropped at a coded-bit boundary
-  without a detection, which discards locks started by noise.
-- Any other detection replaces a lock that is not confirmed twice or whose
-  quality is below its ``Q``. A stronger preamble on the same channel takes
-  over, while the access address of the locked packet does not.
+- A confirmation counts up to two confirmations and raises the lock quality
+  to ``Q`` if higher.
+- Two confirmations in a row on the same side of the boundary move the lock
+  to that phase. A move to the earlier phase completes the coded bit on the
+  detection's sample. A confirmation on the boundary keeps the phase.
+- A lock with fewer than two confirmations is dropped on the sample after a
+  boundary when that coded bit has no confirmation, which discards locks
+  started by noise.
+- A detection elsewhere replaces a lock that is not confirmed twice, or whose
+  lock quality less the number of coded bits since its last confirmation is
+  below its ``Q``. A stronger preamble on the same channel takes over, while
+  the access address of the locked packet does not. A lock that its own
+  packet no longer confirms loses one per coded bit, so a new preamble takes
+  over from the lock left by a cut-off transmission or by a packet's own
+  coding indicator and TERM1.
 - A lock is dropped after 80 coded bits without a confirmation.
 - Coded bit: ``s = -S4/4 - S4/4 + S4/4 + S4/4`` over the four symbols (each
   ``S4 >>> 2``), 1 when ``s < 0``, shifted into bit 0 of the 64-bit coded
@@ -410,7 +426,8 @@ in ``CTRL``.
   samples of every used interval are equal and +-32. Symbols 8 to 15 are the
   negated patterns of 0 to 7.
 - The score of a symbol sums the chip sums with the mask's signs. A clean
-  symbol scores 248. Two correlators score symbols ``2 * phase + j`` in the
+  symbol sampled on the chip boundaries scores 248, and less when sampled
+  between them. Two correlators score symbols ``2 * phase + j`` in the
   four cycles of a sample, and the negated score of each is that of symbol
   ``2 * phase + j + 8``. The best score wins, the lower symbol on a tie.
 - A score is above threshold when it is at least ``2 * ZB_THRESHOLD``. The
@@ -1105,8 +1122,11 @@ Crossings. Each crossing goes through ``sync_bit``, ``reset_sync`` or
 - Configuration loads from ``hclk`` to ``clk_fe`` and ``clk_trl``, and
   snapshots from ``hclk`` to ``clk_smp``, ``clk_fe`` and ``clk_trl``, as
   toggles with the data held stable while they cross.
-- The synchronized reset of each domain, into ``hclk`` for ``u_regs`` and
-  into the other side of each FIFO.
+- The synchronized reset of each domain into ``hclk`` for ``u_regs``, the
+  synchronized reset of each FIFO side into the other side, and the write
+  side's view of the read side back to the read clock through three flops.
+  In ``func`` the reset pins reach only the reset synchronizers of their own
+  domain.
 - ``scan_en`` into the controllers' synchronizers. The pulse counts are held
   data captured by radio-clock flops after that synchronizer, so they take a
   crossing bound rather than the 16 ns port budget against ``scan_clk``, which
@@ -1203,24 +1223,53 @@ reset through synchronizers:
 - ``hresetn`` must last until each domain has seen the request toggles of
   ``u_regs`` go low (three ``clk_smp`` edges, 62.5 ns), so that no stale
   acknowledge shows as a pending snapshot.
-- Each side of a FIFO takes the raw reset pins of both sides into its
-  ``reset_sync``. Both pointers clear at once, and each side releases on two
-  edges of its own clock.
+- The side of a FIFO in the domain that stays up must see the reset (three
+  edges of its clock, the first sample possibly metastable) and load the
+  pointer of the side in reset (one more edge) before the reset ends. After a
+  reset of the write domain the write side must also see the loaded read
+  pointer before it starts (one edge of its own clock). This is 83.3 ns for
+  ``fe_rst_n`` at the ``clk_smp`` side of ``u_smp_fifo``, 69.4 ns for
+  ``trl_rst_n`` at the ``hclk`` side of ``u_trl2h`` and less for the other
+  sides.
 - Logic on the far side of a FIFO acts on that side's in-reset level
   (``fe_in_reset`` at ``u_slot`` and ``u_pkt``, ``h_in_reset`` at ``u_pkt``,
   the ``clk_trl`` reset at the host side of ``u_trl2h``).
 
-The longest of these needs is the 62.5 ns of ``hresetn``. 100 ns spans at
+The longest of these needs is the 83.3 ns of ``fe_rst_n``. 100 ns spans at
 least four rising edges of the slowest watching clock, ``clk_smp``
 (20.833 ns), and more of the others (six of ``hclk``, fourteen of ``clk_trl``,
 nineteen of ``clk_fe``). A watching two-flop synchronizer therefore samples
 the asserted level on at least two edges even when its first sample goes
 metastable, and its output is asserted before the pin is released. Every
-``reset_sync``, ``sync_bit`` and FIFO pointer synchronizer then leaves reset
-from zero and releases through its two flops on the edges that follow. The
-margin above 62.5 ns covers a metastable first sample and recovery and
-removal on the reset tree. The domain clock must run because its
-``reset_sync`` and the watching FIFO sides release only on clock edges.
+``reset_sync`` and every ``sync_bit`` with a reset then leaves reset from
+zero and releases through its two flops on the edges that follow. The margin
+above 83.3 ns covers recovery and removal on the reset tree. The domain clock
+must run because its ``reset_sync`` and the watching FIFO sides act only on
+clock edges.
+
+Each side of ``u_smp_fifo``, ``u_fe2trl`` and ``u_trl2h`` runs only while its
+own domain is out of reset and it sees the other domain out of reset through
+a two-flop ``sync_bit`` on its own clock. A side that does not run offers no
+word and takes none. The side in the domain that stays up therefore stops on
+its own clock edge, two to three edges after the other pin falls, and then
+loads the pointer of the side in reset, which empties the FIFO:
+
+- The read pointer clears with the read domain's reset, and the write side
+  takes it over.
+- The write pointer keeps its value through the write domain's reset, and
+  the read side takes it over.
+- After its own reset the read side starts only when the write side has seen
+  it out of reset, through a three-flop ``sync_bit`` back to the read clock,
+  because the write side loads the read pointer until then. The extra flop
+  lets a pointer loaded in the cycle that the write side's view rises settle
+  at the read side first. The write side starts on the second edge after its
+  pin rises if the read domain is up.
+
+While a side runs, the other side's pointer as it sees it changes by one Gray
+step at a time, and its handshakes change only on its own clock edges. In
+test mode the wrappers pass the pins and either pin of a FIFO clears both of
+its pointers at once, because the tester may pulse a reset with the other
+clock stopped.
 
 While a domain is in reset, the output handshakes it drives are inactive and
 the ports and FIFO sides in front of it refuse transfers.
@@ -1233,38 +1282,48 @@ the ports and FIFO sides in front of it refuse transfers.
      - inside the domain
      - seen from the other domains
    * - ``smp_rst_n``
-     - ``u_smp`` clears, bus words are ignored. Both pointers of
-       ``u_smp_fifo`` clear.
-     - ``u_disc`` gets no samples until the FIFO refills. Packets on the air
+     - ``u_smp`` clears, bus words are ignored. The write pointer of
+       ``u_smp_fifo`` keeps its value.
+     - The ``clk_fe`` side of ``u_smp_fifo`` stops and takes over the write
+       pointer. ``u_disc`` gets no samples until the FIFO refills. Packets on the air
        lose samples and end with ``crc_ok`` = 0 or are not found. ``STATUS[2]``
        is high and snapshots skip ``clk_smp``.
    * - ``fe_rst_n``
      - ``u_disc``, ``u_acq`` and ``u_corr`` clear, acquisition restarts and
-       offsets are learnt again. ``u_smp_fifo`` and ``u_fe2trl`` clear on both
-       sides. The ``clk_fe`` shadows return to their reset values.
-     - ``u_smp`` finds the FIFO refusing and drops bus words, counted as
-       overflow. ``fe_in_reset`` rises at ``clk_trl``: ``u_slot`` aborts all
+       offsets are learnt again. The read pointer of ``u_smp_fifo`` clears
+       and the write pointer of ``u_fe2trl`` keeps its value. The ``clk_fe``
+       shadows return to their reset values.
+     - The ``clk_smp`` side of ``u_smp_fifo`` stops and takes over the read
+       pointer. Words it accepted before are lost, and from then on ``u_smp``
+       finds the FIFO refusing and drops bus words, counted as overflow. The
+       ``clk_trl`` side of ``u_fe2trl`` stops and takes over the write
+       pointer, and ``fe_in_reset`` rises at ``clk_trl``: ``u_slot`` aborts all
        BLE slots and ``u_pkt`` aborts all open 802.15.4 contexts (a status
        word with ``aborted`` = 1 for each packet whose header was written).
        ``STATUS[3]`` is high. After the reset ends ``u_regs`` reloads the
        ``clk_fe`` shadows.
    * - ``trl_rst_n``
      - ``u_slot``, ``u_bmu``, ``u_acs``, ``u_tb`` and ``u_pkt`` clear, all
-       slots are free and open packets are dropped. ``u_fe2trl`` and
-       ``u_trl2h`` clear on both sides. The ``clk_trl`` shadows return to
-       their reset values.
-     - The write registers of ``u_fe2trl`` are held cleared and entries
-       arriving meanwhile are dropped without counting. The host side of
-       ``u_trl2h`` delivers the word already in its port register, then a
-       status word with ``aborted`` = 1 for each open context in ascending
-       order, and reads nothing more until the ``clk_trl`` side is out of
-       reset. Pending status words in ``u_pkt`` are lost. ``STATUS[4]`` is high.
+       slots are free and open packets are dropped. The read pointer of
+       ``u_fe2trl`` clears and the write pointer of ``u_trl2h`` keeps its
+       value. The ``clk_trl`` shadows return to their reset values.
+     - The ``clk_fe`` side of ``u_fe2trl`` stops and takes over the read
+       pointer. From then on its write registers are held cleared and
+       entries are dropped without counting. The host side of ``u_trl2h``
+       stops reading and takes over the write pointer, so the words it has
+       not read are lost. It delivers the word then in its port register,
+       then a status word with ``aborted`` = 1 for each open context in
+       ascending order, and reads nothing more until it sees the ``clk_trl``
+       side out of reset and has offered those status words. Pending status
+       words in ``u_pkt`` are lost. ``STATUS[4]`` is high.
        After the reset ends ``u_regs`` reloads the ``clk_trl`` shadows.
    * - ``hresetn``
      - ``u_regs`` returns its registers to their reset values and drops
-       pending loads and snapshots. ``u_trl2h`` and its port register clear,
-       and ``pkt_valid`` falls at once.
-     - ``h_in_reset`` rises at ``clk_trl``: ``u_pkt`` stops each packet whose
+       pending loads and snapshots. The read pointer of ``u_trl2h`` and the
+       port register clear, and ``pkt_valid`` falls at once.
+     - The ``clk_trl`` side of ``u_trl2h`` stops and takes over the read
+       pointer, so the words in the FIFO are lost, and ``h_in_reset`` rises
+       at ``clk_trl``: ``u_pkt`` stops each packet whose
        header was written (no more data or status words of it) and drops its
        pending status words. A packet whose header falls inside the reset is
        dropped and counted as truncated. Packets whose header comes after the
@@ -1276,13 +1335,17 @@ the ports and FIFO sides in front of it refuse transfers.
 The counters of a domain restart at 0 with its reset, and its snapshot copies
 read 0 until the next snapshot.
 
-``fe_in_reset`` and ``h_in_reset`` are two-flop ``clk_trl`` copies of the FIFO
-reset flags. They rise two to three ``clk_trl`` cycles after the pin falls and
-fall two to three cycles after the FIFO side leaves reset. The FIFO handshakes
-themselves fall as soon as the pin falls. After ``trl_rst_n`` rises,
-``tb_ready`` and ``sym_ready`` stay low for the two synchronizer edges and one
-more cycle. The packet side alone would need each reset for only one cycle of
-its own clock, so the 100 ns minimum covers it.
+``fe_in_reset`` and ``h_in_reset`` are two-flop copies of the in-reset flags
+of the ``clk_trl`` sides of ``u_fe2trl`` and ``u_trl2h``. A flag is high while
+its side does not run. The copies rise four to five ``clk_trl`` cycles after
+the ``fe_rst_n`` or ``hresetn`` pin falls and fall two cycles after the side
+runs again. The handshakes of those sides fall two cycles before their copy
+rises. After ``trl_rst_n`` rises, ``fe_in_reset`` rises for the cycles in
+which the read side of ``u_fe2trl`` waits for the ``clk_fe`` side to see
+``clk_trl`` out of reset, and ``u_pkt`` closes the 802.15.4 contexts, which
+are all idle. ``tb_ready`` and ``sym_ready`` stay low until that is done. The
+packet side alone would need each reset for only one cycle of its own clock,
+so the 100 ns minimum covers it.
 
 
 Budgets

@@ -193,6 +193,8 @@ class BlePacket:
     bad_crc: bool = False
     amplitude: float = 400.0
     ppm: float = 0.0        # symbol clock error of the transmitter
+    delay: float = 0.0      # symbol boundaries this fraction of a sample after the sample instants
+    offset_hz: float = 0.0  # carrier offset of this packet alone, on top of its stream's
 
     @property
     def coding_indicator(self):
@@ -364,11 +366,12 @@ def gfsk_phase(symbols):
     return np.cumsum(steps[GFSK_LEAD:GFSK_LEAD + len(impulses)])
 
 
-def gfsk_phase_drifted(symbols, ppm, lead):
+def gfsk_phase_drifted(symbols, ppm, lead, delay=0.0):
     """Phase at each sample when the symbol clock runs `ppm` fast, symbol `lead / 4` on sample `lead`.
 
     The phase is built on the fine grid and read at each sample's instant on the transmitter's
-    time axis, so the burst has as many samples as fit before its last symbol ends.
+    time axis, so the burst has as many samples as fit before its last symbol ends. With `delay`
+    every symbol boundary lies that fraction of a sample after its sample instant.
     """
     rate = 1.0 + ppm * 1e-6
     levels = np.array([0.0 if s is None else 2.0 * s - 1.0 for s in symbols])
@@ -377,8 +380,8 @@ def gfsk_phase_drifted(symbols, ppm, lead):
     steps = np.convolve(impulses, GFSK_FINE_INCREMENTS)
     fine = np.cumsum(steps[GFSK_FINE_LEAD:GFSK_FINE_LEAD + len(impulses)])
     per_sample = GFSK_FINE // SAMPLES_PER_SYMBOL
-    count = lead + int(((len(fine) - 1) / per_sample - lead) / rate) + 1
-    instants = (lead + (np.arange(count) - lead) * rate) * per_sample
+    count = lead + int(((len(fine) - 1) / per_sample - lead) / rate + delay) + 1
+    instants = (lead + (np.arange(count) - lead) * rate - delay) * per_sample
     return np.interp(instants, np.arange(len(fine)), fine)
 
 
@@ -421,18 +424,20 @@ class Burst:
     stream: int
     first: int            # sample index of the burst's first (ramp) sample
     baseband: np.ndarray  # complex, envelope applied
+    offset_hz: float = 0.0
 
 
-def ble_burst(stream, origin, symbols, amplitude_steps, ppm=0.0):
+def ble_burst(stream, origin, symbols, amplitude_steps, ppm=0.0, delay=0.0):
     """A GFSK burst whose symbol 0 starts at sample `origin`; amplitude steps are by symbol.
 
     A symbol clock error of `ppm` (positive when the transmitter's symbols are short) stretches
-    the symbols against the samples from symbol 0 on.
+    the symbols against the samples from symbol 0 on. A `delay` of 0 to 1 puts every symbol
+    boundary that fraction of a sample after the sample instants.
     """
     guard = [None] * GUARD_SYMBOLS
     lead = GUARD_SYMBOLS * SAMPLES_PER_SYMBOL
-    if ppm:
-        phase = gfsk_phase_drifted(guard + list(symbols) + guard, ppm, lead)
+    if ppm or delay:
+        phase = gfsk_phase_drifted(guard + list(symbols) + guard, ppm, lead, delay)
         rate = 1.0 + ppm * 1e-6
         steps = [(lead + round(SAMPLES_PER_SYMBOL * symbol / rate), amplitude)
                  for symbol, amplitude in amplitude_steps]
@@ -464,7 +469,10 @@ def compose_stream(length, bursts, offset_hz, noise_sigma, rng):
     for burst in bursts:
         end = burst.first + len(burst.baseband)
         assert burst.first >= 0 and end <= length, "burst outside the case"
-        signal[burst.first:end] += burst.baseband * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        baseband = burst.baseband
+        if burst.offset_hz:
+            baseband = baseband * np.exp(2j * np.pi * burst.offset_hz * np.arange(burst.first, end) / SAMPLE_RATE)
+        signal[burst.first:end] += baseband * np.exp(1j * rng.uniform(0, 2 * np.pi))
     time = np.arange(length) / SAMPLE_RATE
     signal *= np.exp(2j * np.pi * offset_hz * time)
     if noise_sigma > 0:

@@ -177,6 +177,7 @@ class Case:
     tags: list = None       # tags on the bus, in round order; all twelve when None
     spare: list = field(default_factory=list)   # BLE packets sent on tag 11, which the block drops
     idle: int = 0           # idle cycles the bench inserts after each word
+    bursts: list = field(default_factory=list)  # signals that are no packet, such as cut-off transmissions
 
 
 def stream_offsets(rng, extreme=False):
@@ -479,7 +480,8 @@ def build(case):
         tone = case.tones.get(packet.stream, 0) if packet.stream not in toned else 0
         toned.add(packet.stream)
         burst = ble_burst(packet.stream, packet.start - 4 * tone, [1] * tone + symbols, [(0, packet.amplitude)],
-                          ppm=packet.ppm)
+                          ppm=packet.ppm, delay=packet.delay)
+        burst.offset_hz = packet.offset_hz
         bursts[packet.stream].append(burst)
         last_sample = max(last_sample, burst.first + len(burst.baseband))
         record = packet.expected(config)
@@ -532,6 +534,10 @@ def build(case):
         events.append((packet.stream, packet.start, packet.sfd_sample + 128,
                        packet.start + 64 * len(packet.symbols()),
                        f"802.15.4 PHR={len(packet.psdu)} nbytes={len(packet.body)} crc_ok={int(record.crc_ok)}"))
+
+    for burst in case.bursts:
+        bursts[burst.stream].append(burst)
+        last_sample = max(last_sample, burst.first + len(burst.baseband))
 
     case.length = last_sample + TAIL
     streams = [quantize(compose_stream(case.length, bursts[tag], case.offsets[tag], case.noise, rng))

@@ -20,6 +20,11 @@ module ble_acquire (
   localparam int STREAMS = 8;
   localparam logic [6:0] TIMEOUT_BITS = 7'd80;   // coded bits without a fresh preamble
 
+  // Side of the last confirmation, when it was one sample beside the boundary
+  localparam logic [1:0] SIDE_NONE   = 2'd0;
+  localparam logic [1:0] SIDE_BEFORE = 2'd1;
+  localparam logic [1:0] SIDE_AFTER  = 2'd2;
+
   // CODED ACCESS ADDRESS
   // Coded bit j of the address (G0 of input bit j/2 first) sits in bit 63-j
   // of a shift register once the last coded bit has entered bit 0.
@@ -150,6 +155,8 @@ module ble_acquire (
     logic signed [8:0] quality;
     logic [3:0]        decisions;
     logic [1:0]        confirmed;
+    logic              bit_counted;
+    logic [1:0]        side;
     logic [1:0]        lock_phase;
     logic [1:0]        symbol_count;
     logic signed [9:0] bit_sum;
@@ -186,6 +193,8 @@ module ble_acquire (
   logic [3:0]        b_decisions;
   logic              b_locked;
   logic [1:0]        b_confirmed;
+  logic              b_bit_counted;
+  logic [1:0]        b_side;
   logic [1:0]        b_lock_phase;
   logic [1:0]        b_symbol_count;
   logic signed [9:0] b_bit_sum;
@@ -203,6 +212,8 @@ module ble_acquire (
       b_decisions    <= '0;
       b_locked       <= 1'b0;
       b_confirmed    <= '0;
+      b_bit_counted  <= 1'b0;
+      b_side         <= SIDE_NONE;
       b_lock_phase   <= '0;
       b_symbol_count <= '0;
       b_bit_sum      <= '0;
@@ -218,6 +229,8 @@ module ble_acquire (
       b_decisions    <= back_read.decisions;
       b_locked       <= |(locked & back_select[1]);
       b_confirmed    <= back_read.confirmed;
+      b_bit_counted  <= back_read.bit_counted;
+      b_side         <= back_read.side;
       b_lock_phase   <= back_read.lock_phase;
       b_symbol_count <= back_read.symbol_count;
       b_bit_sum      <= back_read.bit_sum;
@@ -357,6 +370,13 @@ module ble_acquire (
   assign sum_quarter   = 8'(b_sum >>> 2);
   assign on_lock       = b_locked && (b_phase == b_lock_phase);
 
+  // The samples one before and one after a coded-bit boundary of the lock
+  logic before_boundary;
+  logic after_boundary;
+
+  assign before_boundary = b_locked && (b_phase == b_lock_phase - 2'd1) && (b_symbol_count == 2'd3);
+  assign after_boundary  = b_locked && (b_phase == b_lock_phase + 2'd1) && (b_symbol_count == 2'd0);
+
   logic              c_valid;
   logic [2:0]        c_stream;
   logic [1:0]        c_phase;
@@ -367,15 +387,20 @@ module ble_acquire (
   logic [3:0]        c_decisions;
   logic              c_on_lock;
   logic              c_boundary;
+  logic              c_before;
+  logic              c_after;
   logic signed [9:0] c_bit_base;
   logic signed [7:0] c_quarter;
   logic              c_rising;         // the quarter is added, not subtracted
   logic              c_locked;
   logic [1:0]        c_confirmed;
+  logic              c_bit_counted;
+  logic [1:0]        c_side;
   logic [1:0]        c_lock_phase;
   logic [1:0]        c_symbol_count;
   logic [6:0]        c_silence;
   logic signed [8:0] c_lock_quality;
+  logic signed [8:0] c_lock_margin;    // lock quality less the coded bits since its last confirmation
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,15 +414,20 @@ module ble_acquire (
       c_decisions    <= '0;
       c_on_lock      <= 1'b0;
       c_boundary     <= 1'b0;
+      c_before       <= 1'b0;
+      c_after        <= 1'b0;
       c_bit_base     <= '0;
       c_quarter      <= '0;
       c_rising       <= 1'b0;
       c_locked       <= 1'b0;
       c_confirmed    <= '0;
+      c_bit_counted  <= 1'b0;
+      c_side         <= SIDE_NONE;
       c_lock_phase   <= '0;
       c_symbol_count <= '0;
       c_silence      <= '0;
       c_lock_quality <= '0;
+      c_lock_margin  <= '0;
     end else begin
       c_valid        <= b_valid;
       c_stream       <= b_stream;
@@ -409,15 +439,20 @@ module ble_acquire (
       c_decisions    <= (b_phase == b_timing) ? {b_decisions[2:0], !b_sum[9]} : b_decisions;
       c_on_lock      <= on_lock;
       c_boundary     <= (b_symbol_count == 2'd3);
+      c_before       <= before_boundary;
+      c_after        <= after_boundary;
       c_bit_base     <= b_bit_sum;
       c_quarter      <= sum_quarter;
       c_rising       <= b_symbol_count[1];
       c_locked       <= b_locked;
       c_confirmed    <= b_confirmed;
+      c_bit_counted  <= b_bit_counted;
+      c_side         <= b_side;
       c_lock_phase   <= b_lock_phase;
       c_symbol_count <= on_lock ? b_symbol_count + 2'd1 : b_symbol_count;
       c_silence      <= b_silence;
       c_lock_quality <= b_lock_quality;
+      c_lock_margin  <= b_lock_quality - $signed({2'b00, b_silence});
     end
   end
 
@@ -448,21 +483,22 @@ module ble_acquire (
   // The relock rule of stage E is evaluated here, a stage early, because its
   // result steers the whole back context and the clear of the coded register.
   logic       detect_next;
-  logic       shift_next;
+  logic       on_boundary;
+  logic       in_window;
   logic [6:0] silence_next_count;
+  logic       timeout;
   logic       refresh_early;
-  logic       drop_early;
   logic       relock_early;
 
   assign detect_next        = c_detector && pattern_edge
                               && (quality_next >= $signed({1'b0, cfg_preamble_threshold}));
-  assign shift_next         = c_on_lock && c_boundary;
-  assign silence_next_count = shift_next ? c_silence + 7'd1 : c_silence;
-  assign refresh_early      = shift_next && detect_next;
-  assign drop_early         = (shift_next && !detect_next && (c_confirmed != 2'd2))
-                              || (!refresh_early && (silence_next_count >= TIMEOUT_BITS));
-  assign relock_early       = detect_next && !refresh_early
-                              && (!(c_locked && !drop_early) || (c_confirmed != 2'd2) || (quality_next > c_lock_quality));
+  assign on_boundary        = c_on_lock && c_boundary;
+  assign in_window          = on_boundary || c_before || c_after;
+  assign refresh_early      = detect_next && in_window && !c_bit_counted;
+  assign silence_next_count = (on_boundary && !c_bit_counted) ? c_silence + 7'd1 : c_silence;
+  assign timeout            = (silence_next_count >= TIMEOUT_BITS);
+  assign relock_early       = detect_next && !in_window
+                              && (!c_locked || timeout || (c_confirmed != 2'd2) || (quality_next > c_lock_margin));
 
   logic d_relock;
   logic d_clear_high;
@@ -496,6 +532,12 @@ module ble_acquire (
   logic [2:0]        d_stream;
   logic [1:0]        d_phase;
   logic              d_detect;
+  logic              d_refresh;
+  logic              d_same_side;      // a confirmation here would be the second in a row on its side
+  logic              d_missed;         // last sample that can confirm this coded bit of a lock not confirmed twice
+  logic              d_timeout;
+  logic              d_before;
+  logic              d_after;
   logic signed [8:0] d_quality;
   logic [3:0]        d_decisions;
   logic              d_shift;
@@ -503,6 +545,8 @@ module ble_acquire (
   logic signed [9:0] d_bit_sum;
   logic              d_locked;
   logic [1:0]        d_confirmed;
+  logic              d_bit_counted;
+  logic [1:0]        d_side;
   logic [1:0]        d_lock_phase;
   logic [1:0]        d_symbol_count;
   logic [6:0]        d_silence;
@@ -514,6 +558,12 @@ module ble_acquire (
       d_stream       <= '0;
       d_phase        <= '0;
       d_detect       <= 1'b0;
+      d_refresh      <= 1'b0;
+      d_same_side    <= 1'b0;
+      d_missed       <= 1'b0;
+      d_timeout      <= 1'b0;
+      d_before       <= 1'b0;
+      d_after        <= 1'b0;
       d_quality      <= '0;
       d_decisions    <= '0;
       d_shift        <= 1'b0;
@@ -521,6 +571,8 @@ module ble_acquire (
       d_bit_sum      <= '0;
       d_locked       <= 1'b0;
       d_confirmed    <= '0;
+      d_bit_counted  <= 1'b0;
+      d_side         <= SIDE_NONE;
       d_lock_phase   <= '0;
       d_symbol_count <= '0;
       d_silence      <= '0;
@@ -530,13 +582,21 @@ module ble_acquire (
       d_stream       <= c_stream;
       d_phase        <= c_phase;
       d_detect       <= detect_next;
+      d_refresh      <= refresh_early;
+      d_same_side    <= (c_before && (c_side == SIDE_BEFORE)) || (c_after && (c_side == SIDE_AFTER));
+      d_missed       <= c_after && !c_bit_counted && (c_confirmed != 2'd2);
+      d_timeout      <= timeout;
+      d_before       <= c_before;
+      d_after        <= c_after;
       d_quality      <= quality_next;
       d_decisions    <= c_decisions;
-      d_shift        <= shift_next;
+      d_shift        <= on_boundary;
       d_coded_bit    <= bit_sum_added[9];
       d_bit_sum      <= bit_sum_kept;
       d_locked       <= c_locked;
       d_confirmed    <= c_confirmed;
+      d_bit_counted  <= c_bit_counted;
+      d_side         <= c_side;
       d_lock_phase   <= c_lock_phase;
       d_symbol_count <= c_symbol_count;
       d_silence      <= silence_next_count;
@@ -545,43 +605,62 @@ module ble_acquire (
   end
 
   // STAGE E: lock control and coded-bit shift
-  // A detection on a coded-bit boundary of the lock confirms it. A lock that
-  // misses one of its first two confirmations is dropped, and a confirmed lock
-  // gives way only to a detection of higher quality.
-  logic              refresh;
+  // A coded bit of the lock is confirmed once, by a detection on its boundary
+  // or one sample beside it. Two confirmations in a row on the same side move
+  // the lock to that phase, and a move to the earlier phase completes the
+  // coded bit there.
+  logic              move;
+  logic              shift;
   logic              drop;
   logic              locked_kept;
   logic              relock;
   logic              locked_next;
   logic [1:0]        confirmed_next;
+  logic              bit_counted_next;
+  logic [1:0]        side_next;
   logic [1:0]        lock_phase_next;
   logic [1:0]        symbol_count_next;
   logic signed [9:0] bit_sum_next;
   logic [6:0]        silence_next;
   logic signed [8:0] lock_quality_next;
 
-  assign refresh     = d_shift && d_detect;
-  assign drop        = (d_shift && !d_detect && (d_confirmed != 2'd2))
-                       || (!refresh && (d_silence >= TIMEOUT_BITS));
+  assign move        = d_refresh && d_same_side;
+  assign shift       = d_shift || (move && d_before);
+  assign drop        = (d_missed && !d_detect) || (!d_refresh && d_timeout);
   assign locked_kept = d_locked && !drop;
   assign relock      = d_relock;
 
   always_comb begin
     locked_next       = locked_kept;
     confirmed_next    = d_confirmed;
+    bit_counted_next  = d_bit_counted;
+    side_next         = d_side;
     lock_phase_next   = d_lock_phase;
     symbol_count_next = d_symbol_count;
     bit_sum_next      = d_bit_sum;
     silence_next      = d_silence;
     lock_quality_next = d_lock_quality;
-    if (refresh) begin
+    if (d_refresh) begin
       confirmed_next    = (d_confirmed == 2'd2) ? 2'd2 : d_confirmed + 2'd1;
+      bit_counted_next  = 1'b1;
+      side_next         = d_before ? SIDE_BEFORE : (d_after ? SIDE_AFTER : SIDE_NONE);
       silence_next      = '0;
       lock_quality_next = (d_quality > d_lock_quality) ? d_quality : d_lock_quality;
+    end
+    if (d_after && !move) begin
+      bit_counted_next  = 1'b0;
+    end
+    if (move) begin
+      side_next         = SIDE_NONE;
+      lock_phase_next   = d_phase;
+      symbol_count_next = '0;
+      bit_sum_next      = '0;
     end
     if (relock) begin
       locked_next       = 1'b1;
       confirmed_next    = '0;
+      bit_counted_next  = 1'b1;
+      side_next         = SIDE_NONE;
       lock_phase_next   = d_phase;
       symbol_count_next = '0;
       bit_sum_next      = '0;
@@ -618,6 +697,8 @@ module ble_acquire (
         stored.quality      <= d_quality;
         stored.decisions    <= d_decisions;
         stored.confirmed    <= confirmed_next;
+        stored.bit_counted  <= bit_counted_next;
+        stored.side         <= side_next;
         stored.lock_phase   <= lock_phase_next;
         stored.symbol_count <= symbol_count_next;
         stored.bit_sum      <= bit_sum_next;
@@ -630,7 +711,7 @@ module ble_acquire (
 
     clock_gate u_coded_gate (
       .clk         (clk),
-      .enable      (write && (d_shift || relock)),
+      .enable      (write && (shift || relock)),
       .test_enable (scan_en),
       .gclk        (coded_gclk)
     );
@@ -691,7 +772,7 @@ module ble_acquire (
       e_mismatch <= '0;
     end else begin
       e_stream   <= d_stream;
-      e_shift    <= d_valid && d_shift;
+      e_shift    <= d_valid && shift;
       e_mismatch <= coded_next ^ expected;
     end
   end

@@ -68,8 +68,9 @@ module fe_to_trl
   );
 
   // WRITE SIDE RESET
-  // The write registers follow the FIFO's own write reset, so a reset of either
-  // clock drops the held entries together with the FIFO contents.
+  // The write registers are held cleared while the FIFO's write side is
+  // stopped, so a reset of either clock drops the held entries together with
+  // the FIFO contents and counts no drop.
   logic fe_side_rst_n;
 
   assign fe_side_rst_n = !wr_in_reset;
@@ -130,8 +131,7 @@ module fe_to_trl
     .rst_n_out (trl_rst_n)
   );
 
-  // The FIFO's read reset asserts asynchronously, so consumers get a
-  // synchronized copy to act on.
+  // Read side flag for u_slot and u_pkt, two cycles late
   sync_bit u_fe_in_reset (
     .clk   (clk_trl),
     .rst_n (trl_rst_n),

@@ -27,6 +27,7 @@ function_checks() {
   step function signoff run signoff/eureka_demod.toml -j "$FUNCTION_CORES" \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
   step controller_sim bash scripts/run_clock_controller_sim.sh
+  step fifo_reset env BUILD_DIR=build/ci/fifo_reset bash scripts/run_fifo_reset_sim.sh
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -50,7 +51,7 @@ cat build/ci/function_group.log build/ci/flow_group.log
 passed=0
 failed=0
 failures=()
-for name in function controller_sim place early floorplan_rules; do
+for name in function controller_sim fifo_reset place early floorplan_rules; do
   if [ -f "build/ci/$name.status" ] && [ "$(cut -d' ' -f1 "build/ci/$name.status")" = ok ]; then
     passed=$((passed + 1))
   else

@@ -35,7 +35,8 @@ check scan_shift env BUILD_DIR="$OUT/scan_shift" bash scripts/run_scan_shift_sim
 check four_state env BUILD_DIR="$OUT/four_state" bash scripts/run_four_state_sim.sh "$NETLIST"
 check controller_netlist env BUILD_DIR="$OUT/controller" bash scripts/run_clock_controller_sim.sh --netlist "$NETLIST"
 
-# LONG PACKETS ON THE RTL
+# SIMULATIONS ON THE RTL
+check fifo_reset env BUILD_DIR="$OUT/fifo_reset" bash scripts/run_fifo_reset_sim.sh
 check long_packet env BUILD_DIR="$OUT/long_packet" DESIGN_JSON="$DESIGN_JSON" bash scripts/run_long_packet.sh
 
 # CLOCK TREES AND UTILIZATION

@@ -35,7 +35,7 @@ reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe2trl.u_fifo.rd_bin[4]", "u_fe2trl.u_fifo.wr_bin[4]", "u_smp_fifo.rd_bin[3]", "u_trl2h.u_fifo.rd_bin[4]", "u_trl2h.u_fifo.wr_bin[4]"]
+from = ["u_fe2trl.u_fifo.rd_bin[4]", "u_fe2trl.u_fifo.wr_bin[4]", "u_trl2h.u_fifo.rd_bin[4]", "u_trl2h.u_fifo.wr_bin[4]"]
 reason = "top bit of a Gray FIFO pointer, which synthesis merges with the equal top bit of the binary count and names after it"
 
 [[crossing]]
@@ -62,7 +62,13 @@ reason = "the clear flag changes only with an accepted snapshot, which waits unt
 scheme = "reset"
 modes = ["func"]
 from = ["u_rst_smp.stage[1]", "u_rst_fe.stage[1]", "u_fe2trl.u_trl_rst.stage[1]"]
-reason = "a domain's synchronized reset clears the far side of its FIFO through that side's own reset synchronizer"
+to = ["u_regs.u_smp_alive_sync.stage[0]", "u_regs.u_fe_alive_sync.stage[0]", "u_regs.u_trl_alive_sync.stage[0]"]
+reason = "the synchronized reset of each radio domain reaches hclk only at the two-flop synchronizer of its in-reset bit in u_regs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_wr_rst.stage[1]", "*.u_rd_rst.stage[1]", "*.u_rd_up.stage[1]"]
+reason = "each FIFO side sees the other domain's synchronized reset, and the read side also sees the write side's view of its own, through synchronizers on its own clock, so it stops and starts on its own edges"
 
 [[crossing]]
 scheme = "static"
@@ -79,8 +85,30 @@ reason = "one fast domain pulses per pattern, and scan_out is strobed only in sh
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["smp_rst_n", "fe_rst_n", "trl_rst_n", "hresetn"]
-reason = "asynchronous reset pins, asserted at once and released through two-flop synchronizers"
+from = ["smp_rst_n"]
+to = ["u_rst_smp.stage*", "u_smp_fifo.u_wr_rst.stage*"]
+reason = "asynchronous pin, asserted at once and released through two flops, that reaches only the clk_smp reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fe_rst_n"]
+to = ["u_rst_fe.stage*", "u_smp_fifo.u_rd_rst.stage*", "u_fe2trl.u_fifo.u_wr_rst.stage*"]
+reason = "asynchronous pin, asserted at once and released through two flops, that reaches only the clk_fe reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["trl_rst_n"]
+to = ["u_fe2trl.u_trl_rst.stage*", "u_trl2h.u_trl_rst.stage*", "u_fe2trl.u_fifo.u_rd_rst.stage*", "u_trl2h.u_fifo.u_wr_rst.stage*"]
+reason = "asynchronous pin, asserted at once and released through two flops, that reaches only the clk_trl reset synchronizers, which synthesis merges under the names of those in u_fe2trl and u_trl2h"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_rst_h.stage*", "u_trl2h.u_h_rst.stage*", "u_trl2h.u_fifo.u_rd_rst.stage*"]
+reason = "asynchronous pin, asserted at once and released through two flops, that reaches only the hclk reset synchronizers"
 
 [[crossing]]
 scheme = "other"

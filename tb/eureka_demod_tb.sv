@@ -1347,6 +1347,34 @@ module eureka_demod_tb;
     play_case_exact();
   endtask
 
+  // ACQUISITION RUNS
+  // Forty clean packets whose symbol boundaries lie 0 to 0.95 of a sample after
+  // the sample instants, then on every stream a packet 150 us after a cut-off
+  // transmission that left a confirmed lock.
+  task automatic run_acquisition;
+    watchdog_ns = 3_500_000.0;
+    start_case("timing");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    play_case_exact();
+    // the counter watch of the first case must not read the second
+    disable fork;
+
+    watchdog_ns = $realtime + 1_500_000.0;
+    start_case("fragment");
+    ready_mode = READY_ALWAYS;
+    play_case_exact();
+  endtask
+
+  // Thirty packets at 17 dB, each 425 us or more after the one before on its stream.
+  task automatic run_noise;
+    watchdog_ns = 5_000_000.0;
+    start_case("noise");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    play_case_exact();
+  endtask
+
   // Thresholds above the clean levels find nothing. The first part of the case is
   // played with PREAMBLE_THRESHOLD 0x80, above the 111 to 116 of a clean preamble,
   // and ZB_THRESHOLD 0x7D, above the 248 of a clean symbol. Then the whole case
@@ -1758,7 +1786,7 @@ module eureka_demod_tb;
     logic [31:0] model[1024];
     logic [31:0] value;
     logic [31:0] status;
-    watchdog_ns = 1_000_000.0;
+    watchdog_ns = $realtime + 1_000_000.0;
     scan_clock_run = 1'b1;
     power_up();
 
@@ -2442,7 +2470,7 @@ module eureka_demod_tb;
     localparam int FIRST_PACKET_TO = 13_400; // bus lines past the end of that packet
     int packet_words;
     bit shifted;
-    watchdog_ns = 1_000_000.0;
+    watchdog_ns = $realtime + 1_000_000.0;
     power_up();
 
     note("one packet through the packet port");
@@ -2564,7 +2592,7 @@ module eureka_demod_tb;
     localparam int SAMPLES_AHEAD = 22;       // stream 0 samples between the stop and the request
     localparam int LINES_AFTER = 15;         // bus lines after the request line before clk_trl runs again
     int request = -1;
-    watchdog_ns = 1_000_000.0;
+    watchdog_ns = $realtime + 1_000_000.0;
     power_up();
     load_case("replay");
     foreach (expect_descriptor[i])
@@ -2703,6 +2731,15 @@ module eureka_demod_tb;
       "capture": run_capture();
       "fifo_full": run_fifo_full();
       "func_scan_en": run_func_scan_en();
+      "acquisition": run_acquisition();
+      "noise": run_noise();
+      // regs, fifo_full and capture share one run, in this order, so the counts of
+      // packet words that the last two check start at zero
+      "test_modes": begin
+        run_regs();
+        run_fifo_full();
+        run_capture();
+      end
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -8,9 +8,10 @@ import numpy as np
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(REPOSITORY / "model"))
 
-from eureka_model import BLE_PREAMBLE, SAMPLES_PER_SYMBOL, BlePacket, Config  # noqa: E402
-from make_cases import (LEAD_IN, US, Case, build, check_folder, duration_us, random_pdu,  # noqa: E402
-                        stream_offsets, write_case, zb_sequence)
+from eureka_model import (BLE_PREAMBLE, BLE_STREAMS, SAMPLES_PER_SYMBOL, STREAMS, TERM, BlePacket,  # noqa: E402
+                          Config, ble_burst, conv_encode, field_bits, pattern_map)
+from make_cases import (GAP, LEAD_IN, US, Case, ble_samples, build, check_folder, duration_us,  # noqa: E402
+                        random_pdu, stream_offsets, write_case, zb_sequence, zb_train)
 
 # Samples from the first preamble sample to the end of FEC block 1 (access address,
 # coding indicator and TERM1 at S=8).
@@ -94,6 +95,146 @@ def case_drift():
     return case
 
 
+# FRACTIONAL SYMBOL TIMING
+TIMING_DELAYS = [round(0.05 * step, 2) for step in range(20)]
+TIMING_GAP = 50 * US
+
+
+def case_timing():
+    rng = np.random.default_rng(909)
+    config = Config()
+    plans = {stream: [] for stream in range(BLE_STREAMS)}
+
+    # Streams 0 to 3 carry the twenty delays without an offset, streams 4 to 7
+    # the same delays at +40 kHz (even steps) or -40 kHz (odd steps).
+    for step, delay in enumerate(TIMING_DELAYS):
+        plans[(step + 3) % 4].append((delay, 0.0))
+        plans[4 + (step + 3) % 4].append((delay, 40e3 if step % 2 == 0 else -40e3))
+    plans[1].sort(key=lambda plan: plan[0] != 0.5)
+
+    ble = []
+    for stream, plan in plans.items():
+        at = LEAD_IN + 16 * stream
+        for delay, offset in plan:
+            if stream == 1 and delay == 0.5 and offset == 0.0:
+                pdu = bytes([0x44, 0x02, 0x04, 0x5A])
+            else:
+                pdu = random_pdu(rng, int(rng.integers(0, 5)))
+            ble.append(BlePacket(stream, at, False, pdu, amplitude=300.0, delay=delay, offset_hz=offset))
+            at += ble_samples(False, len(pdu) - 2) + TIMING_GAP
+    case = Case("timing", config, 0, ble, [], noise=0.0, offsets=[0.0] * STREAMS, seed=99)
+    case.notes += [
+        "Forty S=2 packets of 0 to 4 payload bytes at amplitude 300, without noise, five per BLE stream "
+        "and 50 us apart. Every symbol boundary lies a fraction of a sample after the sample instants, "
+        "0 to 0.95 in steps of 0.05. Streams 0 to 3 carry the twenty fractions without a carrier offset, "
+        "streams 4 to 7 the same fractions at +40 kHz (even steps) and -40 kHz (odd steps).",
+        "The first packet of stream 1 has the PDU 0x44 0x02 0x04 0x5A on channel 1, half a sample "
+        "late and without an offset. It must give 0xA514_0004, 0x5A04_0244 and 0x5A00_0001.",
+    ]
+    return case
+
+
+# 17 dB
+NOISE_DRAW = 53
+NOISE_SPACING = 425 * US
+
+
+def case_noise(draw):
+    """Thirty packets at 17 dB on the symbol grid, each stream's packets 425 us apart or more."""
+    rng = np.random.default_rng(1000 + draw)
+    config = Config()
+    drawn = []
+    for _ in range(30):
+        s8 = bool(rng.integers(0, 2))
+        pdu = random_pdu(rng, int(rng.integers(0, 5)))
+        drawn.append((s8, pdu, float(rng.uniform(-40e3, 40e3))))
+
+    # each packet goes to the stream that is free first
+    free = [LEAD_IN + int(rng.integers(0, 40 * US)) for _ in range(BLE_STREAMS)]
+    ble = []
+    for s8, pdu, offset in drawn:
+        stream = min(range(BLE_STREAMS), key=lambda s: (free[s], s))
+        ble.append(BlePacket(stream, free[stream], s8, pdu, amplitude=400.0, offset_hz=offset))
+        free[stream] += ble_samples(s8, len(pdu) - 2) + NOISE_SPACING
+    case = Case("noise", config, 0, ble, [], noise=40.0, offsets=[0.0] * STREAMS, seed=2000 + draw)
+    case.notes += [
+        f"Thirty S=2 and S=8 packets of 0 to 4 payload bytes at amplitude 400 with noise sigma 40 per "
+        f"component (17 dB), samples on the symbol grid, each with its own carrier offset within "
+        f"+-40 kHz (draw {draw}). Each packet goes to the BLE stream that is free first, and starts "
+        f"at least 425 us after the end of the one before it on that stream.",
+        "With the acquisition rules of commit 7541ca2 the last packet of stream 5 (bus line 162953, S=2, "
+        "empty PDU, -35.4 kHz) is lost. Its detections alternate between sample phases 3 and 0. The phase 0 "
+        "lock, confirmed twice at sample 193 of the packet, is replaced at sample 256 by a phase 3 detection "
+        "of higher quality (116 against 114). Each later lock is dropped at its next coded-bit boundary or "
+        "replaced before its second confirmation, to the end of the preamble, so the address never matches "
+        "and CNT_AA_MATCH and CNT_BLE_OK read 29. The other 29 packets come out whole. Draw 53 was picked "
+        "from draws 1 to 129 played on that design.",
+    ]
+    return case
+
+
+# PACKET AFTER A FRAGMENT
+FRAGMENT_BITS = [8, 12, 16, 23, 31, 40, 47, 8]
+FRAGMENT_GAP = 150 * US
+
+
+def case_fragment():
+    rng = np.random.default_rng(1111)
+    config = Config()
+    aa_coded, _ = conv_encode(field_bits(config.access_address, 32) + [1, 0] + TERM)
+    ble = []
+    fragments = []
+    longest = SAMPLES_PER_SYMBOL * (len(BLE_PREAMBLE) + 4 * max(FRAGMENT_BITS)) + FRAGMENT_GAP
+    for stream, count in enumerate(FRAGMENT_BITS):
+        start = LEAD_IN + longest + 40 * stream
+        while True:
+            coded = [int(bit) for bit in rng.integers(0, 2, count)]
+            if coded != aa_coded[:count]:
+                break
+        symbols = BLE_PREAMBLE + pattern_map(coded, True)
+        origin = start - FRAGMENT_GAP - SAMPLES_PER_SYMBOL * len(symbols)
+        fragment = ble_burst(stream, origin, symbols, [(0, 300.0)])
+        fragment.offset_hz = -20e3
+        fragments.append(fragment)
+        ble.append(BlePacket(stream, start, False, random_pdu(rng, 4), amplitude=300.0, offset_hz=20e3))
+    case = Case("fragment", config, 0, ble, [], noise=0.0, offsets=[0.0] * STREAMS, seed=1212,
+                bursts=fragments)
+    case.notes += [
+        "Each BLE stream receives a cut-off transmission and then a packet, without noise and on "
+        "the symbol grid. The transmission is an 80-symbol preamble and S=8 coded bits that are "
+        "not the access address, at -20 kHz and amplitude 300, and then stops. 150 us after its "
+        "last symbol a clean S=2 packet with the configured address and 4 payload bytes starts, "
+        "at +20 kHz and amplitude 300.",
+        f"The transmissions carry {', '.join(str(count) for count in FRAGMENT_BITS)} coded bits on "
+        "streams 0 to 7. On stream 0 the transmission starts 1048 samples before the packet.",
+    ]
+    return case
+
+
+# FIFO RESET TRAFFIC
+def case_traffic():
+    rng = np.random.default_rng(1313)
+    config = Config()
+    ble = []
+    for stream in range(BLE_STREAMS):
+        at = LEAD_IN + 66 * US * stream
+        for _ in range(5):
+            ble.append(BlePacket(stream, at, False, random_pdu(rng, 4)))
+            at += ble_samples(False, 4) + GAP
+    end = max(packet.start + ble_samples(False, 4) for packet in ble)
+    zb = []
+    for tag in (8, 9, 10):
+        zb += zb_train(tag, LEAD_IN + 30 * US * (tag - 8), end, rng)
+    case = Case("traffic", config, 0, ble, zb, offsets=stream_offsets(rng), seed=1414)
+    case.notes += [
+        "Every BLE stream receives five S=2 packets of 4 payload bytes back to back, the streams "
+        "66 us apart, and the three 802.15.4 streams trains of packets with PHR lengths 8 to 29, so "
+        "packet words reach the port every few microseconds. The FIFO reset test plays it under its "
+        "resets and does not compare the words.",
+    ]
+    return case
+
+
 def add_writes(folder, writes):
     """Append register writes to config.hex, ahead of its end mark."""
     path = folder / "config.hex"
@@ -127,11 +268,13 @@ def write(case, folder, writes=()):
 
 def main():
     parser = argparse.ArgumentParser(description="Write and check the replay, thresholds and drift cases.")
-    parser.add_argument("cases", nargs="*", default=["replay", "thresholds", "drift"])
+    parser.add_argument("cases", nargs="*",
+                        default=["replay", "thresholds", "drift", "timing", "noise", "fragment", "traffic"])
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--delays", type=int, nargs=3, help="block-1 end of streams 1 to 3 after TERM2, in samples")
     parser.add_argument("--thresholds", type=lambda text: int(text, 0), nargs=2,
                         default=[PREAMBLE_LEVEL, ZB_LEVEL], help="PREAMBLE_THRESHOLD and ZB_THRESHOLD")
+    parser.add_argument("--draw", type=int, default=NOISE_DRAW, help="draw of the 17 dB case")
     arguments = parser.parse_args()
 
     failed = False
@@ -145,6 +288,14 @@ def main():
         failed |= write(case, arguments.out / "thresholds", writes)
     if "drift" in arguments.cases:
         failed |= write(case_drift(), arguments.out / "drift")
+    if "timing" in arguments.cases:
+        failed |= write(case_timing(), arguments.out / "timing")
+    if "noise" in arguments.cases:
+        failed |= write(case_noise(arguments.draw), arguments.out / "noise")
+    if "fragment" in arguments.cases:
+        failed |= write(case_fragment(), arguments.out / "fragment")
+    if "traffic" in arguments.cases:
+        failed |= write(case_traffic(), arguments.out / "traffic")
     return 1 if failed else 0
 
 
