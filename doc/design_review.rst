@@ -653,15 +653,23 @@ Release 1.1
 -----------
 
 Release 1.1 adds the counter-clearing snapshot asked for by a change request
-from firmware, as a functional ECO on release 1.0's routed database. The RTL
-freeze is lifted for that change alone (``eco/rtl.patch``). The change adds
-one ``hclk`` flop and a restart term to each of the twelve counters and
-leaves the architecture as it is. We worked the cases of the change request
-through the plan before the RTL: a clearing write while a snapshot is in
-flight, a domain reset and ``hresetn`` during a clearing snapshot, a counter
-at 0xFFFF, an event at the copy edge and back-to-back clearing snapshots. The
-outcomes are in the interface document, and E1 and E2 record what they
-turned up. E3 to E6 are findings on release 1.0 that this release carries, and E7 and E8 findings of its own ECO runs.
+from firmware, and mends three faults of release 1.0 that were found through
+the ports and by reading the reset crossings (E9 to E11). The RTL freeze is
+lifted for these changes alone. The change request adds one ``hclk`` flop and
+a restart term to each of the twelve counters and leaves the architecture as
+it is. We worked its cases through the plan before the RTL: a clearing write
+while a snapshot is in flight, a domain reset and ``hresetn`` during a
+clearing snapshot, a counter at 0xFFFF, an event at the copy edge and
+back-to-back clearing snapshots. The outcomes are in the interface document,
+and E1 and E2 record what they turned up. E3 to E6 are findings on release
+1.0 that this release carries, and E7 and E8 findings of the ECO runs that
+first put the change request into release 1.0's routed database (runs 18 to
+21). The FIFO mend of E11 adds synchronizer flops on both sides of all three
+FIFOs, in every clock domain, each needing a leaf of its tree and a place in
+a scan chain, so release 1.1 is laid out anew from its RTL with release
+1.0's flow. The ECO scripts and patches stay in ``flow/`` and ``eco/`` and
+run at commit 453e352. E12 collects six places where the documents left an
+outcome to be guessed.
 
 .. list-table::
    :header-rows: 1
@@ -679,13 +687,12 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries, and E
        snapshots or meeting the 16-bit saturation over a long uptime.
      - medium
      - ``SNAPSHOT`` bit 1 makes an accepted snapshot restart the counters of
-       each domain that takes it at its copy edge. ``ID`` reads 0x4544_0101.
-       Pins, outline, placed cells and clock tree of 1.0 stay
-     - bench run ``clear``, four planted faults, ``[frozen]`` of sign-off
-     - ``clear`` passes on the patched RTL and fails on 1.0's, and each
-       planted fault fails it. Run 18's ECO passed ``[frozen]`` placement
-       and clock tree and failed equivalence and setup (``runs/run18.rst``).
-       Open until a release build passes
+       each domain that takes it at its copy edge. ``ID`` reads 0x4544_0101
+     - bench run ``clear``, four planted faults
+     - ``clear`` passes on the new RTL and fails on 1.0's, and each planted
+       fault fails it. The ECO runs 18 to 21 are recorded in
+       ``runs/run18.rst`` and ``runs/run20.rst``. Open until a release build
+       passes
    * - E2
      - ``hresetn`` clears the clear flag asynchronously to the domains. A
        domain whose copy edge meets the reset can restart some counter bits
@@ -718,7 +725,7 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries, and E
      - A netlist run of ``capture`` whose held checks miss flushes the chains
        and then still judges the shifted port, so it would fail.
      - low
-     - the run ends unjudged after a passing flush (``eco/tb.patch``)
+     - the run ends unjudged after a passing flush
      - bench run ``capture`` on a final netlist with the flush forced
      - on release 1.0's final netlist, from all ones and from a random
        start, the run passes after the flush. Without the change it
@@ -754,3 +761,67 @@ turned up. E3 to E6 are findings on release 1.0 that this release carries, and E
        paths at placement
      - run 20: slack met in every mode at every corner, routed in four
        passes; fanout fixed in run 21 (``runs/run20.rst``)
+   * - E9
+     - A clean S=2 packet on stream 1 at amplitude 300, with its symbol
+       boundaries half a sample after the sample instants, is lost. The lock
+       starts at phase 0 and is confirmed twice, then from preamble symbol 64
+       the timing phase moves between 0 and 1, and each detection on the
+       other phase replaces the lock while ``Q`` still rises, until the
+       preamble ends. At 17 dB a lock kept one sample off matched the address
+       and decoded a false length.
+     - high
+     - a detection on the sample before or after a coded-bit boundary
+       confirms the lock as one on the boundary does, and two such
+       confirmations in a row on one side move the lock to that phase
+     - bench runs ``acquisition`` (40 packets at symbol timings 0 to 0.95 of
+       a sample, with and without +-40 kHz) and ``noise`` (30 packets at
+       17 dB), ``scripts/acquisition_sweep.sh``
+     - on the RTL before the mend the timing case loses one packet and
+       decodes another wrongly, and the noise case loses one packet (draw 53,
+       one of six draws in 129 that lost or spoiled a BLE packet). Both pass
+       after it
+   * - E10
+     - A packet 150 us after a cut-off transmission on its stream is lost.
+       The fragment leaves a lock confirmed twice at quality 118, the new
+       packet's detections fall two symbols off its boundaries with ``Q`` no
+       higher, and a stray detection on an old boundary confirms it again
+       for another 80 coded bits. A packet's own coding indicator and TERM1
+       leave the same kind of lock.
+     - high
+     - a new detection must exceed the lock quality less the number of
+       coded bits since the lock's last confirmation, so a lock that its own
+       packet no longer confirms gives way within a few coded bits
+     - bench run ``acquisition`` (a packet 150 us after a fragment of 8 to
+       47 coded bits on each BLE stream)
+     - all eight packets lost before the mend, all delivered after it
+   * - E11
+     - A reset of one domain alone, asserted between two edges of the other
+       side's clock, clears that side of a FIFO at once: ``rd_valid``,
+       ``rd_data`` and ``wr_ready`` change between its edges, so the port
+       register of ``u_trl2h``, the head register of ``u_fe2trl`` or the
+       input registers of ``u_disc`` can load a mix of two entries or go
+       metastable. The crossing check passed only through waivers of the
+       four reset pins.
+     - high
+     - each side of a FIFO runs only while its own domain is out of reset
+       and it sees the other domain out of reset through a two-flop
+       synchronizer on its own clock, then takes over the pointer of the
+       side in reset. The reset crossing entries now name only the
+       synchronizers of each pin's own domain
+     - ``scripts/run_fifo_reset_sim.sh`` (each reset alone at four points
+       between the other clock's edges, every handshake and loaded register
+       watched), ``crossings`` of sign-off with the narrowed entries
+     - before the mend the FIFO test reports 53 changes between edges and
+       the narrowed entries leave 12 crossings unlisted on the synthesized
+       netlist. After it both pass there; run 23 judges the final netlist
+   * - E12
+     - Six places in the interface and specification left an outcome to be
+       guessed: the ``STATUS`` read after a write, the clean 802.15.4 score
+       between chip boundaries, the signed ``Q`` compare, the order of owed
+       aborted status words when the reset ends first, ``scan_en`` when
+       entering test mode and the capture pulses of the slow domains, and
+       the packet latency.
+     - low
+     - each is stated where a reader would look
+     - the documents
+     - done

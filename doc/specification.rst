@@ -329,9 +329,10 @@ Preamble detection, on each sample at the timing phase:
 
 A detection is a symbol whose last four decisions are 0011 or 1100 and whose
 ``Q``, compared as a signed value, is at least ``PREAMBLE_THRESHOLD`` taken as
-0 to 255. A negative ``Q`` therefore never detects. On a clean preamble ``Q`` settles between
-111 and 116 after about 30 symbols and first reaches 0x40 after about 12, so
-the reset value is about 55% of the clean level.
+0 to 255. A negative ``Q`` therefore never detects. On a clean preamble ``Q``
+settles between 111 and 118 after about 30 symbols, depending on the symbol
+timing and the offset, and first reaches 0x40 after about 12, so the reset
+value is about 55% of the clean level.
 
 Lock and access-address search. A lock has a sample phase, a coded-bit
 boundary every four symbols at that phase, a count of confirmations (0 to 2)
@@ -345,7 +346,7 @@ follows it instead of starting again:
 - A detection while unlocked starts a lock at its sample phase, counting
   symbols in fours from the next one, with the coded register cleared and the
   lock quality set to ``Q``.
-- A confirmation counts up to two confirmations and raises the lock quality
+- A confirmation adds to the count, up to two, and raises the lock quality
   to ``Q`` if higher.
 - Two confirmations in a row on the same side of the boundary move the lock
   to that phase. A move to the earlier phase completes the coded bit on the
@@ -377,35 +378,74 @@ the output in that cycle, and at least 24 cycles before the stream's next
 sample. On a signal sampled on the symbol boundaries, the last address sample
 is disc sample ``4 * (80 + 256)`` counted from the start of the preamble.
 
-Measured on one stream at amplitude 400 with offsets up to +-40 kHz, 30
-packets per point (signal power over complex noise power per sample):
+We measure acquisition with ``scripts/acquisition_sweep.sh``, which replays
+bus words through ``u_disc`` and ``u_acq`` alone and logs each request with the
+stream's sample count. Each noise level gets 30 packets at amplitude 400 (S=2
+and S=8, 0 to 4 payload bytes) on the eight BLE streams, each packet 150 to
+450 us after the end of the one before it on its stream. The carrier offset
+is drawn per stream within +-40 kHz, with streams 1 and 6 at +40 and -40 kHz.
+SNR is the signal power over the complex noise power per sample. On the grid
+the symbol boundaries fall on the sample instants. At any timing each packet
+has its boundaries 0 to 0.95 of a sample after the sample instants, in steps
+of 0.05. A request counts as at the right sample when it is less than one
+sample from the instant at which the last address symbol ends, which on the
+grid is exactly that sample, and as within one sample when it is less than two
+samples from it. The figures below come from the script's default run (seed
+0) on the commit that holds this section:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 21 21 21 21
 
    * - SNR
-     - request at the right sample
-     - within one sample
+     - grid, right sample
+     - grid, within one sample
+     - any timing, right sample
+     - any timing, within one sample
    * - 32 dB
+     - 100%
+     - 100%
      - 100%
      - 100%
    * - 17 dB
      - 100%
      - 100%
+     - 100%
+     - 100%
    * - 13.5 dB
-     - 90%
+     - 87%
+     - 93%
      - 97%
+     - 100%
    * - 11 dB
-     - 40%
-     - 57%
+     - 70%
+     - 83%
+     - 73%
+     - 90%
+
+The same run sends 60 clean packets at every timing from 0 to 0.95 of a
+sample, at 0 and at +-40 kHz, and 32 clean packets at amplitude 300 and
+offsets within +-40 kHz, each 20 to 420 us after a cut-off transmission on
+its stream (a preamble and 4 to 60 coded bits). Every one of them is
+requested at the right sample, at most 0.55 of a sample from the end of the
+address. The script fails when a clean packet or one at 17 dB or above is not
+requested at the right sample. With
+``--packets 240`` and seeds 2000 and 3000 the grid shares at 13.5 dB are 85%
+and 86% at the right sample and 98% and 97% within one sample, and at 11 dB
+62% and 54%, and 84% and 80%. At 32 dB and at 17 dB all 960 packets of each
+level are requested at the right sample.
 
 Acquisition sets the sensitivity of the block. Below about 13 dB single symbol
-errors break the 0011/1100 test, and locks are replaced or never confirmed. In
-the model, a margin of 16 on ``Q`` before a lock is replaced raises the share
-within one sample at 11 dB from 75% to 98% over 40 packets but lowers the
-exact share at 13.5 dB from 95% to 78%, because the lock then stays on a
-neighbouring phase. The design keeps the rule without a margin.
+errors break the 0011/1100 test, so locks are dropped before their second
+confirmation, and noise moves the timing phase. A lock moves only on two
+confirmations in a row on one side, so a single noisy detection beside the
+boundary does not pull a lock off the right phase near the end of the access
+address. The loss of one quality step per unconfirmed coded bit is small
+against the quality of a preamble (about 110 to 118). A confirmed lock keeps
+most of its quality through its own access address, where detections made by
+noise seldom reach it, while a lock that has gone 40 coded bits (160 us)
+without a confirmation gives way to a clean preamble within its first two
+detections.
 
 802.15.4 correlator (``u_corr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -152,7 +152,7 @@ def traffic_snr(snr_db, on_grid, packets, seed):
 def traffic_fragment(seed):
     """Clean packets 20 to 420 us after a fragment (a preamble and 4 to 60 coded bits), four per stream."""
     rng = np.random.default_rng(seed)
-    traffic = Traffic("after a fragment", 0.0, stream_offsets(rng, 20e3), seed + 1)
+    traffic = Traffic("after a fragment", 0.0, stream_offsets(rng, 40e3), seed + 1)
     for _ in range(4):
         for stream in range(BLE_STREAMS):
             coded_bits = int(traffic.rng.integers(4, 61))

@@ -1,4 +1,3 @@
-// Replays bus words through the discriminator and BLE acquisition and prints every slot request.
 `timescale 1ns/1ps
 
 module acquisition_sweep_tb;
@@ -88,9 +87,9 @@ module acquisition_sweep_tb;
     int     words = 0;
     logic [24:0] word;
 
-    if ($value$plusargs("access_addr=%h", access_addr)) ;
-    if ($value$plusargs("aa_threshold=%d", aa_threshold)) ;
-    if ($value$plusargs("preamble_threshold=%h", preamble_threshold)) ;
+    void'($value$plusargs("access_addr=%h", access_addr));
+    void'($value$plusargs("aa_threshold=%d", aa_threshold));
+    void'($value$plusargs("preamble_threshold=%h", preamble_threshold));
     if (!$value$plusargs("bus=%s", bus_file)) begin
       $display("ERROR no +bus=FILE given");
       $finish;
