@@ -211,6 +211,18 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 0 router violations; three antenna rounds (2, 1, 1 diodes), one net
        over the ratio after them
      - 650 logic cells added, 291 removed, none moved or resized
+   * - run 22
+     - 7541ca2: release 1.0 with the clearing snapshot, before the mends of
+       E9 to E11; a new layout with the flow of f64a18e at 3 and 4 threads,
+       as a reference for the mended RTL
+     - detailed routing, stopped in its antenna round once run 23 started
+       (``runs/run23.rst``)
+     - +0.034 at global route (flow SDC, repair margin 0.02 ns)
+     - not read
+     - met with the 0.06 ns repair margin
+     - none
+     - 0 router violations after the first routing (51 min at 4 threads)
+     - not read
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads

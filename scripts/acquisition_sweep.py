@@ -10,8 +10,8 @@ import numpy as np
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY / "model"))
 
-from eureka_model import (BLE_PREAMBLE, BLE_STREAMS, GFSK_FINE, GFSK_FINE_INCREMENTS, GFSK_FINE_LEAD,  # noqa: E402
-                          SAMPLE_RATE, SAMPLES_PER_SYMBOL, STREAMS, BlePacket, Config, bus_words, envelope,
+from eureka_model import (BLE_PREAMBLE, BLE_STREAMS, SAMPLE_RATE,  # noqa: E402
+                          gfsk_phase_drifted, SAMPLES_PER_SYMBOL, STREAMS, BlePacket, Config, bus_words, envelope,
                           pattern_map, conv_encode, quantize)
 
 US = 4
@@ -26,15 +26,7 @@ FRACTIONS = [step / 20 for step in range(20)]
 # BURSTS WITH FRACTIONAL TIMING
 def fractional_phase(symbols, fraction):
     """Phase at each sample when every symbol boundary lies `fraction` of a sample after a sample instant."""
-    levels = np.array([0.0 if s is None else 2.0 * s - 1.0 for s in symbols])
-    impulses = np.zeros(len(levels) * GFSK_FINE)
-    impulses[::GFSK_FINE] = levels
-    steps = np.convolve(impulses, GFSK_FINE_INCREMENTS)
-    fine = np.cumsum(steps[GFSK_FINE_LEAD:GFSK_FINE_LEAD + len(impulses)])
-    per_sample = GFSK_FINE // SAMPLES_PER_SYMBOL
-    count = len(levels) * SAMPLES_PER_SYMBOL
-    instants = (np.arange(count) - fraction) * per_sample
-    return np.interp(instants, np.arange(len(fine)), fine)
+    return gfsk_phase_drifted(symbols, 0.0, 0, fraction)[:len(symbols) * SAMPLES_PER_SYMBOL]
 
 
 def burst(origin, symbols, amplitude, fraction):

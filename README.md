@@ -10,23 +10,30 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-Release 1.1 adds a counter-clearing snapshot for firmware, put in as a
-functional ECO on release 1.0's routed database, so that pins, outline,
-placed cells and clock tree stay as chip integration has them.
+Release 1.1 adds a counter-clearing snapshot for firmware and mends three
+faults of release 1.0: clean BLE packets lost when the preamble's timing lies
+between two sample phases, packets lost behind a cut-off transmission on
+their stream, and a reset of one domain that could clear the live side of a
+clock-crossing FIFO between that side's clock edges. The FIFO mend adds
+synchronizer flops in every clock domain, so release 1.1 is laid out anew
+from its RTL with release 1.0's flow.
 
-![Final layout of the release 1.1 ECO (run 20) coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east, and the ECO's new cells in red among the registers](runs/eco.png)
+![Final layout of run 23 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east](runs/final.png)
 
 ## Releases
 
 | release | commit | what | state |
 |---|---|---|---|
 | 1.0 | f64a18e (tag `v1.0`) | the block as first handed to chip integration | signed off (run 17 and its release run) |
-| 1.1 | not yet released | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) as an ECO | in progress, see Status |
+| 1.1 | not yet released | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) and the mends of review rows E9 to E11, laid out anew | see Status |
 
 Release 1.0 rebuilds from its commit: `git checkout f64a18e && make signoff
-NUM_CORES=10`. At the head of `main`, `make signoff NUM_CORES=10` builds
-release 1.0's layout from files that `make base` checks against f64a18e's
-(`eco/base_inputs.sha256`), runs the ECO stage and judges release 1.1.
+NUM_CORES=10`. At the head of `main`, `make signoff NUM_CORES=10` builds and
+judges release 1.1's layout. The clearing snapshot was first put into
+release 1.0's routed database by an ECO stage (runs 18 to 21). Its scripts
+(`flow/eco_*.py`, `flow/eco_patch.tcl`) and patches (`eco/`) stay in the
+tree, outside the build and CI, and run at commit 453e352 (`git checkout
+453e352 && make signoff NUM_CORES=10`).
 
 ## Targets and results
 
@@ -80,62 +87,36 @@ scratch folder, and every result rebuilds from the committed files.
 ## CI and sign-off
 
 CI runs `bash scripts/ci.sh` on every landing. It runs two groups side by
-side. One makes release 1.1's sources (`make eco-src`, which applies the
-patches of `eco/` to a copy of `rtl/` and `tb/` in `build/eco/src`) and runs
-`signoff run signoff/eureka_demod.toml --only
-lock,design,bench,mutants,coverage` with the clock-controller simulation.
-The other is release 1.0's flow through global placement with its
-constraint checks (`make place`), `signoff run --early` on the placed
-database and the floorplan rules (`scripts/check_floorplan.sh`).
+side. One runs `signoff run signoff/eureka_demod.toml --only
+lock,design,bench,mutants,coverage`, the clock-controller simulation and the
+FIFO reset test (`scripts/run_fifo_reset_sim.sh`). The other is the flow
+through global placement with its constraint checks (`make place`),
+`signoff run --early` on the placed database and the floorplan rules
+(`scripts/check_floorplan.sh`).
 
-`make signoff` builds release 1.0's layout (`make base`, skipped when the
-build folder already holds one from the same inputs), runs the ECO stage
-(`make eco`) and writes the hand-off views from the ECO database (`make
+`make signoff` builds the layout and writes the hand-off views (`make
 views`). It then runs `signoff run signoff/eureka_demod.toml` (every check,
-every mode, at the slow, typical and fast corners, with the `[frozen]`
-comparison against release 1.0's final database) and, beside it, the
+every mode, at the slow, typical and fast corners) and, beside it, the
 project's own checks (`scripts/own_checks.sh`: scan shift, four-state and
-controller simulations on the final netlist, the long packets on the RTL,
-and insertion, skew and utilization on the routed database, each stopped
-after an hour). Last it reports the worst path of each group in each mode
-(`scripts/worst_paths.sh`) and the wall time of every stage
-(`build/stage_times.txt`). Release 1.0's whole `make signoff` took 3 h 31
-min at 10 threads here. The own checks run beside the sign-off run instead
-of after it, and the long-packet bench is compiled at `-O0`: at `-O1`, gcc
+controller simulations on the final netlist, the FIFO reset test and the
+long packets on the RTL, and insertion, skew and utilization on the routed
+database, each stopped after an hour). Last it reports the worst path of
+each group in each mode (`scripts/worst_paths.sh`) and the wall time of
+every stage (`build/stage_times.txt`). The own checks run beside the
+sign-off run, and the long-packet bench is compiled at `-O0`: at `-O1`, gcc
 spent 50 min under load on one 191,000-line coroutine that Verilator makes
-of the bench's initial block (run 20), and the check now takes about 5 min.
-The base and ECO stages are each skipped when the checksums of their inputs
-equal those of the build folder's last run. The design is flat, so no
-timing script across partitions is needed.
+of the bench's initial block (run 20). The design is flat, so no timing
+script across partitions is needed.
 
-The ECO stage (`make eco`):
-
-- synthesizes the patched RTL with the flow's own script (`make eco-synth`),
-- compares the old and new synthesized netlists register by register and
-  writes the edits (`flow/eco_cones.py`): the changed registers' new cones,
-  built from routed nets of the same function wherever they exist. A routed
-  net is taken when its structure is the same, or when its random values
-  are the same and a simulation of both cones on every state of their
-  inputs together (20 at most) shows them equal; other cells are copied,
-- applies them to release 1.0's routed database (`flow/eco_patch.tcl`):
-  new cells placed where their wires are shortest (the routed registers
-  that they feed weigh four times, the nearest routed copy of each input
-  once) with every start cell locked, fill and decap taken out nearest each
-  new cell until half as much area again is free, new loads on a routed net
-  of more than eight loads put behind buffers, new flops on the nearest
-  leaf of their tree with room and in the chain of a register on it, dead
-  cells swept, the patch's paths reported at placement
-  (`eco_placed_timing.rpt`), touched nets rerouted, antennas repaired on
-  the routed wires and fill put back,
-- writes the final database, netlist, SPEF and GDS of the `eco` flow variant,
-  and checks that the `[frozen]` exceptions in `eco/frozen.toml` are those
-  of this ECO (`make eco-frozen` writes them).
+`scripts/acquisition_sweep.sh` measures BLE acquisition against noise and
+symbol timing on `u_disc` and `u_acq` alone and gives the specification's
+acquisition table. It fails when a clean packet, or one at 17 dB or more, is
+not requested at the right sample.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `base`, `base-inputs`, `eco-src`, `eco-synth`, `eco-frozen`,
-`clock-trial`, `clock-report`, `cell-counts`, `layout-picture`,
-`eco-picture`, `controller-sim`, `long-packet`, `four-state` and
-`scan-shift`. `python3 model/make_cases.py` and `python3
+`final`, `clock-trial`, `clock-report`, `cell-counts`, `layout-picture`,
+`final-picture`, `compare-views`, `controller-sim`, `long-packet`,
+`four-state` and `scan-shift`. `python3 model/make_cases.py` and `python3
 tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
@@ -241,12 +222,12 @@ as the kit's black boxes, and power at the typical corner only.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level (with the test-mode runs), clock-controller, four-state and scan-shift testbenches |
+| `tb/` | top-level (with the test-mode runs), clock-controller, FIFO reset, four-state and scan-shift testbenches, and the acquisition sweep harness |
 | `model/` | reference model, stimulus generator, independent receiver |
 | `tests/cases/` | generated stimulus (see its README); `tests/faults/` planted faults |
 | `constraints/` | SDC per mode, and the flow's SDC |
-| `flow/` | ORFS configuration, the floorplan, grid, scan, placement, clock and decap hooks, and the ECO scripts |
-| `eco/` | release 1.1's patches to the RTL and benches, its design list, the checksums of release 1.0's inputs and the `[frozen]` exceptions |
+| `flow/` | ORFS configuration, the floorplan, grid, scan, placement, clock and decap hooks; the ECO scripts of runs 18 to 21, which run at commit 453e352 |
+| `eco/` | the ECO's patches to release 1.0's RTL and benches, its design list, the checksums of release 1.0's inputs and the `[frozen]` exceptions, used at commit 453e352 |
 | `scripts/` | CI, checks, reports and table generators |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
