@@ -735,7 +735,9 @@ outcome to be guessed.
      - low
      - none found that keeps every case and check (C23)
      - ``bench`` check
-     - 48 s for release 1.1's twelve runs. Open
+     - 130 s for the twelve runs in the sign-off run of b1f7d7d, and 106 s
+       and 135 s in two bench-only runs, about 40% of it in ``acquisition``
+       and ``noise`` (specification, Verification). Open
    * - E7
      - Run 18's ECO reused routed nets whose random values equalled the new
        cone's, and one net of the register read multiplexer differed in a
@@ -811,7 +813,7 @@ outcome to be guessed.
      - ``scripts/run_fifo_reset_sim.sh`` (each reset alone at four points
        between the other clock's edges, every handshake and loaded register
        watched), ``crossings`` of sign-off with the narrowed entries
-     - before the mend the FIFO test reports 53 changes between edges and
+     - before the mend the FIFO test reports 52 changes between edges and
        the narrowed entries leave 12 crossings unlisted on the synthesized
        netlist. After it both pass there; run 23 judges the final netlist
    * - E12

@@ -2013,10 +2013,10 @@ Stimulus conventions:
 - Bursts start on any whole sample, so all four sample phases of a BLE symbol
   occur. Each burst ramps up and down over 8 samples, and a BLE burst adds two
   unmodulated symbols before the preamble and after TERM2.
-- Samples fall on the symbol grid with no fractional timing offset. A BLE
-  packet may set a symbol clock error (``ppm`` of ``BlePacket``, 0 by
-  default), and its symbols are then stretched against the samples from
-  symbol 0 on.
+- Samples fall on the symbol grid with no fractional timing offset, except
+  in the timing case. A BLE packet may set a symbol clock error (``ppm`` of
+  ``BlePacket``, 0 by default), and its symbols are then stretched against
+  the samples from symbol 0 on.
 
 .. list-table::
    :header-rows: 1
@@ -2069,8 +2069,9 @@ Stimulus conventions:
        each word with three idle cycles. A stream's samples then come 8
        ``clk_smp`` cycles apart, the closest that the bus rule allows
 
-``tests/cases/make_bench_cases.py`` writes the replay, thresholds and drift
-cases from the same model and checks them with the same receiver.
+``tests/cases/make_bench_cases.py`` writes the replay, thresholds, drift,
+timing, fragment, noise and traffic cases from the same model and checks them
+with the same receiver.
 
 The stress case is built so that every word is known. Each stream sends one
 S=8 coded bit stream. The weak packet (amplitude 160) opens it, and its
@@ -2103,14 +2104,14 @@ author. It drives the block through its ports only, plays the cases, acts as
 the link layer and as an AHB-Lite master, and checks what it sees against the
 interface document. Each run is chosen by ``+test=NAME``, seeds its random
 choices from its name and ends with ``BENCH PASS`` or ``BENCH FAIL``. No check
-depends on the random values. At most 12 runs take at most 40 s together on
-one core, and a watchdog fails a run that passes its time limit.
+depends on the random values. The sign-off list holds at most 12 runs, which
+should take 40 s together on one core, and a watchdog fails a run that passes
+its time limit.
 
 Common set-up:
 
 - Clocks at their periods with random start phases, ``clk_fe`` at exactly
-  four times ``clk_smp``. Test mode stays off outside ``capture`` and
-  ``fifo_full``.
+  four times ``clk_smp``. Test mode stays off outside ``test_modes``.
 - All resets asserted from time 0 and released in random order, each after a
   falling edge of its own clock. Every reset lasts exactly the minimum of
   100 ns.
@@ -2216,36 +2217,39 @@ every packet open at the port must be closed within 3 us of the release.
        all four resets together four times at quarter-``hclk`` steps (the
        last with the bus stopped), configuration written back to back with
        loads in flight, then the whole rates case exact with its counters
-   * - ``regs``
-     - no traffic. Reset values of all 1,024 word addresses, each RW register
-       with all ones, all zeros and a random value read in the next transfer,
-       read-only and unmapped writes, sizes and ``haddr[1:0]`` ignored, IDLE
-       and BUSY, transfers held by ``hready`` low, ``STATUS[0]`` around a
-       load, three back-to-back writes, ``SNAPSHOT`` rules, each domain reset
-       alone in ``STATUS[4:2]`` with a snapshot skipping it, ``hresetn`` with
-       accesses in its first three edges and ``STATUS[1]`` low for 16 cycles
-       after it. Then a ``clk_fe`` reset during which 48 words of tag 11, 5 of
-       tag 13 and 24 of tags 3 and 9 arrive. ``CNT_OVERFLOW`` must rise by
-       exactly 24 and ``CNT_TAG_DROP`` by 5, so spare words count nowhere
-   * - ``capture``
-     - one empty 802.15.4 packet of the lengths case with stream 8 alone
-       enabled (``CTRL`` = 0x100), which must come out exact as a header and
-       a status word and leaves the pointers of the FIFO into ``hclk`` away
-       from zero. Then, in test mode with ``scan_en`` low, each reset pin of
-       a radio domain alone in ``STATUS[4:2]`` and the reload after it, and
-       pulse counts 0 to 3 loaded into both controllers, with ``STATUS[0]``
-       read after each pattern. Back in ``func`` no word may follow the
-       test-mode resets. Last come loads with ``scan_en`` and the pulse counts
-       toggling in ``func`` and loads on ``scan_clk`` in shift
-   * - ``fifo_full``
-     - the replay case with BLE stream 0 alone. ``clk_trl`` is held in
-       capture from 22 stream-0 samples before the slot request while
+   * - ``test_modes``
+     - three parts in this order, each after its own power-up.
+
+       Registers, without traffic. Reset values of all 1,024 word addresses,
+       each RW register with all ones, all zeros and a random value read in
+       the next transfer, read-only and unmapped writes, sizes and
+       ``haddr[1:0]`` ignored, IDLE and BUSY, transfers held by ``hready``
+       low, ``STATUS[0]`` around a load, three back-to-back writes,
+       ``SNAPSHOT`` rules, each domain reset alone in ``STATUS[4:2]`` with a
+       snapshot skipping it, ``hresetn`` with accesses in its first three
+       edges and ``STATUS[1]`` low for 16 cycles after it. Then a ``clk_fe``
+       reset during which 48 words of tag 11, 5 of tag 13 and 24 of tags 3
+       and 9 arrive. ``CNT_OVERFLOW`` must rise by exactly 24 and
+       ``CNT_TAG_DROP`` by 5, so spare words count nowhere.
+
+       FIFO full. The replay case with BLE stream 0 alone. ``clk_trl`` is
+       held in capture from 22 stream-0 samples before the slot request while
        ``clk_fe`` takes two pulses per bus word, so the FIFO into ``clk_trl``
        fills and the request finds it full. ``SLOT_BUSY`` must stay 0,
        ``CNT_AA_MATCH`` must read 1 and ``CNT_OVERFLOW`` 2 to 22, and no
        packet word or packet count may follow. Then a clearing snapshot and
        a plain one, which must read every counter 0, so that the ``clk_fe``
-       half of ``CNT_OVERFLOW`` is seen to restart (release 1.1)
+       half of ``CNT_OVERFLOW`` is seen to restart.
+
+       Capture. One empty 802.15.4 packet of the lengths case with stream 8
+       alone enabled (``CTRL`` = 0x100), which must come out exact as a
+       header and a status word and leaves the pointers of the FIFO into
+       ``hclk`` away from zero. Then, in test mode with ``scan_en`` low, each
+       reset pin of a radio domain alone in ``STATUS[4:2]`` and the reload
+       after it, and pulse counts 0 to 3 loaded into both controllers, with
+       ``STATUS[0]`` read after each pattern. Back in ``func`` no word may
+       follow the test-mode resets. Last come loads with ``scan_en`` and the
+       pulse counts toggling in ``func`` and loads on ``scan_clk`` in shift
    * - ``clear``
      - release 1.1's clearing snapshot, through the ports. One 802.15.4
        packet of stream 8 read by a plain snapshot exactly as in release
@@ -2260,6 +2264,24 @@ every packet open at the port must be closed within 3 us of the release.
        the edges since the last clearing snapshot, and the clearing readings
        must add up to exactly 900. Last, 65,540 tag-13 words: a plain
        snapshot and a clearing one read 0xFFFF, and three more words read 3
+   * - ``acquisition``
+     - the timing case whole with ``pkt_ready`` random. Its 40 clean S=2
+       packets at amplitude 300, five on each BLE stream 50 us apart, have
+       their symbol boundaries 0 to 0.95 of a sample after the sample
+       instants in steps of 0.05, without a carrier offset on streams 0 to 3
+       and at +40 or -40 kHz on streams 4 to 7. Then, after a new power-up,
+       the fragment case whole with ``pkt_ready`` always high. Each BLE
+       stream carries a cut-off transmission (an 80-symbol preamble and 8 to
+       47 S=8 coded bits that are not the access address, at -20 kHz), and
+       150 us after its last symbol a clean S=2 packet of 4 payload bytes at
+       +20 kHz. Every packet exact, with the counters of both cases
+   * - ``noise``
+     - the noise case whole with ``pkt_ready`` random. 30 S=2 and S=8
+       packets of 0 to 4 payload bytes at amplitude 400 with noise sigma 40
+       per component (17 dB), on the symbol grid, each with its own carrier
+       offset within +-40 kHz (draw 53 of the case script) and at least
+       425 us after the one before it on its BLE stream. Every packet exact,
+       with its counters
 
 In test mode ``hclk_root`` and ``clk_smp_root`` run on ``scan_clk``, which the
 bench gives one pulse per bus cycle, and the monitor follows it. ``test_mode``
@@ -2267,12 +2289,12 @@ changes only while ``scan_en`` is high, between functional clock edges and
 with ``clk_smp`` and ``hclk`` low, so neither plain root mux makes an edge.
 In capture ``scan_en`` is high only while ``scan_clk`` and the controllers
 are still. The netlist shifts its chains at every edge with ``scan_en`` high,
-where the RTL captures, so the last two parts of ``capture`` would check
-shifted state on a netlist. Their misses are therefore held. They count
+where the RTL captures, so the last two steps of the capture part would
+check shifted state on a netlist. Their misses are therefore held. They count
 unless ones, after 2,600 zeros, then reach every ``scan_out`` bit within
 2,600 ``scan_clk`` pulses and stay there, which only a netlist with working
 chains does. The RTL ties ``scan_out`` low, so on the RTL every held miss
-fails the run. On the final netlist those two parts passed from every start,
+fails the run. On the final netlist those two steps passed from every start,
 so no flush was needed. A flush forced on that netlist found chains of
 2,353, 2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops, but the port
 monitor goes on judging the shifted netlist after the flush and reported a
@@ -2288,32 +2310,90 @@ gates open, and is not in the run list.
 
 ``+test=rates`` and ``+test=lengths`` play those cases alone. They are not in
 the sign-off list, because ``reset_all`` and ``reset_each`` already play them
-whole.
+whole. ``+test=regs``, ``+test=fifo_full`` and ``+test=capture`` run one part
+of ``test_modes`` alone, with random choices seeded from their own names.
 
-Release 1.0's eleven runs of the sign-off list pass on its frozen RTL and on
-both netlists, and so does ``drift`` on the RTL. Release 1.1 adds ``clear``
-(1.69 ms simulated, about 6 s of bench time, most of it the 1.37 ms needed to
-count to 0xFFFF at one event per ``clk_smp`` cycle). Release 1.0's eleven
-runs simulate 9.78 ms together (workload 1.83 ms, stress 1.49, ``reset_all`` 1.28, ``reset_each``
-1.24, ``saturate`` 0.91, ``thresholds`` 0.89, ``replay`` 0.66,
-``backpressure`` 0.60, ``fifo_full`` 0.44, ``capture`` 0.30, ``regs`` 0.16).
-On a loaded machine the sign-off bench check counted 47 to 58 s for them,
-against the 40 s aim, where the nine functional runs of the earlier bench
-took 34 to 36 s. Because two runs drive ``test_mode`` and ``scan_en``,
-Verilator can no longer fold them to 0, and every run costs about a fifth
-more. The simulator costs the same per simulated microsecond whether the
-design is busy or idle, so only less simulated time helps. Every BLE Coded
+At commit b1f7d7d the twelve runs of the sign-off list pass on the RTL in
+the sign-off run ``signoff run --only lock,design,bench,mutants,coverage``
+(19 of 19 bench items). That run did not include the netlist runs. Release
+1.0's list, without ``clear``, ``acquisition`` and ``noise`` and with the
+parts of ``test_modes`` as three runs, passed on both of its netlists.
+
+The twelve runs simulate 19.49 ms together. The table gives each run's
+simulated time, from the ``clk_trl`` cycles in its log, and its bench time in
+that sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - simulated (ms)
+     - bench time (s)
+   * - ``noise``
+     - 4.11
+     - 28.3
+   * - ``acquisition``
+     - 3.89
+     - 23.6
+   * - ``workload``
+     - 1.83
+     - 14.4
+   * - ``clear``
+     - 1.69
+     - 10.1
+   * - ``stress``
+     - 1.49
+     - 10.8
+   * - ``reset_all``
+     - 1.28
+     - 6.6
+   * - ``reset_each``
+     - 1.24
+     - 7.4
+   * - ``saturate``
+     - 0.91
+     - 4.8
+   * - ``test_modes``
+     - 0.90
+     - 7.6
+   * - ``thresholds``
+     - 0.89
+     - 6.9
+   * - ``replay``
+     - 0.66
+     - 5.1
+   * - ``backpressure``
+     - 0.60
+     - 4.0
+
+The bench check of that run counted 130 s in all on a loaded machine, and
+two bench-only sign-off runs of the same sources counted 106 s and 135 s,
+against the 40 s aim. ``acquisition`` and ``noise`` take about 40% of it,
+and ``clear`` spends 1.37 ms of its simulated time counting to 0xFFFF at one
+event per ``clk_smp`` cycle. Because ``test_modes`` drives ``test_mode`` and
+``scan_en``, Verilator cannot fold them to 0, and every run costs about a
+fifth more. The simulator costs the same per simulated microsecond whether
+the design is busy or idle, so only less simulated time helps. Every BLE Coded
 packet spends about 420 us on its preamble and block 1 before its payload,
 and the last packet of each case ends within about 25 us of the case's end,
-so a shorter run would drop packets and their checks. ``drift`` alone takes 1 to 1.5 minutes.
+so a shorter run would drop packets and their checks. ``drift`` alone takes
+1 to 1.5 minutes.
+
+In the same sign-off run the coverage check reaches 99.4% of the RTL's lines
+(2,352 of 2,367) and 98.2% of its branches (871 of 887), against 90% for
+each.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic. The bench catches 26 of the 30, at the bar of 26, and 18 of the 20
-against a bar of 14. It is the only bench, so a release run counts the same.
-The thresholds run catches mutant 4 since its preamble threshold was set to
-the lowest clean level. ``capture`` catches mutants 5 and 25 (91 and 92 in
-control) and ``fifo_full`` catches mutant 20. No test through the ports has
-caught the survivors. Each was run with the test named here:
+logic. In that run the bench catches 26 of the 30, at the bar of 26, and 17
+of the 20 against a bar of 14. Mutants 23 and 26 were proved equivalent and
+control mutant 105 was set aside by the check's rule without a proof, and
+each was replaced by a further draw. It is the only bench, so a release run
+counts the same. The check names ``thresholds`` as the run that caught
+mutants 4 and 29, and ``test_modes`` for mutants 5, 15, 25 and 30 and for
+control mutants 91, 92, 95, 101 and 106. The survivors pass all twelve runs,
+and no test through the ports has caught them. The table gives each change
+with the further tests that it passed, or the reason that no port shows it:
 
 .. list-table::
    :header-rows: 1
@@ -2331,20 +2411,21 @@ caught the survivors. Each was run with the test named here:
        sample, which tracking corrects. Replay variants whose block 1 ends 3 to
        17 samples after TERM2 all pass with it, and so did the replay geometry
        with four 30-byte S=2 packets at noise sigma 40, 55 and 65.
-   * - 16
+   * - 17
      - second stage of the ``clk_trl`` reset synchronizer in ``u_trl2h``
        stuck at 1
      - Only ``u_h_in_reset`` loses its reset. What ``u_pkt`` does on it clears
        state that the ``clk_trl`` reset has already cleared, and no header can
-       exist in the 4 cycles after the release. ``reset_each`` now overlaps the
+       exist in the 4 cycles after the release. ``reset_each`` overlaps the
        ``clk_trl`` and ``hclk`` resets, ``clk_trl`` released 100 ns first, and
        the mutant passes it.
-   * - 18 (17 in release 1.1's draw)
+   * - 18
      - snapshot request of the ``clk_smp`` counters not reset
      - ``domain_alive`` clears it at the first ``hclk`` edge of ``hresetn``.
        Only an ``hresetn`` shorter than about 78 ns shows it, and the minimum
-       is 100 ns. ``regs`` now cuts a snapshot short with ``hresetn`` in the
-       next cycle, and the mutant passes it at 100 ns (and at 40 and 60 ns).
+       is 100 ns. The registers part of ``test_modes`` cuts a snapshot short
+       with ``hresetn`` in the next cycle, and the mutant passes it at 100 ns
+       (and at 40 and 60 ns).
    * - 28
      - read-count compare of the window traceback in engine 1, bit 0 stuck
        at 1
@@ -2357,7 +2438,12 @@ caught the survivors. Each was run with the test named here:
      - wrong ``abort_reason`` written at allocation in ``u_slot``
      - Every abort writes its reason in the cycle it rises, and the reason is
        read only while the abort is set.
-   * - 109 (control)
+   * - 96 (control)
+     - in ``u_acq`` a single confirmation on the sample after a coded-bit
+       boundary moves the lock to that phase, where the rule asks for two in
+       a row
+     - Every run passes with it, ``acquisition`` and ``noise`` included.
+   * - 110 (control)
      - clock gate of branch-metric bank 7 enabled without ``p2_valid``
      - The bank rewrites the sum it already holds, or a cancelled sum that
        the first sample of the next step replaces.
@@ -2365,11 +2451,12 @@ caught the survivors. Each was run with the test named here:
 Not checked by the bench:
 
 - scan patterns through the whole block, and ``scan_out`` in test mode
-  except in the chain flush of ``capture``,
+  except in the chain flush of the capture part of ``test_modes``,
 - the exact ``PREAMBLE_THRESHOLD`` and ``ZB_THRESHOLD`` at which packets
   start to be lost,
 - the packet FIFO crossing cycle by cycle, since a reset of either side
-  clears it and only one point per refill fits the time budget,
+  clears it and only one point per refill fits the time budget (the FIFO
+  reset test below watches all three FIFOs under single resets),
 - exact counters in the reset runs before the final clean play,
 - an event on the copy edge in the ``clk_fe`` and ``clk_trl`` domains (the
   ``clear`` run places one on every copy edge of ``clk_smp`` only),
@@ -2450,6 +2537,26 @@ Scripts besides the bench:
 - ``scripts/run_long_packet.sh`` (``make long-packet``), which builds the
   RTL bench with Verilator, plays ``drift`` and fails unless the run ends
   with ``BENCH PASS``,
+- ``scripts/run_fifo_reset_sim.sh``, in CI and in the own checks, which
+  builds ``tb/fifo_reset_tb.sv`` around the whole RTL in Verilator, with the
+  four clocks at unrelated periods near the design's, and plays the traffic
+  case (five S=2 packets on each BLE stream and trains of 802.15.4 packets).
+  In four rounds it resets each pin alone for 120 ns, 0.13, 0.37, 0.61 or
+  0.87 of a period after a rising edge of the other side's clock, against
+  each FIFO of its domain (28 resets), with the link layer stalling or
+  draining the packet FIFO. Every handshake and read word of the three
+  FIFOs, and the registers loaded from them (the inputs of ``u_disc``, the
+  head register of ``u_fe2trl`` and the packet port), may change only on a
+  rising edge of their own clock while their own reset pin is high. After a
+  ``clk_trl`` reset the word in the port register must move next, and every
+  open context must get an aborted status word within 3 us of the release.
+  The test also fails when fewer than two resets of a kind find a word in
+  the FIFO, or no ``clk_trl`` reset finds an open context. At b1f7d7d it
+  passes (12 ``clk_trl`` resets under the port rule, 9 aborted status words),
+  and on the RTL of 7541ca2 it reports 52 changes between edges,
+- ``scripts/acquisition_sweep.sh``, run by hand, which measures BLE
+  acquisition through ``u_disc`` and ``u_acq`` alone (the BLE acquisition
+  section gives its method and figures),
 - ``scripts/run_scan_shift_sim.sh``, which flushes a pattern through all
   eight chains of the placed netlist in Icarus and compares each chain's
   length with the one traced in the netlist. On the placed netlist of an
