@@ -91,10 +91,14 @@ module async_fifo #(
     .q     (rd_up_ack)
   );
 
-  assign wr_run      = wr_rst_n && rd_up_at_wr;
-  assign rd_run      = rd_rst_n && wr_up_at_rd && rd_up_ack;
-  assign wr_in_reset = !wr_run;
-  assign rd_in_reset = !rd_run;
+  assign wr_run = wr_rst_n && rd_up_at_wr;
+  assign rd_run = rd_rst_n && wr_up_at_rd && rd_up_ack;
+
+  // In test mode the flags follow the side's own reset alone. A register
+  // that takes a flag as its reset must stay out of reset while the
+  // synchronizers above shift in the scan chains.
+  assign wr_in_reset = test_mode ? !wr_rst_n : !wr_run;
+  assign rd_in_reset = test_mode ? !rd_rst_n : !rd_run;
 
   // WRITE SIDE
   // The write pointer keeps its value through a write domain reset and the
