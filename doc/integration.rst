@@ -18,6 +18,12 @@ described below are written from it.
 Every figure names its run. A figure that misses its limit is marked "not
 met".
 
+These notes describe release 1.0, the release that chip integration holds.
+Release 1.1 adds flops in every clock domain and is laid out anew, so its
+outline, pin positions, views and figures will differ; the notes move to it
+when it is released. Its ports are those of release 1.0, and
+its interface changes are in the interface document.
+
 
 Outline and pins
 ----------------
@@ -556,8 +562,7 @@ give each from one build, run 17's (release 1.0), counted by
        antenna diodes. The kit's rows need no tap cells
 
 Run 12's read-back gave 216,654 instances because it counted its database,
-fill and decap included. Release 1.1 adds its ECO cells to the last three
-counts (see the release notes in the README).
+fill and decap included.
 
 The Liberty views come from the flow's own SDC, which leaves ``test_mode``
 and ``scan_en`` free. The SoC sets the mode by case analysis on those ports.
@@ -593,7 +598,6 @@ fast corner). These limits of what was checked remain:
   ``scan_out``. The chains are covered by the scan shift simulation.
 - Power and IR drop have been judged at the typical corner only, and the IR
   drop with ideal supplies at the TopMetal1 pins.
-- The ECO stage (``flow/eco_plan.tcl``, ``flow/eco.tcl``) ran on run 6 only
-  and is not part of ``make signoff``. The views come from run 17's routed
-  database without it.
+- No ECO stage is part of ``make signoff``. The views come from run 17's
+  routed database.
 - Pin positions follow the placement and will move with the next layout.

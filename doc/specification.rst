@@ -1309,7 +1309,9 @@ While a side runs, the other side's pointer as it sees it changes by one Gray
 step at a time, and its handshakes change only on its own clock edges. In
 test mode the wrappers pass the pins and either pin of a FIFO clears both of
 its pointers at once, because the tester may pulse a reset with the other
-clock stopped.
+clock stopped. Each side's in-reset flag then follows that side's own reset
+alone. The write registers of ``u_fe2trl`` take the flag as their reset, and
+the synchronizer flops behind the flag in ``func`` sit on the scan chains.
 
 While a domain is in reset, the output handshakes it drives are inactive and
 the ports and FIFO sides in front of it refuse transfers.
