@@ -2276,7 +2276,12 @@ every packet open at the port must be closed within 3 us of the release.
        stream carries a cut-off transmission (an 80-symbol preamble and 8 to
        47 S=8 coded bits that are not the access address, at -20 kHz), and
        150 us after its last symbol a clean S=2 packet of 4 payload bytes at
-       +20 kHz. Every packet exact, with the counters of both cases
+       +20 kHz. Every packet exact, with the counters of both cases. Last,
+       the request case: one empty S=2 packet on each BLE stream at 17 dB on
+       the symbol grid (draw 25 of the case script). The bus stops after each
+       stream's sample before its last address sample, where
+       ``CNT_AA_MATCH`` must not have risen yet, and again after that sample,
+       where it must have risen, so each request lands on its sample
    * - ``noise``
      - the noise case whole with ``pkt_ready`` random. 30 S=2 and S=8
        packets of 0 to 4 payload bytes at amplitude 400 with noise sigma 40
@@ -2336,8 +2341,8 @@ that sign-off run:
      - 4.11
      - 28.3
    * - ``acquisition``
-     - 3.89
-     - 23.6
+     - 4.44 (3.89 before the request case)
+     - 34.6 in a bench-only run with the request case (23.6 before)
    * - ``workload``
      - 1.83
      - 14.4
@@ -2444,7 +2449,10 @@ with the further tests that it passed, or the reason that no port shows it:
      - in ``u_acq`` a single confirmation on the sample after a coded-bit
        boundary moves the lock to that phase, where the rule asks for two in
        a row
-     - Every run passes with it, ``acquisition`` and ``noise`` included.
+     - Caught since by the request case of ``acquisition``: stream 7's
+       request comes one sample late and its packet decodes to 4 bytes.
+       Clean packets differ only at timings of 0.51 to 0.59 of a sample,
+       where both samples are within one of the address end.
    * - 110 (control)
      - clock gate of branch-metric bank 7 enabled without ``p2_valid``
      - The bank rewrites the sum it already holds, or a cancelled sum that

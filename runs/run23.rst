@@ -55,7 +55,8 @@ final database holds 216,719 instances.
 The sign-off run passed every check that it reached before it was stopped
 (design, structure, size, placement, equiv, antenna, bench, grid,
 parasitics, electrical, corners, slack with 63 of 63 items, coverage,
-crossings with the narrowed reset entries, macros). The own checks passed
+crossings with the narrowed reset entries, macros, constrained, exceptions,
+clocks, sdc and routing). The own checks passed
 the four-state, controller, FIFO reset, long-packet and clock checks, and
 failed the scan shift:
 
@@ -74,8 +75,8 @@ the read domain, the output of a synchronizer flop on the same chain. Each
 zero shifted through that flop cleared the 24 registers. The flags now
 follow each side's own reset alone in test mode (1a517b7) and are unchanged
 in ``func``. The bench passes on 1a517b7 (every run, 157 s under load). Run
-23 was stopped while its sign-off ran DRC, LVS and the netlist simulations,
-and run 24 started from 1a517b7.
+24 started from 1a517b7 at once, and run 23's sign-off was stopped during
+its DRC, LVS, netlist simulations and mutants, to give run 24 the cores.
 
 Run 24
 ------

@@ -223,6 +223,18 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations after the first routing (51 min at 4 threads)
      - not read
+   * - run 23
+     - b1f7d7d: release 1.1 with the mends of E9 to E11, one ``make
+       signoff`` at 11 threads in a clean clone
+     - routed, filled, views; sign-off stopped after 20 checks passed, own
+       scan shift failed on chain 1 (``runs/run23.rst``)
+     - met, 63 of 63 slack items (sign-off extraction)
+     - 0.00
+     - met
+     - none
+     - 0 router violations, one antenna round (11 diodes), routing check
+       passed
+     - 216,719 instances in the final database
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -272,4 +284,5 @@ Records:
   sign-off, and run 19
 - ``run20.rst``: the ECO with proved reuse and spread placement, its
   placement trials and sign-off, and the clean-clone rebuild of the base
+- ``run23.rst``: release 1.1 laid out anew: runs 22, 23 and 24
 - ``signoff.csv``: the main figures of run 17's sign-off, written by ``signoff run --record``

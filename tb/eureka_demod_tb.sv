@@ -1220,8 +1220,54 @@ module eureka_demod_tb;
     end
   endtask
 
+  // REQUEST SAMPLES
+  // The bus stops after the stream's sample before each BLE packet's last address
+  // sample and again after that sample, so a request made one sample early or late
+  // shows in CNT_AA_MATCH. The play then runs to the end of the case.
+  task automatic stop_at_requests;
+    int lines[$];
+    int found = 0;
+    foreach (expect_descriptor[i])
+      if (expect_descriptor[i][27:26] != 2'd2 && expect_request_line[i] >= 0)
+        lines.push_back(expect_request_line[i]);
+    lines.sort();
+    if (lines.size() == 0) begin
+      fail($sformatf("case %s: README gives no request line", case_name));
+      start_bus(0);
+      return;
+    end
+
+    start_bus(lines[0] - 11);
+    wait (!bus_playing);
+    for (int k = 0; k < lines.size(); k++) begin
+      if (k > 0) begin
+        if (lines[k] - 11 <= bus_line)
+          fail($sformatf("request lines %0d and %0d are less than one sample apart", lines[k - 1], lines[k]));
+        else
+          resume_bus(lines[k] - 11 - bus_line);
+      end
+      for (int step = 0; step < 2; step++) begin
+        string side = (step == 0) ? "early" : "late";
+        if (step == 1)
+          resume_bus(12);
+        #1_000.0;
+        take_snapshot();
+        if (int'(counter[CNT_AA_MATCH]) != found + step)
+          fail($sformatf("CNT_AA_MATCH reads %0d after bus line %0d, expected %0d: the request of line %0d comes %s",
+                         counter[CNT_AA_MATCH], bus_line - 1, found + step, lines[k], side));
+      end
+      found++;
+    end
+    note($sformatf("%0d requests checked on their sample", found));
+
+    @(posedge clk_smp);
+    bus_line_limit = 0;
+    pad_left = 4_800;
+    bus_playing = 1'b1;
+  endtask
+
   // Plays a whole case from a clean start and checks every packet and counter.
-  task automatic play_case_exact;
+  task automatic play_case_exact(input bit request_stops = 1'b0);
     clear_tallies();
     reset_start.delete();
     reset_end.delete();
@@ -1230,7 +1276,10 @@ module eureka_demod_tb;
     bus_tag_drops_unsure = 0;
     for (int i = 0; i < expect_used.size(); i++)
       expect_used[i] = 1'b0;
-    start_bus(0);
+    if (request_stops)
+      stop_at_requests();
+    else
+      start_bus(0);
     if (watch_enable)
       fork
         watch_counters();
@@ -1350,7 +1399,8 @@ module eureka_demod_tb;
   // ACQUISITION RUNS
   // Forty clean packets whose symbol boundaries lie 0 to 0.95 of a sample after
   // the sample instants, then on every stream a packet 150 us after a cut-off
-  // transmission that left a confirmed lock.
+  // transmission that left a confirmed lock, then eight packets at 17 dB whose
+  // requests must come on their last address sample.
   task automatic run_acquisition;
     watchdog_ns = 3_500_000.0;
     start_case("timing");
@@ -1364,6 +1414,11 @@ module eureka_demod_tb;
     start_case("fragment");
     ready_mode = READY_ALWAYS;
     play_case_exact();
+    disable fork;
+
+    watchdog_ns = $realtime + 1_000_000.0;
+    start_case("request");
+    play_case_exact(1'b1);
   endtask
 
   // Thirty packets at 17 dB, each 425 us or more after the one before on its stream.

@@ -211,6 +211,32 @@ def case_fragment():
     return case
 
 
+# REQUEST SAMPLE AT 17 dB
+REQUEST_DRAW = 25
+
+
+def case_request(draw):
+    rng = np.random.default_rng(1500 + draw)
+    config = Config()
+    ble = [BlePacket(stream, LEAD_IN + 8 * stream, False, random_pdu(rng, 0), amplitude=400.0,
+                     offset_hz=float(rng.uniform(-40e3, 40e3)))
+           for stream in range(BLE_STREAMS)]
+    case = Case("request", config, 0, ble, [], noise=40.0, offsets=[0.0] * STREAMS, seed=2500 + draw)
+    case.notes += [
+        f"An empty S=2 PDU on each BLE stream at amplitude 400 with noise sigma 40 per component (17 dB), "
+        f"on the symbol grid, each with its own carrier offset within +-40 kHz (draw {draw}). The preambles "
+        "start 8 samples apart, so the last address samples of the streams lie 97 bus lines apart. On the "
+        "grid each request must come on the sample in the request column, not on the stream's sample before "
+        "or after it.",
+        "The last two detections of stream 7 lie one sample after a coded-bit boundary of its lock and then "
+        "on the next boundary, seven and six coded bits before the end of the address. A lock that moved on "
+        "the first of them alone would request one sample late. Draw 25 was picked from draws 1 to 80 played "
+        "through the discriminator and an acquisition unit with that move rule, which requests one sample "
+        "late in draws 25 and 76 only.",
+    ]
+    return case
+
+
 # FIFO RESET TRAFFIC
 def case_traffic():
     rng = np.random.default_rng(1313)
@@ -269,7 +295,8 @@ def write(case, folder, writes=()):
 def main():
     parser = argparse.ArgumentParser(description="Write and check the replay, thresholds and drift cases.")
     parser.add_argument("cases", nargs="*",
-                        default=["replay", "thresholds", "drift", "timing", "noise", "fragment", "traffic"])
+                        default=["replay", "thresholds", "drift", "timing", "noise", "fragment", "traffic",
+                                 "request"])
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--delays", type=int, nargs=3, help="block-1 end of streams 1 to 3 after TERM2, in samples")
     parser.add_argument("--thresholds", type=lambda text: int(text, 0), nargs=2,
@@ -296,6 +323,8 @@ def main():
         failed |= write(case_fragment(), arguments.out / "fragment")
     if "traffic" in arguments.cases:
         failed |= write(case_traffic(), arguments.out / "traffic")
+    if "request" in arguments.cases:
+        failed |= write(case_request(REQUEST_DRAW), arguments.out / "request")
     return 1 if failed else 0
 
 
