@@ -1812,9 +1812,11 @@ The outline follows the synthesized size and ``SLOTS``, because the script
 finds macros, pins and channels by query and places ``ceil(SLOTS/4)``
 survivor macros.
 
-RTL freeze. The RTL is frozen as of commit aacb0de, after the closure
-changes. A later RTL change needs a report line, a review finding or a
-failing test as its reason.
+RTL freeze. The RTL was frozen at commit aacb0de, after the closure
+changes, for release 1.0. Release 1.1 changes it for the change request and
+review findings E1 and E9 to E11 alone (design review table). A later RTL
+change needs a report line, a review finding or a failing test as its
+reason.
 
 A macro blocks Metal1 to Metal4 over its whole area (the macro's Metal4 supply
 stripes fill the rest), Metal5 runs east to west and TopMetal1 carries the

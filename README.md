@@ -122,64 +122,50 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 ## Status
 
 **Release 1.0 is signed off. Release 1.1 is not released yet.** Its RTL,
-bench and ECO stage have landed. Run 20, the ECO stage on release 1.0's
-database, passed 29 of sign-off's checks, `[frozen]`, `equiv`, `rtl`,
-`slack`, DRC and LVS among them, and every own check. It failed two fanouts
-of nine and one fault whose project copy lacked a netlist; both are fixed in
-the committed scripts, and run 21 then failed one antenna net, fixed but not
-yet run. No clean-checkout `make signoff` of a release commit
-and no release run of 1.1 has run yet.
+bench, documents and flow have landed at the head of `main`. Run 23, the
+first layout of the mended RTL, failed the own scan shift check on one chain
+(fixed in 1a517b7, `runs/run23.rst`). Run 24, one `make signoff` of 1a517b7
+in a clean clone, has routed; its sign-off has not finished.
 
 Closed for release 1.1:
 
-- The change request in the interface (`SNAPSHOT` bit 1, every case where it
-  meets something else), the specification, the model (`CounterDomain`),
-  the review table (rows E1 to E8) and the RTL patch (`eco/rtl.patch`).
-- The bench (`eco/tb.patch`): 12 runs, the new `clear` run among them, pass
-  on the patched RTL (48 s against the 40 s aim). Coverage 99.3% of lines
-  and 97.9% of branches, mutants 26 of 30 and 18 of 20 in control. Four
-  planted faults of the clearing logic (`tests/faults/clear_*.patch`) must
-  each fail the bench. The `clear` run fails on the 1.0 RTL.
-- The capture run ends unjudged after a passing chain flush. With the flush
-  forced on release 1.0's final netlist it passes, with chains of 2,353,
-  2,353, 2,139, 2,139, 2,139, 2,139, 429 and 305 flops.
-- The cell counts of the documents are explained from run 17 in the
-  integration notes (`make cell-counts`).
-- The ECO stage (run 20, `runs/run20.rst`): 612 cells copied and 536 routed
-  nets reused, each by equal structure or by equal value on every state of
-  its inputs; 648 logic cells added, 291 swept, no start cell of logic moved
-  or resized; routed in four passes with one antenna round; wire 28.9 mm
-  over release 1.0's. Its sign-off passed `[frozen]` (placement, ports,
-  pins, pin order, outline and clock tree, the swept cells and the added
-  flop excepted), `equiv`, `rtl`, `slack` (setup +0.284 ns and hold +0.022
-  ns, on paths that the ECO does not touch), DRC, LVS, routing, antenna, IR
-  and the rest, and scan shift with the new flop in its chain.
-- Release 1.0's base rebuilt in a clean clone at 10 threads in 66 min; its
-  databases at every stage have run 17's MD5 sums. The ECO stage at 10
-  threads gave run 20's databases bit for bit.
-- The long-packet own check takes about 5 min instead of up to 51 (its
-  bench is compiled at `-O0`).
+- The clearing snapshot (review rows E1 and E2): interface, specification,
+  model (`CounterDomain`), RTL, the bench's `clear` run and four planted
+  faults of the clearing logic (`tests/faults/clear_*.patch`).
+- BLE acquisition (E9, E10): a detection one sample beside a coded-bit
+  boundary confirms the lock, two such in a row on one side move it, and a
+  new detection must beat the lock quality less the coded bits since its
+  last confirmation. The bench's `acquisition` run (40 clean packets at
+  symbol timings 0 to 0.95 of a sample, a packet 150 us after a cut-off
+  transmission on each BLE stream, and eight 17 dB packets whose requests
+  must land on their sample) and `noise` run (30 packets at 17 dB) fail on
+  the RTL before the mend and pass after it. `scripts/acquisition_sweep.sh`
+  gives the specification's table: every clean, 32 dB and 17 dB packet
+  requested at the right sample, on the grid and at any timing.
+- FIFO resets (E11): each side of the three clock-crossing FIFOs sees the
+  other domain's reset through a synchronizer on its own clock. The FIFO
+  reset test (`scripts/run_fifo_reset_sim.sh`, in CI and the own checks)
+  reports 52 handshake changes between clock edges on the RTL before the
+  mend and passes after it. The crossing entries of the four reset pins now
+  name only their own domain's reset synchronizers; `crossings` passed with
+  them on run 23's final netlist.
+- Six places where the documents left an outcome open (E12).
+- The capture run ends unjudged after a passing chain flush (E5).
 
 Open for release 1.1:
 
-- Run 21, the ECO stage with the fanout fix (the new load and the routed
-  load nearest it behind one buffer), passed `electrical`, `equiv`, `slack`
-  and `[frozen]`, but after three antenna rounds one new inverter on a
-  950 um routed net still breaks the Metal3 ratio (374 against 200): its
-  diodes stood 80 um away, since the ECO region had no free site. The ECO
-  stage at the head of `main` therefore takes all fill (not decap) out
-  before its first antenna repair. That version has not run yet, so `make
-  signoff` at the head of `main` is untried (`runs/run20.rst`).
-- A clean-checkout `make signoff` of the release commit, the release run,
-  the views of the ECO database compared with release 1.0's (`make
-  compare-views`) and the release notes.
-- The bench runs take 48 s against the 40 s aim (C23, E6).
-- No drawn mutant fell in the new logic of `event_counter` or `ahb_regs`.
-  The one in `counter_snapshot` (17, the `clk_smp` request never reset)
-  survives, as in release 1.0 under number 18. The planted faults cover the
-  new logic instead.
-- The router still makes two antenna repair rounds after its own passes in
-  release 1.0's flow, and one or more in the ECO.
+- The whole sign-off of run 24 and its own checks.
+- A clean-checkout `make signoff` and release run of the release commit,
+  the views compared with release 1.0's (`make compare-views`), the
+  integration notes at release 1.1's figures, and the release notes.
+- The bench runs take 130 to 157 s against the 40 s aim (E6); the
+  `acquisition` and `noise` runs take about 40% of it.
+- Mutants: 26 of 30 and 17 of 20 in control at b1f7d7d, at the bar for the
+  first. Survivor 96, in the new lock rule, is caught by the request case
+  added after that draw; the draw has not been run again with it.
+- In about 4% of 17 dB draws the 802.15.4 correlator reports a false SFD on
+  a stream that carries only noise (seen while choosing the noise draw).
+- The router still makes one antenna repair round after its own passes.
 
 ## Release 1.0
 
