@@ -2400,9 +2400,12 @@ control mutant 105 was set aside by the check's rule without a proof, and
 each was replaced by a further draw. It is the only bench, so a release run
 counts the same. The check names ``thresholds`` as the run that caught
 mutants 4 and 29, and ``test_modes`` for mutants 5, 15, 25 and 30 and for
-control mutants 91, 92, 95, 101 and 106. The survivors pass all twelve runs,
-and no test through the ports has caught them. The table gives each change
-with the further tests that it passed, or the reason that no port shows it:
+control mutants 91, 92, 95, 101 and 106. With the request case added to
+``acquisition`` afterwards (f834af2), the same draw gives 26 of 30 and 18 of
+20, and only control mutant 96 changed its verdict. The other survivors pass
+all twelve runs, and no test through the ports has caught them. The table
+gives each change with the further tests that it passed, or the reason that
+no port shows it:
 
 .. list-table::
    :header-rows: 1

@@ -160,9 +160,9 @@ Open for release 1.1:
   integration notes at release 1.1's figures, and the release notes.
 - The bench runs take 130 to 157 s against the 40 s aim (E6); the
   `acquisition` and `noise` runs take about 40% of it.
-- Mutants: 26 of 30 and 17 of 20 in control at b1f7d7d, at the bar for the
-  first. Survivor 96, in the new lock rule, is caught by the request case
-  added after that draw; the draw has not been run again with it.
+- Mutants: 26 of 30, at the bar, and 18 of 20 in control (CI dry run of
+  f834af2). Survivor 96, in the new lock rule, is caught since by the
+  request case; survivors 8, 17, 18, 28, 93 and 110 have no port test.
 - In about 4% of 17 dB draws the 802.15.4 correlator reports a false SFD on
   a stream that carries only noise (seen while choosing the noise draw).
 - The router still makes one antenna repair round after its own passes.
