@@ -2402,7 +2402,7 @@ counts the same. The check names ``thresholds`` as the run that caught
 mutants 4 and 29, and ``test_modes`` for mutants 5, 15, 25 and 30 and for
 control mutants 91, 92, 95, 101 and 106. With the request case added to
 ``acquisition`` afterwards (f834af2), the same draw gives 26 of 30 and 18 of
-20, and only control mutant 96 changed its verdict. The other survivors pass
+20 with the same survivors less control mutant 96. The survivors pass
 all twelve runs, and no test through the ports has caught them. The table
 gives each change with the further tests that it passed, or the reason that
 no port shows it:
