@@ -85,3 +85,65 @@ Run 24 is ``make signoff NUM_CORES=12`` in a clean clone of 1a517b7 with an
 empty build folder. The scan shift simulation on its placed netlist
 (``3_place.odb``) passes through all eight chains, chain 1 with its 2,382
 flops, and finds all 14,068 scan flops on the chains.
+
+The flow and views took 1 h 41 min, with run 23's sign-off and the CI dry
+run of f834af2 beside them for most of it (global placement 9:14, tree
+4:14, global routing 9:46, detailed routing 44:27, final report 10:20).
+Global routing had no overflow (Metal2 55.8%, Metal3 51.9%, Metal4 12.4%,
+Metal5 10.1%); its repair inserted 101 hold buffers, and its antenna repair
+82 diodes and 35 jumpers, then 1 diode and 4 jumpers. The router reached 0
+violations in five passes (20,410, 3,937, 3,111, 63, 0), found 7 antenna
+nets, inserted 13 diodes and routed clean again in four passes. The final
+database holds 218,465 instances.
+
+All own checks pass on run 24's final netlist and database:
+
+::
+
+    PASS scan_shift (309 s)
+    PASS four_state (35 s)
+    PASS controller_netlist (61 s)
+    PASS fifo_reset (49 s)
+    PASS long_packet (476 s)
+    PASS clock_report (186 s)
+    own checks: 0 failed
+
+The clock report, with extracted parasitics, meets every limit in every
+mode at both corners. The worst insertion is 2.388 ns (``scan_clk`` at the
+``clk_trl`` sinks in ``shift``, slow corner), ``clk_trl`` takes 2.230 ns in
+``func``, and the skews at the slow corner are 0.423 ns in ``clk_trl`` and
+0.287 ns in ``clk_fe`` (limit 0.5 ns). The ``clk_trl`` tree below its
+controller is 1.52 ns against its 1.3 ns share of the budget, as in run 17.
+Placed utilization is 53.6% of the core less macros.
+
+Sign-off. At the end of the session the sign-off run had passed design,
+size, structure, equiv, placement, antenna, bench, parasitics, electrical,
+grid, corners, slack, exceptions, constrained, clocks, sdc, crossings, power
+and macros, and was still running routing, gatesim, DRC, LVS, ir, rtl,
+mutants, goals, faults and record. It was stopped with the session, so run
+24 has no verdict. The worst slacks read from its timing reports
+(``timing/MODE/CORNER/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack (ns)
+     - where
+   * - setup
+     - +0.310
+     - ``func`` and ``capture``, slow corner, ``u_bmu.p1_position[0]``
+   * - hold
+     - +0.039
+     - ``shift``, fast corner, ``u_smp_fifo.u_rd_up_ack.stage[0]``
+   * - removal
+     - +0.062
+     - ``capture``, fast corner, ``u_trl2h.u_h_rst.stage[0]``
+   * - recovery
+     - met
+     - every mode and corner
+
+The bench of this sign-off run is that of 1a517b7, without the request case
+of f834af2. That case has passed in the bench on the RTL and in the CI dry
+run of f834af2 (6 of 6 steps, mutants 26 of 30 and 18 of 20), not yet on
+run 24's netlists.

@@ -235,6 +235,17 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 0 router violations, one antenna round (11 diodes), routing check
        passed
      - 216,719 instances in the final database
+   * - run 24
+     - 1a517b7: run 23 with the test-mode FIFO flags, one ``make signoff``
+       at 12 threads in a clean clone
+     - routed, filled, views, own checks all pass; sign-off stopped with the
+       session after 19 checks passed, no verdict (``runs/run23.rst``)
+     - +0.310 (``func`` slow), sign-off extraction
+     - 0.00
+     - +0.039 (``shift``, fast corner)
+     - none
+     - 0 router violations, one antenna round (13 diodes)
+     - 218,465 instances in the final database
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -285,4 +296,4 @@ Records:
 - ``run20.rst``: the ECO with proved reuse and spread placement, its
   placement trials and sign-off, and the clean-clone rebuild of the base
 - ``run23.rst``: release 1.1 laid out anew: runs 22, 23 and 24
-- ``signoff.csv``: the main figures of run 17's sign-off, written by ``signoff run --record``
+- ``signoff.csv``: the main figures of run 20's sign-off, written by ``signoff run --record``

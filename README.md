@@ -18,7 +18,7 @@ clock-crossing FIFO between that side's clock edges. The FIFO mend adds
 synchronizer flops in every clock domain, so release 1.1 is laid out anew
 from its RTL with release 1.0's flow.
 
-![Final layout of run 23 coloured by unit: front end west and south, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, survivor SRAMs and traceback east, tracker and registers south-east](runs/final.png)
+![Final layout of run 24 coloured by unit: discriminator west, correlator centre-west and acquisition along the south edge, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, slot manager and traceback beside the survivor SRAMs on the east, tracker in the centre, registers and packet FIFO south-east](runs/final.png)
 
 ## Releases
 
@@ -42,9 +42,9 @@ f64a18e (release 1.0) in a clean clone with an empty build folder, judged by
 a whole `signoff run` (extracted parasitics, 5% OCV, slow, typical and fast
 corners) and `scripts/own_checks.sh` on its final netlist. It ended
 `SIGNOFF PASS` with every own check passing (`runs/run17.rst`). Release 1.1
-has no figures of a release build yet. Its ECO runs and what they measured
-are in `runs/run18.rst` and `runs/run20.rst`, and under Status; run 20's
-sign-off figures are in `runs/signoff.csv`.
+has no sign-off verdict yet. Its layouts are runs 22 to 24
+(`runs/run23.rst`), and its ECO runs are in `runs/run18.rst` and
+`runs/run20.rst`; `runs/signoff.csv` holds run 20's sign-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -124,8 +124,15 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 **Release 1.0 is signed off. Release 1.1 is not released yet.** Its RTL,
 bench, documents and flow have landed at the head of `main`. Run 23, the
 first layout of the mended RTL, failed the own scan shift check on one chain
-(fixed in 1a517b7, `runs/run23.rst`). Run 24, one `make signoff` of 1a517b7
-in a clean clone, has routed; its sign-off has not finished.
+(fixed in 1a517b7, `runs/run23.rst`). Run 24, one `make signoff
+NUM_CORES=12` of 1a517b7 in a clean clone, routed with no overflow and no
+router violation, and every own check passes on it (scan shift through all
+eight chains, four-state, controller, FIFO reset, long packets, clock
+report). Its sign-off run passed 19 checks, `slack` (setup +0.310 ns, hold
++0.039 ns), `crossings`, `equiv` and `antenna` among them, and was stopped
+by the end of the session before routing, gatesim, DRC, LVS, ir, rtl,
+mutants, faults and record had finished, so release 1.1 has no sign-off
+verdict yet.
 
 Closed for release 1.1:
 
@@ -154,7 +161,9 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- The whole sign-off of run 24 and its own checks.
+- A whole sign-off of release 1.1's layout: run 24's stopped before routing,
+  gatesim, DRC, LVS, ir, rtl, mutants, faults and record had finished, and
+  the request case of the bench (f834af2) came after its bench.
 - A clean-checkout `make signoff` and release run of the release commit,
   the views compared with release 1.0's (`make compare-views`), the
   integration notes at release 1.1's figures, and the release notes.
