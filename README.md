@@ -155,7 +155,7 @@ Closed for release 1.1:
   reports 52 handshake changes between clock edges on the RTL before the
   mend and passes after it. The crossing entries of the four reset pins now
   name only their own domain's reset synchronizers; `crossings` passed with
-  them on run 23's final netlist.
+  them on the final netlists of runs 23 and 24.
 - Six places where the documents left an outcome open (E12).
 - The capture run ends unjudged after a passing chain flush (E5).
 
