@@ -118,10 +118,10 @@ Placed utilization is 53.6% of the core less macros.
 
 Sign-off. At the end of the session the sign-off run had passed design,
 size, structure, equiv, placement, antenna, bench, parasitics, electrical,
-grid, corners, slack, exceptions, constrained, clocks, sdc, crossings, power
-and macros, and was still running routing, gatesim, DRC, LVS, ir, rtl,
-mutants, goals, faults and record. It was stopped with the session, so run
-24 has no verdict. The worst slacks read from its timing reports
+grid, corners, slack, exceptions, constrained, clocks, sdc, crossings, power,
+macros, routing, ir (0.20% on VDD, 0.07% on VSS), coverage and drc, and was
+still running gatesim, LVS, rtl, mutants, goals, faults and record. It was
+stopped with the session, so run 24 has no verdict. The worst slacks read from its timing reports
 (``timing/MODE/CORNER/sta.tsv``):
 
 .. list-table::

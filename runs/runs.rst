@@ -239,7 +239,7 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - 1a517b7: run 23 with the test-mode FIFO flags, one ``make signoff``
        at 12 threads in a clean clone
      - routed, filled, views, own checks all pass; sign-off stopped with the
-       session after 19 checks passed, no verdict (``runs/run23.rst``)
+       session after 23 checks passed, no verdict (``runs/run23.rst``)
      - +0.310 (``func`` slow), sign-off extraction
      - 0.00
      - +0.039 (``shift``, fast corner)

@@ -128,11 +128,11 @@ first layout of the mended RTL, failed the own scan shift check on one chain
 NUM_CORES=12` of 1a517b7 in a clean clone, routed with no overflow and no
 router violation, and every own check passes on it (scan shift through all
 eight chains, four-state, controller, FIFO reset, long packets, clock
-report). Its sign-off run passed 19 checks, `slack` (setup +0.310 ns, hold
-+0.039 ns), `crossings`, `equiv` and `antenna` among them, and was stopped
-by the end of the session before routing, gatesim, DRC, LVS, ir, rtl,
-mutants, faults and record had finished, so release 1.1 has no sign-off
-verdict yet.
+report). Its sign-off run passed 23 checks, `slack` (setup +0.310 ns, hold
++0.039 ns), `crossings`, `equiv`, `antenna`, `routing`, DRC and `ir` (0.20%)
+among them, and was stopped by the end of the session before gatesim, LVS,
+rtl, mutants, faults and record had finished, so release 1.1 has no
+sign-off verdict yet.
 
 Closed for release 1.1:
 
@@ -161,8 +161,8 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-- A whole sign-off of release 1.1's layout: run 24's stopped before routing,
-  gatesim, DRC, LVS, ir, rtl, mutants, faults and record had finished, and
+- A whole sign-off of release 1.1's layout: run 24's stopped before gatesim,
+  LVS, rtl, mutants, faults and record had finished, and
   the request case of the bench (f834af2) came after its bench.
 - A clean-checkout `make signoff` and release run of the release commit,
   the views compared with release 1.0's (`make compare-views`), the
