@@ -691,8 +691,9 @@ outcome to be guessed.
      - bench run ``clear``, four planted faults
      - ``clear`` passes on the new RTL and fails on 1.0's, and each planted
        fault fails it. The ECO runs 18 to 21 are recorded in
-       ``runs/run18.rst`` and ``runs/run20.rst``. Open until a release build
-       passes
+       ``runs/run18.rst`` and ``runs/run20.rst``. Run 25, the layout of
+       release 1.1, passes ``clear`` on both netlists and catches every
+       planted fault in a passing sign-off. Closed
    * - E2
      - ``hresetn`` clears the clear flag asynchronously to the domains. A
        domain whose copy edge meets the reset can restart some counter bits
@@ -735,9 +736,8 @@ outcome to be guessed.
      - low
      - none found that keeps every case and check (C23)
      - ``bench`` check
-     - 130 s for the twelve runs in the sign-off run of b1f7d7d, and 106 s
-       and 135 s in two bench-only runs, about 40% of it in ``acquisition``
-       and ``noise`` (specification, Verification). Open
+     - 106 s for the twelve runs in run 25's sign-off, about 40% of it in
+       ``acquisition`` and ``noise`` (specification, Verification). Open
    * - E7
      - Run 18's ECO reused routed nets whose random values equalled the new
        cone's, and one net of the register read multiplexer differed in a
@@ -781,7 +781,7 @@ outcome to be guessed.
      - on the RTL before the mend the timing case loses one packet and
        decodes another wrongly, and the noise case loses one packet (draw 53,
        one of six draws in 129 that lost or spoiled a BLE packet). Both pass
-       after it
+       after it, on the RTL and on both netlists of run 25
    * - E10
      - A packet 150 us after a cut-off transmission on its stream is lost.
        The fragment leaves a lock confirmed twice at quality 118, the new
@@ -795,7 +795,8 @@ outcome to be guessed.
        packet no longer confirms gives way within a few coded bits
      - bench run ``acquisition`` (a packet 150 us after a fragment of 8 to
        47 coded bits on each BLE stream)
-     - all eight packets lost before the mend, all delivered after it
+     - all eight packets lost before the mend, all delivered after it, on
+       the RTL and on both netlists of run 25
    * - E11
      - A reset of one domain alone, asserted between two edges of the other
        side's clock, clears that side of a FIFO at once: ``rd_valid``,
@@ -815,7 +816,8 @@ outcome to be guessed.
        watched), ``crossings`` of sign-off with the narrowed entries
      - before the mend the FIFO test reports 52 changes between edges and
        the narrowed entries leave 12 crossings unlisted on the synthesized
-       netlist. After it both pass there; run 23 judges the final netlist
+       netlist. After it both pass there, and ``crossings`` passes on the
+       final netlists of runs 23 to 25
    * - E12
      - Six places in the interface and specification left an outcome to be
        guessed: the ``STATUS`` read after a write, the clean 802.15.4 score

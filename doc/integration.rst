@@ -8,9 +8,9 @@ its Liberty views, or from its netlist and SPEF. What is seen at the ports and
 registers is specified in the interface document (``interface.rst``), and the
 reasons behind the numbers below are in the specification.
 
-The figures in these notes come from run 17, the frozen RTL (aacb0de)
-built by one ``make signoff NUM_CORES=10`` of f64a18e from a clean clone with
-an empty build folder. It is routed with no overflow and no router
+The figures in these notes come from run 25, the RTL of release 1.1
+(1a517b7) built by one ``make signoff NUM_CORES=12`` of ae129b4 from a clean
+clone with an empty build folder. It is routed with no overflow and no router
 violations, and judged by a whole sign-off, which passes in every mode at
 both corners. The project's own checks pass on it as well. The views
 described below are written from it.
@@ -18,11 +18,11 @@ described below are written from it.
 Every figure names its run. A figure that misses its limit is marked "not
 met".
 
-These notes describe release 1.0, the release that chip integration holds.
-Release 1.1 adds flops in every clock domain and is laid out anew, so its
-outline, pin positions, views and figures will differ; the notes move to it
-when it is released. Its ports are those of release 1.0, and
-its interface changes are in the interface document.
+These notes describe release 1.1. Its ports are those of release 1.0, but it
+adds flops in every clock domain and is laid out anew, so its outline, pin
+positions and views differ from release 1.0's. The notes at commit 27c96ec
+give release 1.0's figures (run 17), and the interface changes of release
+1.1 are in the interface document.
 
 
 Outline and pins
@@ -37,11 +37,11 @@ RTL, so the SoC takes it from the LEF of the release.
    :widths: 30 70
 
    * - item
-     - run 17 (aacb0de, routed)
+     - run 25 (1a517b7, routed)
    * - die (um)
-     - 2,163.84 x 1,557.36 (3.370 mm2)
+     - 2,169.12 x 1,561.14 (3.386 mm2)
    * - core (um)
-     - 2,144.64 x 1,534.68
+     - 2,149.92 x 1,538.46
    * - utilization
      - 52.9% at the start, 55.5% after global placement, 59.0% routed
    * - macros
@@ -58,29 +58,29 @@ route over it on TopMetal2 only.
      - interface
      - pins
      - layer
-     - position in run 17 (um from the south-west corner)
+     - position in run 25 (um from the south-west corner)
    * - west
      - sample bus
      - 25
      - Metal3
-     - y = 764.0 to 794.2
+     - y = 765.2 to 795.5
    * - south
      - ``clk_smp``, ``smp_rst_n``, ``clk_fe``, ``fe_rst_n``, ``clk_trl``,
        ``trl_rst_n``
      - 6
      - Metal2
-     - x = 727.2, 722.9, 737.3, 720.5, 1,098.7, 1,084.3
+     - x = 734.9, 732.5, 769.4, 766.1, 1,104.0, 1,087.2
    * - east
      - AHB-Lite slave, ``hclk``, ``hresetn`` and the packet port
      - 128
-     - Metal3, and Metal5 for 20 packet pins
-     - y = 31.9 to 408.7, below the survivor SRAM column. The Metal5 pins
-       (y = 384.7 to 408.7) sit above Metal3 pins at the same heights
+     - Metal3, and Metal5 for 17 packet pins
+     - y = 31.9 to 412.4, below the survivor SRAM column. The Metal5 pins
+       (y = 392.3 to 412.4) sit above Metal3 pins at the same heights
    * - north
      - test ports
      - 23
      - Metal2
-     - x = 30.7 to 504.5, in the gap west of ``u_pm0``
+     - x = 30.7 to 510.2, in the gap west of ``u_pm0``
 
 The floorplan script (``flow/floorplan.tcl``) confines each interface to its
 edge, and the pin placer orders the pins inside that stretch. The radio clocks
@@ -89,8 +89,8 @@ placement (``flow/clock_roots.tcl``), and the clock pins once more before the
 tree, when the controllers take their final place (``flow/clock_tree.tcl``).
 The pin placer keeps pins on one layer at least 1 um apart. The clock and
 reset pins that are moved afterwards sit on a 0.48 um grid, and the hooks
-keep them at least 2 um apart (``fe_rst_n`` and ``smp_rst_n`` are the
-closest in run 17, 2.4 um apart). Bit order within a bus is not kept, because
+keep them at least 2 um apart (``smp_rst_n`` and ``clk_smp`` are the
+closest in run 25, 2.4 um apart). Bit order within a bus is not kept, because
 an ordered pin group crashed the flow's pin placement step. The pin order view
 (``eureka_demod_pins.csv``, written by ``scripts/write_pin_order.tcl``) lists
 every signal pin by edge, west and east edges from south to north and north
@@ -111,8 +111,8 @@ to VDD inside the block.
 - TopMetal2 is left free over the whole block. The SoC grid connects by
   TopMetal2 straps that cross the TopMetal1 pins.
 
-Run 17's sign-off measured a static drop of 0.16% (1.87 mV) on VDD and
-0.08% (1.01 mV) on VSS at 98.8 mW, fed over the TopMetal1 pins, against the
+Run 25's sign-off measured a static drop of 0.20% (2.42 mV) on VDD and
+0.07% (0.82 mV) on VSS at 99.4 mW, fed over the TopMetal1 pins, against the
 specification's 2% (24 mV) per rail. The block is flat and holds the whole
 2% from its own pins, so the drop of the SoC grid down to those pins comes on
 top of it.
@@ -177,7 +177,7 @@ What the SoC sees at each clock pin:
   domain's tree. They synchronize ``scan_en`` and load the pulse counts, and
   run whenever the radio clock runs, in every mode.
 
-.. list-table:: Clock tree of run 17 (ns)
+.. list-table:: Clock tree of run 25 (ns)
    :header-rows: 1
    :widths: 12 18 12 12 12 12 22
 
@@ -191,66 +191,66 @@ What the SoC sees at each clock pin:
    * - ``clk_smp``
      - ``func``
      - ``clk_smp``
-     - 1.171
-     - 0.554
-     - 0.185
+     - 1.158
+     - 0.559
+     - 0.229
      - met
    * - ``clk_fe``
      - ``func``, ``capture``
      - ``clk_fe``
-     - 1.859
-     - 0.832
-     - 0.278
+     - 1.818
+     - 0.825
+     - 0.287
      - met
    * - ``clk_trl``
      - ``func``, ``capture``
      - ``clk_trl``
-     - 2.148
-     - 0.994
-     - 0.345
+     - 2.230
+     - 1.051
+     - 0.423
      - met
    * - ``hclk``
      - ``func``
      - ``hclk``
-     - 1.174
-     - 0.552
-     - 0.195
+     - 1.231
+     - 0.566
+     - 0.168
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``clk_smp``
-     - 1.532
-     - 0.747
-     - 0.186
+     - 1.543
+     - 0.766
+     - 0.229
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_fe``
-     - 2.053
-     - 0.957
-     - 0.278
+     - 2.047
+     - 0.963
+     - 0.287
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_trl``
-     - 2.308
-     - 1.115
-     - 0.345
+     - 2.388
+     - 1.167
+     - 0.423
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``hclk``
-     - 1.616
-     - 0.805
-     - 0.195
+     - 1.738
+     - 0.858
+     - 0.168
      - met
 
 The figures are routed, with the flow's own extracted parasitics (one RC
 corner, read at both timing corners), and come from
 ``scripts/clock_report.sh`` in every mode at both corners. Insertion is
-within the cap everywhere, 2.308 ns at worst, and every skew is within its
-limit. The controllers' own flops sit at 0.501 ns (``u_ctl_trl``) and
-0.414 ns (``u_ctl_fe``) at the slow corner, and at 0.224 ns and 0.181 ns at
+within the cap everywhere, 2.388 ns at worst, and every skew is within its
+limit. The controllers' own flops sit at 0.506 ns (``u_ctl_trl``) and
+0.391 ns (``u_ctl_fe``) at the slow corner, and at 0.226 ns and 0.171 ns at
 the fast one. The clock report lists them without judging them.
 
 
@@ -266,7 +266,7 @@ budget names, with ``-reference_pin``, the clock pin of the register whose
 arrival is nearest that mean, so the SoC's timer counts the budget from that
 register's propagated clock.
 
-.. list-table:: Mean clock arrival, run 17 (ns)
+.. list-table:: Mean clock arrival, run 25 (ns)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -278,30 +278,30 @@ register's propagated clock.
      - furthest port register from the mean, slow
    * - ``clk_smp``
      - ``func``
-     - 1.100
-     - 0.478
+     - 1.077
+     - 0.474
      - 25
-     - 0.030
+     - 0.042
    * - ``hclk``
      - ``func``
-     - 1.114
-     - 0.479
-     - 253
-     - 0.160
+     - 1.170
+     - 0.505
+     - 254
+     - 0.027
    * - ``scan_clk``
      - ``shift``
-     - 2.015
-     - 0.903
-     - 9,913
-     - 0.705
+     - 2.014
+     - 0.902
+     - 9,915
+     - 0.734
    * - ``scan_clk``
      - ``capture``
-     - 1.504
-     - 0.690
-     - 702
-     - 0.194
+     - 1.578
+     - 0.728
+     - 688
+     - 0.299
 
-The arrivals come from run 17's sign-off, with its own extraction, and every
+The arrivals come from run 25's sign-off, with its own extraction, and every
 port register lies within the sign-off's limit of the mean. In ``shift`` the
 resets are data ports as well, so most registers count as port registers.
 
@@ -318,7 +318,7 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - clock
      - input delay
      - output delay
-     - run 17, routed
+     - run 25, routed
    * - sample bus
      - ``clk_smp``
      - 8.3 ns
@@ -344,7 +344,7 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - 16 ns
      - 16 ns
      - met. Output hold in ``shift`` at the fast corner is the thinnest,
-       +0.020 ns at ``pkt_data[22]``
+       +0.045 ns at ``pkt_data[12]``
    * - resets in ``func``
      - asynchronous
      - 5.208 ns at most to the synchronizers, no hold check
@@ -382,11 +382,12 @@ during and after reset).
      - ``clk_fe``
      - 100 ns
      - no port. Bus words are dropped until the sample FIFO's write side
-       leaves reset
+       sees the ``clk_fe`` reset end
    * - ``trl_rst_n``
      - ``clk_trl``
      - 100 ns
-     - no port. Packets that start after the release are delivered
+     - no port. Packets that start after the release are delivered, after
+       the aborted status words that the reset owes
    * - ``hresetn``
      - ``hclk``
      - 100 ns
@@ -400,7 +401,7 @@ The first transfers assume a release synchronous to the domain clock. In test
 mode the synchronizers are bypassed and the tester drives each reset straight
 to its flops, steady through shift and capture.
 
-The four-state simulation of run 17's final netlist, in which no control
+The four-state simulation of run 25's final netlist, in which no control
 output may be unknown after reset, passes.
 
 
@@ -438,23 +439,23 @@ Eight chains, each inside one clock domain with no lockup latch:
 
    * - ``scan_in`` and ``scan_out`` bit
      - domain
-     - flops, run 17
+     - flops, run 25
    * - 0, 1
      - ``clk_fe``
-     - 2,353 each
+     - 2,381 and 2,382
    * - 2 to 5
      - ``clk_trl``
-     - 2,139 each
+     - 2,140 on bit 2, 2,141 on bits 3 to 5
    * - 6
      - ``hclk``
-     - 429
+     - 435
    * - 7
      - ``clk_smp``
-     - 305
+     - 307
 
-One load of the longest chain takes 2,353 ``scan_clk`` cycles (94.1 us). The
-scan shift simulation of run 17's final netlist flushed all eight chains
-(13,996 flops) in 2,653 shift cycles. The controllers' own flops are not on a
+One load of the longest chain takes 2,382 ``scan_clk`` cycles (95.3 us). The
+scan shift simulation of run 25's final netlist flushed all eight chains
+(14,068 flops) in 2,682 shift cycles. The controllers' own flops are not on a
 chain.
 
 A capture pattern runs as follows (interface, Test ports, gives the timing):
@@ -473,7 +474,7 @@ A capture pattern runs as follows (interface, Test ports, gives the timing):
 
 ``test_mode`` changes only while ``scan_en`` is high and ``scan_clk`` is low.
 The controller simulation proves the pulse counts and the clean switches. It
-passes on run 17's final netlist (10 of 10 checks).
+passes on run 25's final netlist (10 of 10 checks).
 
 
 Hand-off views
@@ -516,21 +517,21 @@ adds the SPEF of both corners from the sign-off extraction.
 Those four are read back by the tool that the SoC team uses for each, and
 the counts are printed in ``read_back_*.log``:
 
-- OpenROAD reads the LEF and reports the block's size and pin count (run 17:
-  2,163.84 x 1,557.36 um, 184 pins).
+- OpenROAD reads the LEF and reports the block's size and pin count (run 25:
+  2,169.12 x 1,561.14 um, 184 pins).
 - OpenROAD reads each Liberty file in a session of its own and requires the
-  cell ``eureka_demod`` with its pins (run 17: 198 pins at the slow corner
+  cell ``eureka_demod`` with its pins (run 25: 198 pins at the slow corner
   and 198 at the fast one).
 - OpenROAD links the netlist against the kit's and the SRAMs' Liberty and
-  requires as many ports as the LEF has signal pins (run 17: 81,581
+  requires as many ports as the LEF has signal pins (run 25: 82,950
   instances, 182 ports).
 - KLayout reads the GDS and requires ``eureka_demod`` as its only top cell
-  (run 17: 2,163.84 x 1,557.36 um, 328 cells).
+  (run 25: 2,169.12 x 1,561.14 um, 328 cells).
 
 A failed read stops ``make views``. The SDC and SPEF views are not read back.
 
 Cell counts. The figures quoted for the block count different things, so we
-give each from one build, run 17's (release 1.0), counted by
+give each from one build, run 25's (release 1.1), counted by
 ``make cell-counts`` on its synthesized netlist and final database:
 
 .. list-table::
@@ -538,27 +539,27 @@ give each from one build, run 17's (release 1.0), counted by
    :widths: 34 14 52
 
    * - count
-     - run 17
+     - run 25
      - what it includes
    * - logic cells, as planned
-     - 60,663
-     - the synthesized netlist without ABC's buffers: 40,504 gates, 5,983
-       inverters, 14,006 flops, 161 clock gates, 2 tie cells and the seven
+     - 61,882
+     - the synthesized netlist without ABC's buffers: 41,524 gates, 6,110
+       inverters, 14,078 flops, 161 clock gates, 2 tie cells and the seven
        macros
    * - ``synth_cells`` of sign-off
-     - 128,042
-     - every standard cell of the synthesized netlist, with the 67,386
+     - 130,544
+     - every standard cell of the synthesized netlist, with the 68,669
        buffers and delay cells that ABC inserts and the flow removes at the
        floorplan
    * - instances of the netlist view
-     - 81,581
-     - the final netlist without physical-only cells: 40,512 gates, 6,240
-       inverters, 14,006 flops, 851 clock gates (the clock hook's copies),
-       13,626 buffers and delay cells of the clock trees and of repair, 6,339
+     - 82,950
+     - the final netlist without physical-only cells: 41,532 gates, 6,386
+       inverters, 14,078 flops, 851 clock gates (the clock hook's copies),
+       13,680 buffers and delay cells of the clock trees and of repair, 6,416
        tie cells (one for each tied pin) and the seven macros
    * - instances of the final database
-     - 215,970
-     - the netlist view plus 90,888 decap cells, 43,422 fill cells and 79
+     - 218,465
+     - the netlist view plus 91,328 decap cells, 44,091 fill cells and 96
        antenna diodes. The kit's rows need no tap cells
 
 Run 12's read-back gave 216,654 instances because it counted its database,
@@ -573,13 +574,13 @@ Estimates
 
 These figures rest on a typical-only or abstract SRAM model and are estimates:
 
-- Power, 98.8 mW in the workload, and the IR drop at that power (run 17).
+- Power, 99.4 mW in the workload, and the IR drop at that power (run 25).
   The power check runs at the typical corner (1.2 V, 25 C) only, and counts
   the SRAMs from their Liberty tables.
-- LVS and DRC clean (run 17). Both treat the SRAMs as the kit's black boxes.
-- Antennas (run 17), which see an SRAM only through its LEF.
+- LVS and DRC clean (run 25). Both treat the SRAMs as the kit's black boxes.
+- Antennas (run 25), which see an SRAM only through its LEF.
 - Scan shift, the controller simulation and gate-level simulation
-  (run 17), which use the kit's behavioural SRAM models.
+  (run 25), which use the kit's behavioural SRAM models.
 
 Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 
@@ -587,17 +588,17 @@ Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 Open items
 ----------
 
-Nothing is open in run 17's sign-off, and ``signoff/pending`` is empty. Its
-worst setup slack is +0.284 ns (``func`` and ``capture``, slow corner) and
-its worst hold slack +0.020 ns (output hold at ``pkt_data[22]`` in ``shift``,
-fast corner). These limits of what was checked remain:
+Nothing is open in run 25's sign-off, and ``signoff/pending`` is empty. Its
+worst setup slack is +0.310 ns (``func`` and ``capture``, slow corner) and
+its worst hold slack +0.039 ns (at ``u_smp_fifo.u_rd_up_ack.stage[0]`` in
+``shift``, fast corner). These limits of what was checked remain:
 
-- DRC ran without the kit's extra rules, which sign-off leaves out of a
-  release of over 10,000 cells, and density was not checked.
+- DRC did not check density, and it treats the SRAMs as the kit's black
+  boxes.
 - Equivalence was checked with ``scan_en`` low only and does not compare
   ``scan_out``. The chains are covered by the scan shift simulation.
 - Power and IR drop have been judged at the typical corner only, and the IR
   drop with ideal supplies at the TopMetal1 pins.
-- No ECO stage is part of ``make signoff``. The views come from run 17's
+- No ECO stage is part of ``make signoff``. The views come from run 25's
   routed database.
 - Pin positions follow the placement and will move with the next layout.

@@ -2322,15 +2322,13 @@ the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole. ``+test=regs``, ``+test=fifo_full`` and ``+test=capture`` run one part
 of ``test_modes`` alone, with random choices seeded from their own names.
 
-At commit b1f7d7d the twelve runs of the sign-off list pass on the RTL in
-the sign-off run ``signoff run --only lock,design,bench,mutants,coverage``
-(19 of 19 bench items). That run did not include the netlist runs. Release
-1.0's list, without ``clear``, ``acquisition`` and ``noise`` and with the
-parts of ``test_modes`` as three runs, passed on both of its netlists.
+In run 25, the sign-off of release 1.1's layout, the twelve runs of the
+sign-off list pass on the RTL (19 of 19 bench items) and on both netlists
+from three random starts and from all ones (24 of 24 gatesim items).
 
 The twelve runs simulate 19.49 ms together. The table gives each run's
 simulated time, from the ``clk_trl`` cycles in its log, and its bench time in
-that sign-off run:
+run 25's bench check:
 
 .. list-table::
    :header-rows: 1
@@ -2341,44 +2339,44 @@ that sign-off run:
      - bench time (s)
    * - ``noise``
      - 4.11
-     - 28.3
+     - 19.7
    * - ``acquisition``
-     - 4.44 (3.89 before the request case)
-     - 34.6 in a bench-only run with the request case (23.6 before)
+     - 4.44
+     - 21.4
    * - ``workload``
      - 1.83
-     - 14.4
+     - 9.1
    * - ``clear``
      - 1.69
-     - 10.1
+     - 10.4
    * - ``stress``
      - 1.49
-     - 10.8
+     - 6.6
    * - ``reset_all``
      - 1.28
-     - 6.6
+     - 9.1
    * - ``reset_each``
      - 1.24
-     - 7.4
+     - 9.9
    * - ``saturate``
      - 0.91
-     - 4.8
+     - 4.1
    * - ``test_modes``
      - 0.90
-     - 7.6
+     - 3.9
    * - ``thresholds``
      - 0.89
-     - 6.9
+     - 5.0
    * - ``replay``
      - 0.66
-     - 5.1
+     - 2.9
    * - ``backpressure``
      - 0.60
-     - 4.0
+     - 3.9
 
-The bench check of that run counted 130 s in all on a loaded machine, and
-two bench-only sign-off runs of the same sources counted 106 s and 135 s,
-against the 40 s aim. ``acquisition`` and ``noise`` take about 40% of it,
+The bench check counted 106 s in all, against the 40 s aim, and earlier
+runs of the same sources on a loaded machine counted up to 157 s.
+``acquisition`` and ``noise`` take about 40% of it,
 and ``clear`` spends 1.37 ms of its simulated time counting to 0xFFFF at one
 event per ``clk_smp`` cycle. Because ``test_modes`` drives ``test_mode`` and
 ``scan_en``, Verilator cannot fold them to 0, and every run costs about a
@@ -2389,21 +2387,18 @@ and the last packet of each case ends within about 25 us of the case's end,
 so a shorter run would drop packets and their checks. ``drift`` alone takes
 1 to 1.5 minutes.
 
-In the same sign-off run the coverage check reaches 99.4% of the RTL's lines
-(2,352 of 2,367) and 98.2% of its branches (871 of 887), against 90% for
-each.
+In run 25 the coverage check reaches 99.4% of the RTL's lines (2,354 of
+2,369) and 98.2% of its branches (875 of 891), against 90% for each.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic. In that run the bench catches 26 of the 30, at the bar of 26, and 17
+logic. In run 25 the bench catches 26 of the 30, at the bar of 26, and 18
 of the 20 against a bar of 14. Mutants 23 and 26 were proved equivalent and
 control mutant 105 was set aside by the check's rule without a proof, and
 each was replaced by a further draw. It is the only bench, so a release run
-counts the same. The check names ``thresholds`` as the run that caught
-mutants 4 and 29, and ``test_modes`` for mutants 5, 15, 25 and 30 and for
-control mutants 91, 92, 95, 101 and 106. With the request case added to
-``acquisition`` afterwards (f834af2), the same draw gives 26 of 30 and 18 of
-20 with the same survivors less control mutant 96. The survivors pass
-all twelve runs, and no test through the ports has caught them. The table
+counts the same. Control mutant 96, in the lock rule, survived the bench
+until the request case was added to ``acquisition``. The survivors 8, 17,
+18, 28, 93 and 110 pass all twelve runs, and no test through the ports has
+caught them. The table
 gives each change with the further tests that it passed, or the reason that
 no port shows it:
 
@@ -2566,7 +2561,7 @@ Scripts besides the bench:
   ``clk_trl`` reset the word in the port register must move next, and every
   open context must get an aborted status word within 3 us of the release.
   The test also fails when fewer than two resets of a kind find a word in
-  the FIFO, or no ``clk_trl`` reset finds an open context. At b1f7d7d it
+  the FIFO, or no ``clk_trl`` reset finds an open context. In run 25 it
   passes (12 ``clk_trl`` resets under the port rule, 9 aborted status words),
   and on the RTL of 7541ca2 it reports 52 changes between edges,
 - ``scripts/acquisition_sweep.sh``, run by hand, which measures BLE
@@ -2574,9 +2569,9 @@ Scripts besides the bench:
   section gives its method and figures),
 - ``scripts/run_scan_shift_sim.sh``, which flushes a pattern through all
   eight chains of the placed netlist in Icarus and compares each chain's
-  length with the one traced in the netlist. On the placed netlist of an
-  earlier run it flushed all eight chains, of 2,330, 2,331, 1,903, 1,904,
-  1,904, 1,904, 429 and 305 flops. It fails on a cut chain.
+  length with the one traced in the netlist. On run 25's final netlist it
+  flushed all eight chains, of 2,381, 2,382, 2,140, 2,141, 2,141, 2,141, 435
+  and 307 flops. It fails on a cut chain.
 - ``scripts/run_four_state_sim.sh``, which simulates a netlist in Icarus from
   power-up and fails on any control output that is unknown after reset. It
   found the unknown ``scan_out`` bits that led to the ``test_mode`` gate, and

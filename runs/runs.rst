@@ -246,6 +246,18 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations, one antenna round (13 diodes)
      - 218,465 instances in the final database
+   * - run 25
+     - ae129b4 (design and flow of 1a517b7), one ``make signoff`` at 12
+       threads in a clean clone
+     - routed, filled and judged by a whole sign-off, ``SIGNOFF PASS``, own
+       checks all pass; byte-identical to run 24, release 1.1
+       (``runs/run25.rst``)
+     - +0.310 (``func`` slow), sign-off extraction
+     - 0.00
+     - +0.039 (``shift``, fast corner)
+     - none
+     - 0 router violations, DRC clean, one antenna round (13 diodes)
+     - 1.569 final, without macros
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -296,4 +308,6 @@ Records:
 - ``run20.rst``: the ECO with proved reuse and spread placement, its
   placement trials and sign-off, and the clean-clone rebuild of the base
 - ``run23.rst``: release 1.1 laid out anew: runs 22, 23 and 24
-- ``signoff.csv``: the main figures of run 20's sign-off, written by ``signoff run --record``
+- ``run25.rst``: one ``make signoff`` of ae129b4, signed off, and the
+  release run of release 1.1
+- ``signoff.csv``: the main figures of run 25's sign-off, written by ``signoff run --record``
