@@ -167,6 +167,38 @@ Against release 1.0
 The growth comes from the FIFO synchronizers and the clearing snapshot. The
 ``clk_trl`` skew grew with them and stays within its 0.5 ns limit.
 
+Views against release 1.0
+-------------------------
+
+Release 1.0's views are not kept on this machine, so we rebuilt them with
+``make views NUM_CORES=3`` in a clone of f64a18e. The LEF, netlist, the three
+SDCs and the pin order came out byte-identical to run 17's (the MD5 sums in
+the README) and the GDS at run 17's size. Both Liberty files differ from run
+17's sums, and we did not look into why. ``make compare-views`` of that
+rebuild against run 25's views gives:
+
+::
+
+    LEF: differs in 500 lines
+      -  SIZE 2163.84 BY 1557.36 ;
+      +  SIZE 2169.12 BY 1561.14 ;
+    pin order: differs in 364 lines
+    SDC func: differs in 604 lines
+    SDC shift: differs in 708 lines
+    SDC capture: differs in 708 lines
+    Liberty slow: 184 pins (0 added, 0 removed), 540 arcs (0 added, 0 removed)
+      pins with another direction or capacitance: 173
+      largest change of a table value: 1.7597 ns (('scan_en', 'clk_smp', 'setup_rising', ''))
+    Liberty fast: 184 pins (0 added, 0 removed), 540 arcs (0 added, 0 removed)
+      pins with another direction or capacitance: 173
+      largest change of a table value: 0.7192 ns (('scan_en', 'clk_smp', 'setup_rising', ''))
+
+Every pin and arc stays, with new pin capacitances (new input buffers), new
+positions on every edge and new ``-reference_pin`` registers in the SDCs. The
+largest change of a table value is the setup of ``scan_en``, which reaches
+every flop, against ``clk_smp``. The SoC must take the LEF, Liberty, SDC and
+pin order of release 1.1 together.
+
 Release run
 -----------
 
