@@ -203,5 +203,20 @@ Release run
 -----------
 
 The release run is ``signoff run signoff/eureka_demod.toml --release -j 12``
-on run 25's build, from the clone moved to 8dcbbbc, with the locked limits
-beside it.
+on run 25's build, from the clone moved to f8ee599 (the documents of this
+run on top of 8dcbbbc, which took run 25's recorded figures), with the
+locked limits beside it. A first release run from 8dcbbbc was stopped after
+its first checks, all passing, once the documents were ready. The release
+run of f8ee599 took 1 h 10 min and ended
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS eureka_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of run 25's sign-off run, except the bench time (95 s against 106 s). DRC ran without the kit's extra
+rules, as sign-off does for a release of over 10,000 cells, and run 25's own
+sign-off ran them and passed. f8ee599 is release 1.1, with the tag ``v1.1``.
+A CI run of f8ee599 in a fresh clone with an empty ``HOME`` at 2 and 3
+threads passed all six steps (mutants 26 of 30 and 18 of 20).

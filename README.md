@@ -25,11 +25,11 @@ from its RTL with release 1.0's flow.
 | release | commit | what | state |
 |---|---|---|---|
 | 1.0 | f64a18e (tag `v1.0`) | the block as first handed to chip integration | signed off (run 17 and its release run) |
-| 1.1 | tag `v1.1` (its hash stands here from the next commit on) | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) and the mends of review rows E9 to E11, laid out anew | signed off (run 25) |
+| 1.1 | f8ee599 (tag `v1.1`) | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) and the mends of review rows E9 to E11, laid out anew | signed off (run 25 and its release run) |
 
 Each release rebuilds and is judged from its commit in a clean clone:
 
-- release 1.1: `git checkout v1.1 && make signoff NUM_CORES=12`
+- release 1.1: `git checkout f8ee599 && make signoff NUM_CORES=12`
 - release 1.0: `git checkout f64a18e && make signoff NUM_CORES=10`
 
 The flow repeats exactly at a fixed thread count, so these counts give the
@@ -135,7 +135,8 @@ release 1.1's layout, and its sign-off run ended
 
 with every own check passing on the final netlist and database. The clone
 had no locked limits beside it and `--record` wrote the figures, so `lock`
-and `record` are judged by the release run (see Release 1.1). Run 23, the
+and `record` were left to the release run of f8ee599 on the same build,
+which passed both (see Release 1.1). Run 23, the
 first layout of the mended RTL, had failed the own scan shift check on one
 chain (fixed in 1a517b7), and run 24 was stopped by the end of a session
 before its sign-off ended (`runs/run23.rst`). Run 25 repeats run 24 byte for
@@ -187,12 +188,13 @@ was seen and left alone):
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries the tag `v1.1`; the README names it
-by its hash from the next commit on. Run 25 built and judged its design and
-flow, and `runs/signoff.csv` holds run 25's recorded figures. `make signoff
-NUM_CORES=12` of it rebuilds and judges it, and writes the hand-off views
-into `build/views/` (the integration notes describe each file). Run 25's
-views, byte-identical to run 24's, with their MD5 sums:
+Release 1.1 is commit f8ee599, which also carries the tag `v1.1`; a
+checkout without tags finds it by that commit. Its design and flow are
+those of ae129b4, which run 25 built and judged, and its `runs/signoff.csv`
+holds run 25's recorded figures. `git checkout f8ee599 && make signoff
+NUM_CORES=12` rebuilds and judges it, and writes the hand-off views into
+`build/views/` (the integration notes describe each file). Run 25's views,
+byte-identical to run 24's, with their MD5 sums:
 
 | view | file | MD5 (run 25) |
 |---|---|---|
@@ -204,10 +206,24 @@ views, byte-identical to run 24's, with their MD5 sums:
 | constraints | `eureka_demod_func.sdc`, `_shift.sdc`, `_capture.sdc` | 53ef657f311c686c217255d422b3a4b4, 9e0832b5cfb07878ba509d57b1775035, 90c21755255350ab7f30fe37c5f8d5f1 |
 | pin order | `eureka_demod_pins.csv` | d24c03333fb0f35b1c0ca3958c864253 |
 
-The ports are those of release 1.0. The outline grew from 2,163.84 x
-1,557.36 um to 2,169.12 x 1,561.14 um and the pins moved, so the SoC takes
-the LEF and pin order of this release. What changes at the registers is in
-the interface document.
+The release run, `signoff run signoff/eureka_demod.toml --release -j 12`
+on run 25's build from a checkout of f8ee599 with the locked limits beside
+it, ended
+
+    SIGNOFF PASS eureka_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the locked limits compared and run 25's recorded figures matched
+(`record`, 19 of 19). It counts mutants by the design's own bench alone, 26
+of 30 and 18 of 20, and ran DRC without the kit's extra rules, which run
+25's own sign-off ran and passed. No item is listed as a miss.
+
+The ports are those of release 1.0. `make compare-views` against release
+1.0's views, rebuilt from f64a18e (`runs/run25.rst`), keeps every pin and
+timing arc. The outline grew from 2,163.84 x 1,557.36 um to 2,169.12 x
+1,561.14 um, every edge's pins moved, 173 pins have another capacitance and
+the SDCs name other reference registers, so the SoC takes the LEF, Liberty,
+SDC and pin order of this release together. What changes at the registers
+is in the interface document.
 
 ## Release 1.0
 
