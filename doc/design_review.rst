@@ -149,8 +149,8 @@ does, gets the same review before it lands.
      - At block-2 step 43 the trellis stores which of states 0 and 8 is
        better and keeps the survivor window. For a length of 0 the final
        traceback runs from that step and state. At S=8 the packet closes
-       only after about 32 us of further samples, which the interface
-       document sets as a bus rule.
+       only after five further steps of samples (up to 41.25 us), which the
+       interface document sets as a bus rule.
      - lengths case (three empty PDUs, one at S=8), played whole by bench run
        ``reset_each``
      - ``lengths`` passes

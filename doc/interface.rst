@@ -298,8 +298,9 @@ are dropped and counted in ``CNT_OVERFLOW``.
 The bus must keep running after a packet ends. A packet is closed only
 after the trellis has taken the samples that follow its last symbol, so a bus
 that stops right after a packet can leave it open and its slot busy. The
-longest need is an empty PDU at S=8, which closes only after about 32 us of
-its stream's samples after TERM2. The testbench sends round-robin words with
+longest need is an empty PDU at S=8, which closes only after five more
+block-2 steps of its stream's samples after TERM2, 40 us and up to five
+timing adjusts (41.25 us). The testbench sends round-robin words with
 zero I and Q for 6 us to 100 us after each case.
 
 ``clk_fe`` must run at exactly four times the frequency of ``clk_smp``, or

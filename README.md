@@ -168,6 +168,12 @@ Closed in release 1.1:
 - Six places where the documents left an outcome open (E12).
 - The capture run ends unjudged after a passing chain flush (E5).
 
+One document fix follows release 1.1, with no change to the design: the
+interface's bus rule now says that an empty S=8 PDU needs five block-2
+steps of its stream's samples after TERM2 (up to 41.25 us), where release
+1.1 said about 32 us. The five steps are those of review row S1, and the
+latency paragraph of the interface gives the same bound.
+
 Open after release 1.1 (aims that no bar of the release covers, and what
 was seen and left alone):
 
