@@ -103,7 +103,8 @@
       "+test=clear",
       "+test=test_modes",
       "+test=acquisition",
-      "+test=noise"
+      "+test=noise",
+      "+test=floor"
     ],
     "timescale": "1ns/1ps"
   },

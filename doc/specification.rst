@@ -272,9 +272,10 @@ Arctangent:
 run of equal BLE symbols gives +-16 and 802.15.4 chips give +-32.
 
 Offset removal. Each stream has a 16-bit accumulator ``acc``, reset to 0. For
-each sample ``offset = (acc + 512) >>> 10``, ``difference = raw - offset``,
-``disc_freq = sat8(difference)`` and ``acc = min(32255, max(-32256, acc +
-difference))``:
+each sample ``offset = (acc + 512) >>> 10``, ``difference = raw - offset`` and
+``disc_freq = sat8(difference)``. The accumulator takes ``step = difference``,
+or ``step = -offset`` for a weak sample (``m < 128``, with ``m`` from the
+arctangent's scaling), and ``acc = min(32255, max(-32256, acc + step))``:
 
 - The estimate is the mean of ``raw`` over a time constant of 1,024 samples
   of the stream (256 us). A +-40 kHz offset is 2.56 LSB per sample, and after
@@ -290,6 +291,17 @@ difference))``:
   bits have zero mean. A run of ``n`` equal symbols at S=2 moves the estimate
   by about ``n/16`` LSB, and the SHR (512 samples of symbol 0, mean about
   3 LSB) by about 1 LSB, well inside the correlator's quantizer step of 8.
+- A weak sample counts as 0 in the estimate, so on a stream that carries only
+  a low noise floor the estimate decays towards 0, as on a silent stream. The
+  angles of such small vectors come mostly from the rounding of the sample
+  lattice and read positive on average (a step of exactly 180 degrees always
+  gives +127). Averaged as ``raw``, they moved the estimate by several LSB on
+  a floor of 1 or 2 LSB per component, and the next clean packet at -35 kHz
+  then lost its preamble. A floor of more than a few LSB passes the threshold
+  more and more often, and the angles of those samples are no longer biased
+  by the lattice. Two equal samples give ``m >= 128`` at any phase step from
+  an amplitude of 13.5 LSB up. A weaker carrier is not tracked and keeps its
+  whole offset, at most 2.56 LSB at +-40 kHz.
 - ``acc`` settles at 1,024 times the mean of ``raw``. Its limits put the
   offset at -31 and +31 LSB and keep ``acc + 512`` inside 16 bits. A steady
   BLE symbol at the largest offset is 18.6 LSB, well inside. A mean beyond

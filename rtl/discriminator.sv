@@ -242,6 +242,7 @@ module discriminator (
   logic [4:0]  norm_shift_dot;
   logic [4:0]  norm_shift_cross;
   logic        norm_empty;
+  logic        norm_faint;
 
   assign magnitude = (dot_sum[20] ? ~dot_sum[19:0] : dot_sum[19:0])
                    | (cross_sum[20] ? ~cross_sum[19:0] : cross_sum[19:0]);
@@ -265,11 +266,16 @@ module discriminator (
     end
   end
 
+  // A vector whose larger product stays below 128 carries no usable carrier.
+  // Its angle is mostly lattice rounding of a noise floor, which reads
+  // positive on average, so the offset estimate takes 0 for it instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_empty <= 1'b0;
+      norm_faint <= 1'b0;
     end else begin
       norm_empty <= (magnitude == '0);
+      norm_faint <= (magnitude[19:7] == '0);
     end
   end
 
@@ -278,6 +284,7 @@ module discriminator (
   logic signed [11:0] norm_x;
   logic signed [11:0] norm_y;
   logic               norm_zero;
+  logic               norm_weak;
   logic               norm_x_negative;
   logic               norm_y_negative;
   logic [3:0]         tag_shift;
@@ -301,12 +308,14 @@ module discriminator (
       norm_x    <= '0;
       norm_y    <= '0;
       norm_zero <= 1'b0;
+      norm_weak <= 1'b0;
       tag_shift <= '0;
       tag_norm  <= '0;
     end else begin
       norm_x    <= dot_shifted;
       norm_y    <= cross_shifted;
       norm_zero <= norm_empty;
+      norm_weak <= norm_faint;
       tag_shift <= tag_vector;
       tag_norm  <= tag_shift;
     end
@@ -316,6 +325,7 @@ module discriminator (
   vector_t    fold;
   vector_t    fold_next;
   logic       fold_zero;
+  logic       fold_weak;
   logic [3:0] tag_fold;
 
   always_comb begin
@@ -338,10 +348,12 @@ module discriminator (
     if (!rst_n) begin
       fold      <= '0;
       fold_zero <= 1'b0;
+      fold_weak <= 1'b0;
       tag_fold  <= '0;
     end else begin
       fold      <= fold_next;
       fold_zero <= norm_zero;
+      fold_weak <= norm_weak;
       tag_fold  <= tag_norm;
     end
   end
@@ -355,6 +367,7 @@ module discriminator (
   logic [7:0] turn_xz;
   logic [7:0] turn_y;
   logic [7:0] stage_zero;
+  logic [7:0] stage_weak;
   logic [3:0] tag_stage [8];
 
   always_comb begin
@@ -382,6 +395,7 @@ module discriminator (
     if (!rst_n) begin
       stage      <= '{default: '0};
       stage_zero <= '0;
+      stage_weak <= '0;
       tag_stage  <= '{default: '0};
     end else begin
       stage        <= stage_next;
@@ -390,6 +404,7 @@ module discriminator (
         tag_stage[i] <= tag_stage[i - 1];
       end
       stage_zero <= {stage_zero[6:0], fold_zero};
+      stage_weak <= {stage_weak[6:0], fold_weak};
     end
   end
 
@@ -398,6 +413,7 @@ module discriminator (
   logic signed [13:0] angle_rounded;
   logic signed [9:0]  angle_coarse;
   logic signed [7:0]  raw;
+  logic               raw_weak;
   logic [3:0]         tag_raw;
   logic [STREAMS-1:0] raw_select [2];   // one-hot tag_raw, one copy per byte of the accumulator
 
@@ -406,8 +422,9 @@ module discriminator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw     <= '0;
-      tag_raw <= '0;
+      raw      <= '0;
+      raw_weak <= 1'b0;
+      tag_raw  <= '0;
     end else begin
       if (stage_zero[7]) begin
         raw <= 8'sd0;
@@ -416,7 +433,8 @@ module discriminator (
       end else begin
         raw <= angle_coarse[7:0];
       end
-      tag_raw <= tag_stage[7];
+      raw_weak <= stage_weak[7];
+      tag_raw  <= tag_stage[7];
     end
   end
 
@@ -435,7 +453,9 @@ module discriminator (
   // and the time constant is 1024 samples of that stream. A shorter constant
   // cancels the signal itself in a long run of equal BLE symbols. The
   // accumulator saturates where the offset reaches +-31, which also keeps
-  // acc + 512 inside 16 bits.
+  // acc + 512 inside 16 bits. Weak vectors integrate 0 - offset, so the
+  // estimate decays towards 0 on a quiet stream instead of following the
+  // floor's angle.
   localparam logic signed [16:0] ACC_MAX = 17'sd32255;
   localparam logic signed [16:0] ACC_MIN = -17'sd32256;
 
@@ -444,6 +464,7 @@ module discriminator (
   logic signed [15:0] acc_selected;
   logic signed [8:0]  offset;
   logic signed [7:0]  raw_held;
+  logic               weak_held;
   logic [3:0]         tag_offset;
 
   always_comb begin
@@ -459,26 +480,31 @@ module discriminator (
       acc_read   <= '0;
       offset     <= '0;
       raw_held   <= '0;
+      weak_held  <= 1'b0;
       tag_offset <= '0;
     end else begin
       acc_read   <= acc_selected;
       offset     <= 9'((acc_selected + 16'sd512) >>> 10);
       raw_held   <= raw;
+      weak_held  <= raw_weak;
       tag_offset <= tag_raw;
     end
   end
 
   logic signed [9:0]  difference;
+  logic signed [9:0]  step;           // difference seen by the accumulator
   logic signed [15:0] acc_held;
   logic [3:0]         tag_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference     <= '0;
+      step           <= '0;
       acc_held       <= '0;
       tag_difference <= '0;
     end else begin
       difference     <= 10'(raw_held) - 10'(offset);
+      step           <= 10'(weak_held ? 8'sd0 : raw_held) - 10'(offset);
       acc_held       <= acc_read;
       tag_difference <= tag_offset;
     end
@@ -496,7 +522,7 @@ module discriminator (
       acc_sum <= '0;
       tag_sum <= '0;
     end else begin
-      acc_sum <= 17'(acc_held) + 17'(difference);
+      acc_sum <= 17'(acc_held) + 17'(step);
       tag_sum <= tag_difference;
     end
   end

@@ -19,6 +19,8 @@ GUARD_SYMBOLS = 2
 LAST_AA_SAMPLE = SAMPLES_PER_SYMBOL * (len(BLE_PREAMBLE) + 256)
 AMPLITUDE = 400.0
 SNR_POINTS = (32.0, 17.0, 13.5, 11.0)
+FLOORS = (1.0, 2.0, 4.0)
+FLOOR_US = 1000
 PACKETS_PER_POINT = 30
 FRACTIONS = [step / 20 for step in range(20)]
 
@@ -70,11 +72,15 @@ class Traffic:
         self.packets = []
         self.free = {stream: 10 * US for stream in range(BLE_STREAMS)}
 
-    def add_packet(self, stream, fraction, s8, length, gap_us, amplitude=AMPLITUDE):
+    def add_packet(self, stream, fraction, s8, length, gap_us, amplitude=AMPLITUDE, offset_hz=None):
         start = self.free[stream] + int(gap_us * US)
         planned = Planned(stream, start, fraction, s8, length, self.rng)
         symbols = planned.packet.symbols(self.config)
-        self.bursts[stream].append(burst(start, symbols, amplitude, fraction))
+        first, baseband = burst(start, symbols, amplitude, fraction)
+        if offset_hz is not None:
+            time = (first + np.arange(len(baseband))) / SAMPLE_RATE
+            baseband = baseband * np.exp(2j * np.pi * (offset_hz - self.offsets[stream]) * time)
+        self.bursts[stream].append((first, baseband))
         self.packets.append(planned)
         self.free[stream] = start + SAMPLES_PER_SYMBOL * len(symbols)
         return planned
@@ -156,6 +162,20 @@ def traffic_fragment(seed):
     return traffic
 
 
+def traffic_floor(sigma, seed):
+    """Clean packets at offsets within +-40 kHz, each after 1 ms of a noise floor that goes on under it."""
+    rng = np.random.default_rng(seed)
+    traffic = Traffic(f"after a {sigma:.0f} LSB floor", sigma, stream_offsets(rng, 40e3), seed + 1)
+    for round_number in range(8):
+        for stream in range(BLE_STREAMS):
+            offset = -35e3 if round_number == 0 else traffic.rng.uniform(-40e3, 40e3)
+            s8 = bool((stream + round_number) % 2)
+            length = int(traffic.rng.integers(0, 5))
+            fraction = 0.0 if round_number < 2 else FRACTIONS[int(traffic.rng.integers(0, len(FRACTIONS)))]
+            traffic.add_packet(stream, fraction, s8, length, FLOOR_US, offset_hz=offset)
+    return traffic
+
+
 # SIMULATION AND SCORE
 def simulate(traffic, binary, folder):
     folder.mkdir(parents=True, exist_ok=True)
@@ -214,12 +234,12 @@ def main():
     parser = argparse.ArgumentParser(description="Measure BLE acquisition through the discriminator and u_acq.")
     parser.add_argument("--binary", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
-    parser.add_argument("--only", choices=["timing", "snr", "fragment"], action="append")
+    parser.add_argument("--only", choices=["timing", "snr", "fragment", "floor"], action="append")
     parser.add_argument("--packets", type=int, default=PACKETS_PER_POINT, help="packets per noise level")
     parser.add_argument("--seed", type=int, default=0)
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
-    parts = arguments.only or ["timing", "snr", "fragment"]
+    parts = arguments.only or ["timing", "snr", "fragment", "floor"]
 
     traffic = []
     if "timing" in parts:
@@ -231,6 +251,8 @@ def main():
                         traffic_snr(snr, False, arguments.packets, seed + 500)]
     if "fragment" in parts:
         traffic.append(traffic_fragment(arguments.seed + 700))
+    if "floor" in parts:
+        traffic += [traffic_floor(sigma, arguments.seed + 800 + 10 * number) for number, sigma in enumerate(FLOORS)]
 
     print(f"{'traffic':24} {'packets':>7} {'right':>6} {'within 1':>8} {'worst':>6} {'other':>5}")
     failed = False

@@ -1430,6 +1430,15 @@ module eureka_demod_tb;
     play_case_exact();
   endtask
 
+  // Two BLE packets per stream after 1 ms of a noise floor of 1 to 4 LSB.
+  task automatic run_floor;
+    watchdog_ns = 4_000_000.0;
+    start_case("floor");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    play_case_exact();
+  endtask
+
   // Thresholds above the clean levels find nothing. The first part of the case is
   // played with PREAMBLE_THRESHOLD 0x80, above the 111 to 116 of a clean preamble,
   // and ZB_THRESHOLD 0x7D, above the 248 of a clean symbol. Then the whole case
@@ -2788,6 +2797,7 @@ module eureka_demod_tb;
       "func_scan_en": run_func_scan_en();
       "acquisition": run_acquisition();
       "noise": run_noise();
+      "floor": run_floor();
       // regs, fifo_full and capture share one run, in this order, so the counts of
       // packet words that the last two check start at zero
       "test_modes": begin

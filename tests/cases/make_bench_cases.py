@@ -237,6 +237,45 @@ def case_request(draw):
     return case
 
 
+# PACKETS AFTER A QUIET STREAM
+FLOOR_SIGMAS = [1.0, 2.0, 4.0, 1.0, 2.0, 4.0, 1.0, 2.0, 1.0, 2.0, 4.0, 1.0]
+FLOOR_LEAD = 1000 * US
+FLOOR_GAP = 250 * US
+FLOOR_OFFSETS = [-35e3, 38e3, -40e3, -22e3, 17e3, -31e3, 40e3, -9e3]
+
+
+def case_floor():
+    rng = np.random.default_rng(1616)
+    config = Config()
+    ble = []
+    for stream in range(BLE_STREAMS):
+        at = FLOOR_LEAD + 4 * stream
+        for s8 in (stream % 2 == 1, stream % 2 == 0):
+            pdu = random_pdu(rng, int(rng.integers(0, 5)))
+            offset = FLOOR_OFFSETS[stream] if s8 == (stream % 2 == 1) else float(rng.uniform(-40e3, 40e3))
+            ble.append(BlePacket(stream, at, s8, pdu, amplitude=400.0, offset_hz=offset))
+            at += ble_samples(s8, len(pdu) - 2) + FLOOR_GAP
+    zb = []
+    for tag in (8, 9, 10):
+        zb += zb_sequence(tag, FLOOR_LEAD + 40 * (tag - 8), [int(rng.integers(5, 20))], rng)
+    offsets = [0.0] * BLE_STREAMS + [float(value) for value in rng.uniform(-40e3, 40e3, STREAMS - BLE_STREAMS)]
+    case = Case("floor", config, 0, ble, zb, noise=FLOOR_SIGMAS, offsets=offsets, seed=1717)
+    case.notes += [
+        "Every stream carries only a noise floor for its first 1 ms: sigma 1, 2 or 4 LSB per component, "
+        "rounded to integers, on tags 0 to 11 as listed above. The floor goes on under the packets, which "
+        "come at amplitude 400 on the symbol grid (about 46, 40 and 34 dB SNR).",
+        "Each BLE stream then receives an S=2 and an S=8 packet of 0 to 4 payload bytes, 250 us of floor "
+        "apart. Odd streams send the S=8 packet first. The first packet of a stream has the carrier "
+        f"offset listed for it ({', '.join(f'{offset / 1e3:+.0f}' for offset in FLOOR_OFFSETS)} kHz on "
+        "streams 0 to 7), and the second one an offset drawn within +-40 kHz.",
+        "Stream 0 plays the failing case: 1 ms of a 1 LSB floor, then an S=2 packet at -35 kHz. Without "
+        "the weak-vector rule of offset removal the offset estimate climbs to several LSB on the floor, "
+        "the preamble detections alternate between sample phases, and the address never matches.",
+        "The three 802.15.4 streams each receive one packet after 1 ms of floor.",
+    ]
+    return case
+
+
 # FIFO RESET TRAFFIC
 def case_traffic():
     rng = np.random.default_rng(1313)
@@ -296,7 +335,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write and check the replay, thresholds and drift cases.")
     parser.add_argument("cases", nargs="*",
                         default=["replay", "thresholds", "drift", "timing", "noise", "fragment", "traffic",
-                                 "request"])
+                                 "request", "floor"])
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--delays", type=int, nargs=3, help="block-1 end of streams 1 to 3 after TERM2, in samples")
     parser.add_argument("--thresholds", type=lambda text: int(text, 0), nargs=2,
@@ -325,6 +364,8 @@ def main():
         failed |= write(case_traffic(), arguments.out / "traffic")
     if "request" in arguments.cases:
         failed |= write(case_request(REQUEST_DRAW), arguments.out / "request")
+    if "floor" in arguments.cases:
+        failed |= write(case_floor(), arguments.out / "floor")
     return 1 if failed else 0
 
 
