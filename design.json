@@ -94,7 +94,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stress",
-      "+test=saturate",
+      "+test=offset",
       "+test=replay",
       "+test=thresholds",
       "+test=backpressure",
@@ -103,8 +103,7 @@
       "+test=clear",
       "+test=test_modes",
       "+test=acquisition",
-      "+test=noise",
-      "+test=floor"
+      "+test=noise"
     ],
     "timescale": "1ns/1ps"
   },

@@ -829,3 +829,51 @@ outcome to be guessed.
      - each is stated where a reader would look
      - the documents
      - done
+
+
+Release 1.2
+-----------
+
+Release 1.2 mends one fault of release 1.1, found through the ports: clean
+BLE packets lost after a quiet stretch on their stream (F1). The RTL freeze
+is lifted for this change alone. It changes the offset-removal rule of
+``u_disc`` and adds 23 flops to it (a flag beside the sample through the
+arctangent and a second accumulator step), so release 1.2 is laid out anew
+from its RTL with release 1.1's flow. Before the RTL we computed the mean of
+the estimate's input on rounded Gaussian floors of 1 to 32 LSB with the
+threshold at 64, 128 and 256, in a scratch model of the documented
+arithmetic that was not kept, and reasoned through a silent stream, the
+saturating tone of the ``saturate`` case, the 802.15.4 SHR and a carrier
+too weak to pass the threshold. At 128 no floor moved the mean by more than
+0.25 LSB. The limit for weak carriers is stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 18 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F1
+     - Stream 0 carries 1 ms of a rounded Gaussian floor of 1 LSB per
+       component, then a clean S=2 packet at -35 kHz. The offset estimate
+       averages the angles of the floor's small vectors, which read positive
+       (a 180-degree step always gives +127), climbs to several LSB, and
+       leaves a residual of about -9 LSB at the first preamble sample. The
+       detections alternate between two sample phases, no lock is confirmed
+       twice, and the address never matches.
+     - high
+     - a sample whose products stay below 128 (``m < 128``) counts as 0 in
+       the estimate, so it decays towards 0 on a quiet stream as on a silent
+       one. ``disc_freq`` is unchanged
+     - bench run ``offset`` (the ``floor`` case: 1 ms of a 1, 2 or 4 LSB
+       floor on every stream, then an S=2 and an S=8 packet per BLE stream
+       within +-40 kHz), part ``floor`` of ``scripts/acquisition_sweep.sh``
+       (64 packets after each floor)
+     - before the mend the floor case loses two packets and decodes two
+       others wrongly, and the sweep requests 72% of the packets after a
+       1 LSB floor and 95% after a 2 LSB floor at the right sample. After it
+       every packet is exact and every request right

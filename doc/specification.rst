@@ -432,20 +432,25 @@ samples from it. The figures below come from the script's default run (seed
    * - 11 dB
      - 70%
      - 83%
-     - 73%
+     - 70%
      - 90%
 
 The same run sends 60 clean packets at every timing from 0 to 0.95 of a
 sample, at 0 and at +-40 kHz, and 32 clean packets at amplitude 300 and
 offsets within +-40 kHz, each 20 to 420 us after a cut-off transmission on
-its stream (a preamble and 4 to 60 coded bits). Every one of them is
-requested at the right sample, at most 0.55 of a sample from the end of the
-address. The script fails when a clean packet or one at 17 dB or above is not
-requested at the right sample. With
-``--packets 240`` and seeds 2000 and 3000 the grid shares at 13.5 dB are 85%
-and 86% at the right sample and 98% and 97% within one sample, and at 11 dB
-62% and 54%, and 84% and 80%. At 32 dB and at 17 dB all 960 packets of each
-level are requested at the right sample.
+its stream (a preamble and 4 to 60 coded bits). Then, for each noise floor
+of 1, 2 and 4 LSB per component, it sends 64 packets at amplitude 400, eight
+on each BLE stream, each after 1 ms of the floor alone, with the floor going
+on under them. The first packet of each stream comes at -35 kHz and the
+others at offsets within +-40 kHz. The first two on each stream are on the
+grid and the other six at any timing. Every
+one of these packets is requested at the right sample, at most 0.55 of a
+sample from the end of the address. The script fails when a clean packet,
+one after a floor or one at 17 dB or above is not requested at the right
+sample. With ``--packets 240`` and seeds 2000 and 3000 the grid shares at
+13.5 dB are 85% and 86% at the right sample and 98% and 97% within one
+sample, and at 11 dB 62% and 56%, and 84% and 82%. At 32 dB and at 17 dB all
+960 packets of each level are requested at the right sample.
 
 Acquisition sets the sensitivity of the block. Below about 13 dB single symbol
 errors break the 0011/1100 test, so locks are dropped before their second

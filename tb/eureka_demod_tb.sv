@@ -1432,11 +1432,22 @@ module eureka_demod_tb;
 
   // Two BLE packets per stream after 1 ms of a noise floor of 1 to 4 LSB.
   task automatic run_floor;
-    watchdog_ns = 4_000_000.0;
+    watchdog_ns = $realtime + 4_000_000.0;
     start_case("floor");
     ready_mode = READY_RANDOM;
     ready_percent = 60;
     play_case_exact();
+  endtask
+
+  // OFFSET REMOVAL RUN
+  // The saturate case drives a stream's estimate to its limit, and the floor
+  // case leaves every stream on a noise floor before its packets.
+  task automatic run_offset;
+    run_case("saturate");
+    // the counter watch of the first case must not read the second
+    disable fork;
+
+    run_floor();
   endtask
 
   // Thresholds above the clean levels find nothing. The first part of the case is
@@ -2798,6 +2809,7 @@ module eureka_demod_tb;
       "acquisition": run_acquisition();
       "noise": run_noise();
       "floor": run_floor();
+      "offset": run_offset();
       // regs, fifo_full and capture share one run, in this order, so the counts of
       // packet words that the last two check start at zero
       "test_modes": begin
