@@ -54,8 +54,8 @@ does, gets the same review before it lands.
      - high
      - 6-bit branch metrics. The spread is at most 252 and candidates differ
        by at most 315, below 512.
-     - bench run ``saturate``, with an assertion that no compared pair
-       differs by 512 or more
+     - the saturate case in bench run ``offset``, with an assertion that no
+       compared pair differs by 512 or more
      - passes, and the assertion in ``u_acs`` stayed silent. The run first
        decoded complemented bytes, because the discriminator's offset loop,
        then with a time constant of 128 samples, cancelled long runs of
@@ -197,7 +197,7 @@ does, gets the same review before it lands.
        beside the array and again at the pins. A slot's next read still waits
        for its write.
      - routed setup of the next whole sign-off, bench runs ``workload`` and
-       ``saturate``
+       ``offset``
      - RTL fix in 1ce30a2, reviewed below, and bench runs pass. The flow
        also places timing-driven, moves the SRAM pin registers and repairs
        on global-route parasitics. Run 10 (15f260d, flow changes only) reads
@@ -344,7 +344,7 @@ does, gets the same review before it lands.
      - The accumulator saturates at -32,256 and +32,255, which holds the
        offset between -31 and +31 LSB (specification, Discriminator). Built
        in aacb0de.
-     - stream 5 of the saturate case, played whole by bench run ``saturate``
+     - stream 5 of the saturate case, played whole by bench run ``offset``
      - done. After 320 symbols at 48.5 LSB hold the accumulator at its
        limit, the packet at a mean of 32.5 LSB decodes exactly on the frozen
        RTL. On the RTL before the closure changes the accumulator wraps and
@@ -357,7 +357,7 @@ does, gets the same review before it lands.
        discriminator. Built in aacb0de: ``u_smp`` drops tag 11 in its
        register stage without counting it, and the discriminator keeps
        eleven histories and accumulators behind 22 clock gates.
-     - the packet on tag 11 in bench run ``saturate``, the tag-11 words
+     - the packet on tag 11 in bench run ``offset``, the tag-11 words
        during a ``clk_fe`` reset in bench run ``regs``, and the synthesized
        cell count
      - done. The tag-11 packet gives no word and no count, and in ``regs``
@@ -736,8 +736,10 @@ outcome to be guessed.
      - low
      - none found that keeps every case and check (C23)
      - ``bench`` check
-     - 106 s for the twelve runs in run 25's sign-off, about 40% of it in
-       ``acquisition`` and ``noise`` (specification, Verification). Open
+     - 106 s for the twelve runs in run 25's sign-off and 144 s in run 26's,
+       where ``offset`` also plays the floor case. ``acquisition``,
+       ``noise`` and ``offset`` take half of it (specification,
+       Verification). Open
    * - E7
      - Run 18's ECO reused routed nets whose random values equalled the new
        cone's, and one net of the register read multiplexer differed in a
@@ -831,21 +833,21 @@ outcome to be guessed.
      - done
 
 
-Release 1.2
------------
+Release 1.1.1
+-------------
 
-Release 1.2 mends one fault of release 1.1, found through the ports: clean
-BLE packets lost after a quiet stretch on their stream (F1). The RTL freeze
-is lifted for this change alone. It changes the offset-removal rule of
-``u_disc`` and adds 23 flops to it (a flag beside the sample through the
-arctangent and a second accumulator step), so release 1.2 is laid out anew
-from its RTL with release 1.1's flow. Before the RTL we computed the mean of
-the estimate's input on rounded Gaussian floors of 1 to 32 LSB with the
-threshold at 64, 128 and 256, in a scratch model of the documented
+Release 1.1.1 mends one fault of release 1.1, found through the ports: clean
+BLE packets lost after a quiet stretch on their stream (F1). The RTL freeze is
+lifted for this change alone. It changes the offset-removal rule of ``u_disc``
+and adds 23 registers to it (a flag beside the sample through the arctangent
+and a second accumulator step, 22 flops after synthesis), so release 1.1.1 is
+laid out anew from its RTL with release 1.1's flow. Before the RTL we computed
+the mean of the estimate's input on rounded Gaussian floors of 1 to 32 LSB
+with the threshold at 64, 128 and 256, in a scratch model of the documented
 arithmetic that was not kept, and reasoned through a silent stream, the
-saturating tone of the ``saturate`` case, the 802.15.4 SHR and a carrier
-too weak to pass the threshold. At 128 no floor moved the mean by more than
-0.25 LSB. The limit for weak carriers is stated in the specification.
+saturating tone of the ``saturate`` case, the 802.15.4 SHR and a carrier too
+weak to pass the threshold. At 128 no floor moved the mean by more than 0.25
+LSB. The limit for weak carriers is stated in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -876,4 +878,5 @@ too weak to pass the threshold. At 128 no floor moved the mean by more than
      - before the mend the floor case loses two packets and decodes two
        others wrongly, and the sweep requests 72% of the packets after a
        1 LSB floor and 95% after a 2 LSB floor at the right sample. After it
-       every packet is exact and every request right
+       every packet is exact and every request right, and the ``offset`` run
+       passes on the RTL and on both netlists of run 26

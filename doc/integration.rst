@@ -5,11 +5,11 @@ Eureka-DEMOD is one flat hard block in IHP SG13G2. It holds seven SRAM
 macros, runs on five asynchronous clocks and one supply pair, and has 182
 signal pins. The SoC places it as a black box from its LEF and times it from
 its Liberty views, or from its netlist and SPEF. What is seen at the ports and
-registers is specified in the interface document (``interface.rst``), and the
+registers is specified in the interface document, and the
 reasons behind the numbers below are in the specification.
 
-The figures in these notes come from run 25, the RTL of release 1.1
-(1a517b7) built by one ``make signoff NUM_CORES=12`` of ae129b4 from a clean
+The figures in these notes come from run 26, the RTL of release 1.1.1
+(e172505) built by one ``make signoff NUM_CORES=12`` of 8059407 from a clean
 clone with an empty build folder. It is routed with no overflow and no router
 violations, and judged by a whole sign-off, which passes in every mode at
 both corners. The project's own checks pass on it as well. The views
@@ -18,11 +18,20 @@ described below are written from it.
 Every figure names its run. A figure that misses its limit is marked "not
 met".
 
-These notes describe release 1.1. Its ports are those of release 1.0, but it
-adds flops in every clock domain and is laid out anew, so its outline, pin
-positions and views differ from release 1.0's. The notes at commit 27c96ec
-give release 1.0's figures (run 17), and the interface changes of release
-1.1 are in the interface document.
+These notes describe release 1.1.1. It mends the offset removal of the
+discriminator (``u_disc``), which now counts a weak sample as 0 in its offset
+estimate. The estimate therefore no longer drifts on a low noise floor, and
+clean BLE packets after a quiet stretch are no longer lost. The change adds
+23 registers to ``u_disc`` (22 flops after synthesis) and is seen at the
+ports only as that behaviour of the offset removal. The ``ID`` register still
+reads 0x4544_0101, since a patch release keeps the value of its minor
+release.
+
+The ports, pins and timing arcs are those of release 1.1. The block is laid
+out anew, however, and its outline, pin positions, most pin capacitances
+and the reference registers of its SDCs differ from release 1.1's. The SoC
+must therefore take the LEF, Liberty, SDC and pin order of release 1.1.1
+together. The notes at commit f8ee599 give release 1.1's figures (run 25).
 
 
 Outline and pins
@@ -37,13 +46,13 @@ RTL, so the SoC takes it from the LEF of the release.
    :widths: 30 70
 
    * - item
-     - run 25 (1a517b7, routed)
+     - run 26 (e172505, routed)
    * - die (um)
-     - 2,169.12 x 1,561.14 (3.386 mm2)
+     - 2,168.64 x 1,561.14 (3.386 mm2)
    * - core (um)
-     - 2,149.92 x 1,538.46
+     - 2,149.44 x 1,538.46
    * - utilization
-     - 52.9% at the start, 55.5% after global placement, 59.0% routed
+     - 52.9% at the start, 55.6% after global placement, 59.0% routed
    * - macros
      - seven SRAMs, 381,550 um2
 
@@ -58,7 +67,7 @@ route over it on TopMetal2 only.
      - interface
      - pins
      - layer
-     - position in run 25 (um from the south-west corner)
+     - position in run 26 (um from the south-west corner)
    * - west
      - sample bus
      - 25
@@ -69,7 +78,7 @@ route over it on TopMetal2 only.
        ``trl_rst_n``
      - 6
      - Metal2
-     - x = 734.9, 732.5, 769.4, 766.1, 1,104.0, 1,087.2
+     - x = 710.9, 707.5, 745.0, 736.3, 1,102.1, 1,086.2
    * - east
      - AHB-Lite slave, ``hclk``, ``hresetn`` and the packet port
      - 128
@@ -80,7 +89,7 @@ route over it on TopMetal2 only.
      - test ports
      - 23
      - Metal2
-     - x = 30.7 to 510.2, in the gap west of ``u_pm0``
+     - x = 30.7 to 508.8, in the gap west of ``u_pm0``
 
 The floorplan script (``flow/floorplan.tcl``) confines each interface to its
 edge, and the pin placer orders the pins inside that stretch. The radio clocks
@@ -90,7 +99,7 @@ tree, when the controllers take their final place (``flow/clock_tree.tcl``).
 The pin placer keeps pins on one layer at least 1 um apart. The clock and
 reset pins that are moved afterwards sit on a 0.48 um grid, and the hooks
 keep them at least 2 um apart (``smp_rst_n`` and ``clk_smp`` are the
-closest in run 25, 2.4 um apart). Bit order within a bus is not kept, because
+closest in run 26, 3.4 um apart). Bit order within a bus is not kept, because
 an ordered pin group crashed the flow's pin placement step. The pin order view
 (``eureka_demod_pins.csv``, written by ``scripts/write_pin_order.tcl``) lists
 every signal pin by edge, west and east edges from south to north and north
@@ -111,8 +120,8 @@ to VDD inside the block.
 - TopMetal2 is left free over the whole block. The SoC grid connects by
   TopMetal2 straps that cross the TopMetal1 pins.
 
-Run 25's sign-off measured a static drop of 0.20% (2.42 mV) on VDD and
-0.07% (0.82 mV) on VSS at 99.4 mW, fed over the TopMetal1 pins, against the
+Run 26's sign-off measured a static drop of 0.18% (2.17 mV) on VDD and
+0.09% (1.02 mV) on VSS at 99.7 mW, fed over the TopMetal1 pins, against the
 specification's 2% (24 mV) per rail. The block is flat and holds the whole
 2% from its own pins, so the drop of the SoC grid down to those pins comes on
 top of it.
@@ -177,7 +186,7 @@ What the SoC sees at each clock pin:
   domain's tree. They synchronize ``scan_en`` and load the pulse counts, and
   run whenever the radio clock runs, in every mode.
 
-.. list-table:: Clock tree of run 25 (ns)
+.. list-table:: Clock tree of run 26 (ns)
    :header-rows: 1
    :widths: 12 18 12 12 12 12 22
 
@@ -191,66 +200,66 @@ What the SoC sees at each clock pin:
    * - ``clk_smp``
      - ``func``
      - ``clk_smp``
-     - 1.158
-     - 0.559
-     - 0.229
+     - 1.173
+     - 0.566
+     - 0.219
      - met
    * - ``clk_fe``
      - ``func``, ``capture``
      - ``clk_fe``
-     - 1.818
-     - 0.825
-     - 0.287
+     - 1.833
+     - 0.828
+     - 0.300
      - met
    * - ``clk_trl``
      - ``func``, ``capture``
      - ``clk_trl``
-     - 2.230
-     - 1.051
-     - 0.423
+     - 2.305
+     - 1.093
+     - 0.427
      - met
    * - ``hclk``
      - ``func``
      - ``hclk``
-     - 1.231
-     - 0.566
-     - 0.168
+     - 1.120
+     - 0.531
+     - 0.049
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``clk_smp``
-     - 1.543
-     - 0.766
-     - 0.229
+     - 1.556
+     - 0.774
+     - 0.219
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_fe``
-     - 2.047
-     - 0.963
-     - 0.287
+     - 2.076
+     - 0.977
+     - 0.300
      - met
    * - ``scan_clk``
      - ``shift``
      - ``clk_trl``
-     - 2.388
-     - 1.167
-     - 0.423
+     - 2.413
+     - 1.191
+     - 0.427
      - met
    * - ``scan_clk``
      - ``shift``, ``capture``
      - ``hclk``
-     - 1.738
-     - 0.858
-     - 0.168
+     - 1.674
+     - 0.848
+     - 0.049
      - met
 
 The figures are routed, with the flow's own extracted parasitics (one RC
 corner, read at both timing corners), and come from
 ``scripts/clock_report.sh`` in every mode at both corners. Insertion is
-within the cap everywhere, 2.388 ns at worst, and every skew is within its
-limit. The controllers' own flops sit at 0.506 ns (``u_ctl_trl``) and
-0.391 ns (``u_ctl_fe``) at the slow corner, and at 0.226 ns and 0.171 ns at
+within the cap everywhere, 2.413 ns at worst, and every skew is within its
+limit. The controllers' own flops sit at 0.524 ns (``u_ctl_trl``) and
+0.403 ns (``u_ctl_fe``) at the slow corner, and at 0.235 ns and 0.176 ns at
 the fast one. The clock report lists them without judging them.
 
 
@@ -266,7 +275,7 @@ budget names, with ``-reference_pin``, the clock pin of the register whose
 arrival is nearest that mean, so the SoC's timer counts the budget from that
 register's propagated clock.
 
-.. list-table:: Mean clock arrival, run 25 (ns)
+.. list-table:: Mean clock arrival, run 26 (ns)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -278,30 +287,30 @@ register's propagated clock.
      - furthest port register from the mean, slow
    * - ``clk_smp``
      - ``func``
-     - 1.077
-     - 0.474
+     - 1.096
+     - 0.485
      - 25
-     - 0.042
+     - 0.021
    * - ``hclk``
      - ``func``
-     - 1.170
-     - 0.505
+     - 1.069
+     - 0.457
      - 254
      - 0.027
    * - ``scan_clk``
      - ``shift``
-     - 2.014
-     - 0.902
-     - 9,915
-     - 0.734
+     - 2.013
+     - 0.904
+     - 9,937
+     - 0.711
    * - ``scan_clk``
      - ``capture``
-     - 1.578
-     - 0.728
-     - 688
-     - 0.299
+     - 1.550
+     - 0.719
+     - 687
+     - 0.248
 
-The arrivals come from run 25's sign-off, with its own extraction, and every
+The arrivals come from run 26's sign-off, with its own extraction, and every
 port register lies within the sign-off's limit of the mean. In ``shift`` the
 resets are data ports as well, so most registers count as port registers.
 
@@ -318,7 +327,7 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - clock
      - input delay
      - output delay
-     - run 25, routed
+     - run 26, routed
    * - sample bus
      - ``clk_smp``
      - 8.3 ns
@@ -343,8 +352,9 @@ constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
      - ``scan_clk``
      - 16 ns
      - 16 ns
-     - met. Output hold in ``shift`` at the fast corner is the thinnest,
-       +0.045 ns at ``pkt_data[12]``
+     - met. At the fast corner the removal of ``hresetn`` in ``capture``
+       is the thinnest, +0.004 ns at ``u_rst_h.stage[1]``, followed by
+       output hold in ``shift``, +0.024 ns at ``hrdata[29]``
    * - resets in ``func``
      - asynchronous
      - 5.208 ns at most to the synchronizers, no hold check
@@ -401,7 +411,7 @@ The first transfers assume a release synchronous to the domain clock. In test
 mode the synchronizers are bypassed and the tester drives each reset straight
 to its flops, steady through shift and capture.
 
-The four-state simulation of run 25's final netlist, in which no control
+The four-state simulation of run 26's final netlist, in which no control
 output may be unknown after reset, passes.
 
 
@@ -439,10 +449,10 @@ Eight chains, each inside one clock domain with no lockup latch:
 
    * - ``scan_in`` and ``scan_out`` bit
      - domain
-     - flops, run 25
+     - flops, run 26
    * - 0, 1
      - ``clk_fe``
-     - 2,381 and 2,382
+     - 2,392 and 2,393
    * - 2 to 5
      - ``clk_trl``
      - 2,140 on bit 2, 2,141 on bits 3 to 5
@@ -453,9 +463,9 @@ Eight chains, each inside one clock domain with no lockup latch:
      - ``clk_smp``
      - 307
 
-One load of the longest chain takes 2,382 ``scan_clk`` cycles (95.3 us). The
-scan shift simulation of run 25's final netlist flushed all eight chains
-(14,068 flops) in 2,682 shift cycles. The controllers' own flops are not on a
+One load of the longest chain takes 2,393 ``scan_clk`` cycles (95.7 us). The
+scan shift simulation of run 26's final netlist flushed all eight chains
+(14,090 flops) in 2,693 shift cycles. The controllers' own flops are not on a
 chain.
 
 A capture pattern runs as follows (interface, Test ports, gives the timing):
@@ -474,7 +484,7 @@ A capture pattern runs as follows (interface, Test ports, gives the timing):
 
 ``test_mode`` changes only while ``scan_en`` is high and ``scan_clk`` is low.
 The controller simulation proves the pulse counts and the clean switches. It
-passes on run 25's final netlist (10 of 10 checks).
+passes on run 26's final netlist (10 of 10 checks).
 
 
 Hand-off views
@@ -517,21 +527,21 @@ adds the SPEF of both corners from the sign-off extraction.
 Those four are read back by the tool that the SoC team uses for each, and
 the counts are printed in ``read_back_*.log``:
 
-- OpenROAD reads the LEF and reports the block's size and pin count (run 25:
-  2,169.12 x 1,561.14 um, 184 pins).
+- OpenROAD reads the LEF and reports the block's size and pin count (run 26:
+  2,168.64 x 1,561.14 um, 184 pins).
 - OpenROAD reads each Liberty file in a session of its own and requires the
-  cell ``eureka_demod`` with its pins (run 25: 198 pins at the slow corner
+  cell ``eureka_demod`` with its pins (run 26: 198 pins at the slow corner
   and 198 at the fast one).
 - OpenROAD links the netlist against the kit's and the SRAMs' Liberty and
-  requires as many ports as the LEF has signal pins (run 25: 82,950
+  requires as many ports as the LEF has signal pins (run 26: 82,847
   instances, 182 ports).
 - KLayout reads the GDS and requires ``eureka_demod`` as its only top cell
-  (run 25: 2,169.12 x 1,561.14 um, 328 cells).
+  (run 26: 2,168.64 x 1,561.14 um, 328 cells).
 
 A failed read stops ``make views``. The SDC and SPEF views are not read back.
 
 Cell counts. The figures quoted for the block count different things, so we
-give each from one build, run 25's (release 1.1), counted by
+give each from one build, run 26's (release 1.1.1), counted by
 ``make cell-counts`` on its synthesized netlist and final database:
 
 .. list-table::
@@ -539,27 +549,27 @@ give each from one build, run 25's (release 1.1), counted by
    :widths: 34 14 52
 
    * - count
-     - run 25
+     - run 26
      - what it includes
    * - logic cells, as planned
-     - 61,882
-     - the synthesized netlist without ABC's buffers: 41,524 gates, 6,110
-       inverters, 14,078 flops, 161 clock gates, 2 tie cells and the seven
+     - 61,700
+     - the synthesized netlist without ABC's buffers: 41,415 gates, 6,015
+       inverters, 14,100 flops, 161 clock gates, 2 tie cells and the seven
        macros
    * - ``synth_cells`` of sign-off
-     - 130,544
-     - every standard cell of the synthesized netlist, with the 68,669
+     - 129,911
+     - every standard cell of the synthesized netlist, with the 68,218
        buffers and delay cells that ABC inserts and the flow removes at the
        floorplan
    * - instances of the netlist view
-     - 82,950
-     - the final netlist without physical-only cells: 41,532 gates, 6,386
-       inverters, 14,078 flops, 851 clock gates (the clock hook's copies),
-       13,680 buffers and delay cells of the clock trees and of repair, 6,416
+     - 82,847
+     - the final netlist without physical-only cells: 41,423 gates, 6,277
+       inverters, 14,100 flops, 851 clock gates (the clock hook's copies),
+       13,773 buffers and delay cells of the clock trees and of repair, 6,416
        tie cells (one for each tied pin) and the seven macros
    * - instances of the final database
-     - 218,465
-     - the netlist view plus 91,328 decap cells, 44,091 fill cells and 96
+     - 218,168
+     - the netlist view plus 91,291 decap cells, 43,938 fill cells and 92
        antenna diodes. The kit's rows need no tap cells
 
 Run 12's read-back gave 216,654 instances because it counted its database,
@@ -574,13 +584,13 @@ Estimates
 
 These figures rest on a typical-only or abstract SRAM model and are estimates:
 
-- Power, 99.4 mW in the workload, and the IR drop at that power (run 25).
+- Power, 99.7 mW in the workload, and the IR drop at that power (run 26).
   The power check runs at the typical corner (1.2 V, 25 C) only, and counts
   the SRAMs from their Liberty tables.
-- LVS and DRC clean (run 25). Both treat the SRAMs as the kit's black boxes.
-- Antennas (run 25), which see an SRAM only through its LEF.
+- LVS and DRC clean (run 26). Both treat the SRAMs as the kit's black boxes.
+- Antennas (run 26), which see an SRAM only through its LEF.
 - Scan shift, the controller simulation and gate-level simulation
-  (run 25), which use the kit's behavioural SRAM models.
+  (run 26), which use the kit's behavioural SRAM models.
 
 Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 
@@ -588,10 +598,13 @@ Timing uses the SRAMs' slow and fast Liberty models and is not an estimate.
 Open items
 ----------
 
-Nothing is open in run 25's sign-off, and ``signoff/pending`` is empty. Its
-worst setup slack is +0.310 ns (``func`` and ``capture``, slow corner) and
-its worst hold slack +0.039 ns (at ``u_smp_fifo.u_rd_up_ack.stage[0]`` in
-``shift``, fast corner). These limits of what was checked remain:
+Nothing is open in run 26's sign-off, and ``signoff/pending`` is empty. Its
+worst setup slack is +0.184 ns (``func`` and ``capture``, slow corner) and
+its worst hold slack +0.016 ns (at
+``u_smp_fifo.g_sync[2].u_wr_to_rd.stage[0]`` in ``shift``, fast corner).
+Sign-off counts removal with hold, so the hold figure that it records is
+the removal of ``hresetn`` in ``capture`` (Port timing), the thinnest margin
+of the run. These limits of what was checked remain:
 
 - DRC did not check density, and it treats the SRAMs as the kit's black
   boxes.
@@ -599,6 +612,6 @@ its worst hold slack +0.039 ns (at ``u_smp_fifo.u_rd_up_ack.stage[0]`` in
   ``scan_out``. The chains are covered by the scan shift simulation.
 - Power and IR drop have been judged at the typical corner only, and the IR
   drop with ideal supplies at the TopMetal1 pins.
-- No ECO stage is part of ``make signoff``. The views come from run 25's
+- No ECO stage is part of ``make signoff``. The views come from run 26's
   routed database.
 - Pin positions follow the placement and will move with the next layout.

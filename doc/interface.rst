@@ -529,7 +529,8 @@ The slave follows the AMBA AHB-Lite protocol specification:
      - RO
      - 0x4544_0101
      - [31:16] block identity 0x4544, [15:8] major release, [7:0] minor
-       release (release 1.0 read 0x4544_0100)
+       release (release 1.0 read 0x4544_0100). A patch release, such as
+       1.1.1, keeps the value of its minor release
    * - 0x004
      - ``CTRL``
      - RW

@@ -295,13 +295,13 @@ arctangent's scaling), and ``acc = min(32255, max(-32256, acc + step))``:
   a low noise floor the estimate decays towards 0, as on a silent stream. The
   angles of such small vectors come mostly from the rounding of the sample
   lattice and read positive on average (a step of exactly 180 degrees always
-  gives +127). Averaged as ``raw``, they moved the estimate by several LSB on
-  a floor of 1 or 2 LSB per component, and the next clean packet at -35 kHz
-  then lost its preamble. A floor of more than a few LSB passes the threshold
-  more and more often, and the angles of those samples are no longer biased
-  by the lattice. Two equal samples give ``m >= 128`` at any phase step from
-  an amplitude of 13.5 LSB up. A weaker carrier is not tracked and keeps its
-  whole offset, at most 2.56 LSB at +-40 kHz.
+  gives +127). Averaged as ``raw``, they would move the estimate by several
+  LSB on a floor of 1 or 2 LSB per component, enough to lose the preamble of
+  a clean packet at -35 kHz that follows. A floor of more than a few LSB
+  passes the threshold more and more often, and the angles of those samples
+  are no longer biased by the lattice. Two equal samples give ``m >= 128`` at
+  any phase step from an amplitude of 13.5 LSB up. A weaker carrier is not
+  tracked and keeps its whole offset, at most 2.56 LSB at +-40 kHz.
 - ``acc`` settles at 1,024 times the mean of ``raw``. Its limits put the
   offset at -31 and +31 LSB and keep ``acc + 512`` inside 16 bits. A steady
   BLE symbol at the largest offset is 18.6 LSB, well inside. A mean beyond
@@ -2091,8 +2091,19 @@ Stimulus conventions:
        ``clk_smp`` cycles apart, the closest that the bus rule allows
 
 ``tests/cases/make_bench_cases.py`` writes the replay, thresholds, drift,
-timing, fragment, noise and traffic cases from the same model and checks them
-with the same receiver.
+timing, fragment, noise, request, traffic and floor cases from the same model
+and checks them with the same receiver. The floor case gives each tag its own
+noise level:
+
+- Each of the twelve tags carries only a rounded Gaussian floor of 1, 2 or
+  4 LSB per component for its first 1 ms (1, 2, 4, 1, 2, 4, 1, 2 on the BLE
+  streams, 1, 2, 4 on tags 8 to 10), and the floor goes on under the
+  packets.
+- Each BLE stream then receives an S=2 and an S=8 packet of 0 to 4 payload
+  bytes at amplitude 400 on the symbol grid, 250 us of floor apart, the S=8
+  one first on odd streams. The first packet of stream 0 is an S=2 packet at
+  -35 kHz, and the others have offsets within +-40 kHz.
+- Each 802.15.4 stream receives one packet after its 1 ms of floor.
 
 The stress case is built so that every word is known. Each stream sends one
 S=8 coded bit stream. The weak packet (amplitude 160) opens it, and its
@@ -2125,7 +2136,9 @@ author. It drives the block through its ports only, plays the cases, acts as
 the link layer and as an AHB-Lite master, and checks what it sees against the
 interface document. Each run is chosen by ``+test=NAME``, seeds its random
 choices from its name and ends with ``BENCH PASS`` or ``BENCH FAIL``. No check
-depends on the random values. The sign-off list holds at most 12 runs, which
+depends on the random values. The floor case and its part of the ``offset``
+run came with the offset-removal change of release 1.1.1 and were not written
+apart from it. The sign-off list holds at most 12 runs, which
 should take 40 s together on one core, and a watchdog fails a run that passes
 its time limit.
 
@@ -2189,11 +2202,14 @@ every packet open at the port must be closed within 3 us of the release.
      - the stress case whole. Both nested packets of each stream,
        ``SLOT_BUSY`` = 0xFFFF in a snapshot in the middle of the README
        window, ``CNT_SLOT_DROP`` = 6
-   * - ``saturate``
+   * - ``offset``
      - the saturate case whole, at full amplitude with long runs. Stream 5's
        packet beyond the offset limit must be exact, and the packet on tag 11
        must give no word and no count. An assertion in the design checks that
-       no compared pair of candidates differs by 512 or more
+       no compared pair of candidates differs by 512 or more. Then, after a
+       new power-up, the floor case whole: every packet after 1 ms of a noise
+       floor of 1 to 4 LSB exact, with its counters. Both cases run with
+       ``pkt_ready`` random
    * - ``replay``
      - the replay case whole. Three packets end FEC block 1 zero, one and
        two samples after the TERM2 of a packet on the same survivor SRAM, so
@@ -2339,13 +2355,13 @@ the sign-off list, because ``reset_all`` and ``reset_each`` already play them
 whole. ``+test=regs``, ``+test=fifo_full`` and ``+test=capture`` run one part
 of ``test_modes`` alone, with random choices seeded from their own names.
 
-In run 25, the sign-off of release 1.1's layout, the twelve runs of the
+In run 26, the sign-off of release 1.1.1's layout, the twelve runs of the
 sign-off list pass on the RTL (19 of 19 bench items) and on both netlists
 from three random starts and from all ones (24 of 24 gatesim items).
 
-The twelve runs simulate 19.49 ms together. The table gives each run's
-simulated time, from the ``clk_trl`` cycles in its log, and its bench time in
-run 25's bench check:
+The twelve runs simulate 22.81 ms together. The table gives each run's
+simulated time and its Verilator wall time in run 26's bench check, which
+shared the machine with the own checks:
 
 .. list-table::
    :header-rows: 1
@@ -2353,47 +2369,46 @@ run 25's bench check:
 
    * - run
      - simulated (ms)
-     - bench time (s)
+     - wall time (s)
    * - ``noise``
      - 4.11
-     - 19.7
+     - 28.3
    * - ``acquisition``
      - 4.44
-     - 21.4
+     - 20.1
+   * - ``offset``
+     - 3.68
+     - 24.4
    * - ``workload``
      - 1.83
-     - 9.1
+     - 12.5
    * - ``clear``
      - 1.69
-     - 10.4
+     - 13.4
    * - ``stress``
      - 1.49
-     - 6.6
+     - 8.4
    * - ``reset_all``
      - 1.28
-     - 9.1
+     - 11.4
    * - ``reset_each``
      - 1.24
-     - 9.9
-   * - ``saturate``
-     - 0.91
-     - 4.1
+     - 8.4
    * - ``test_modes``
      - 0.90
-     - 3.9
+     - 6.3
    * - ``thresholds``
      - 0.89
-     - 5.0
+     - 5.1
    * - ``replay``
      - 0.66
-     - 2.9
+     - 3.7
    * - ``backpressure``
      - 0.60
-     - 3.9
+     - 4.8
 
-The bench check counted 106 s in all, against the 40 s aim, and earlier
-runs of the same sources on a loaded machine counted up to 157 s.
-``acquisition`` and ``noise`` take about 40% of it,
+The bench check counted 144 s in all, against the 40 s aim. ``noise``,
+``acquisition`` and ``offset`` take 73 s of the 167 s of wall time,
 and ``clear`` spends 1.37 ms of its simulated time counting to 0xFFFF at one
 event per ``clk_smp`` cycle. Because ``test_modes`` drives ``test_mode`` and
 ``scan_en``, Verilator cannot fold them to 0, and every run costs about a
@@ -2404,11 +2419,11 @@ and the last packet of each case ends within about 25 us of the case's end,
 so a shorter run would drop packets and their checks. ``drift`` alone takes
 1 to 1.5 minutes.
 
-In run 25 the coverage check reaches 99.4% of the RTL's lines (2,354 of
-2,369) and 98.2% of its branches (875 of 891), against 90% for each.
+In run 26 the coverage check reaches 99.4% of the RTL's lines (2,368 of
+2,383) and 98.2% of its branches (875 of 891), against 90% for each.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
-logic. In run 25 the bench catches 26 of the 30, at the bar of 26, and 18
+logic. In run 26 the bench catches 26 of the 30, at the bar of 26, and 18
 of the 20 against a bar of 14. Mutants 23 and 26 were proved equivalent and
 control mutant 105 was set aside by the check's rule without a proof, and
 each was replaced by a further draw. It is the only bench, so a release run
@@ -2578,7 +2593,7 @@ Scripts besides the bench:
   ``clk_trl`` reset the word in the port register must move next, and every
   open context must get an aborted status word within 3 us of the release.
   The test also fails when fewer than two resets of a kind find a word in
-  the FIFO, or no ``clk_trl`` reset finds an open context. In run 25 it
+  the FIFO, or no ``clk_trl`` reset finds an open context. In run 26 it
   passes (12 ``clk_trl`` resets under the port rule, 9 aborted status words),
   and on the RTL of 7541ca2 it reports 52 changes between edges,
 - ``scripts/acquisition_sweep.sh``, run by hand, which measures BLE
@@ -2586,8 +2601,8 @@ Scripts besides the bench:
   section gives its method and figures),
 - ``scripts/run_scan_shift_sim.sh``, which flushes a pattern through all
   eight chains of the placed netlist in Icarus and compares each chain's
-  length with the one traced in the netlist. On run 25's final netlist it
-  flushed all eight chains, of 2,381, 2,382, 2,140, 2,141, 2,141, 2,141, 435
+  length with the one traced in the netlist. On run 26's final netlist it
+  flushed all eight chains, of 2,392, 2,393, 2,140, 2,141, 2,141, 2,141, 435
   and 307 flops. It fails on a cut chain.
 - ``scripts/run_four_state_sim.sh``, which simulates a netlist in Icarus from
   power-up and fails on any control output that is unknown after reset. It

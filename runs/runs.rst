@@ -258,6 +258,17 @@ comes from placement parasitics. Area is standard-cell area without macros.
      - none
      - 0 router violations, DRC clean, one antenna round (13 diodes)
      - 1.569 final, without macros
+   * - run 26
+     - 8059407 (offset removal ignores weak samples), one ``make signoff``
+       at 12 threads in a clean clone
+     - routed, filled and judged by a whole sign-off, ``SIGNOFF PASS``, own
+       checks all pass, release 1.1.1 (``runs/run26.rst``)
+     - +0.184 (``func`` slow), sign-off extraction
+     - 0.00
+     - +0.016 hold (``shift`` fast), +0.004 removal (``capture`` fast)
+     - none
+     - 0 router violations, DRC clean, one antenna round (3 diodes)
+     - 1.569 final, without macros
    * - run 17
      - aacb0de, flow of f64a18e (equal to 08b07b2's), one ``make signoff``
        at 10 threads
@@ -310,4 +321,6 @@ Records:
 - ``run23.rst``: release 1.1 laid out anew: runs 22, 23 and 24
 - ``run25.rst``: one ``make signoff`` of ae129b4, signed off, and the
   release run of release 1.1
-- ``signoff.csv``: the main figures of run 25's sign-off, written by ``signoff run --record``
+- ``run26.rst``: the offset-removal fix, one ``make signoff`` of 8059407,
+  signed off, and the release run of release 1.1.1
+- ``signoff.csv``: the main figures of run 26's sign-off, written by ``signoff run --record``

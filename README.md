@@ -10,7 +10,14 @@ correlator, checks CRC-24 or FCS, and hands packets to the link layer as
 AHB-Lite slave. The block is one flat level in IHP SG13G2 with seven SRAM
 macros and five asynchronous clocks, built with OpenROAD-flow-scripts.
 
-Release 1.1 adds a counter-clearing snapshot for firmware and mends three
+Release 1.1.1 mends one fault of release 1.1: clean BLE packets were lost
+after a quiet stretch on their stream, because the discriminator's carrier
+offset estimate drifted on a low noise floor. Offset removal now counts a
+weak sample as 0, which adds 22 flops to the discriminator, so release 1.1.1
+is laid out anew from its RTL with release 1.1's flow. It changes no port or
+register, so its `ID` still reads 0x4544_0101.
+
+Release 1.1 added a counter-clearing snapshot for firmware and mended three
 faults of release 1.0: clean BLE packets lost when the preamble's timing lies
 between two sample phases, packets lost behind a cut-off transmission on
 their stream, and a reset of one domain that could clear the live side of a
@@ -18,7 +25,7 @@ clock-crossing FIFO between that side's clock edges. The FIFO mend adds
 synchronizer flops in every clock domain, so release 1.1 is laid out anew
 from its RTL with release 1.0's flow.
 
-![Final layout of run 25 coloured by unit: discriminator west, correlator centre-west and acquisition along the south edge, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, slot manager and traceback beside the survivor SRAMs on the east, tracker in the centre, registers and packet FIFO south-east](runs/final.png)
+![Final layout of run 26 coloured by unit: discriminator west, correlator centre-west and acquisition along the south edge, branch metrics north-west, path-metric SRAMs on the north edge with the add-compare-select array in the band, slot manager and traceback beside the survivor SRAMs on the east, tracker in the centre, registers and packet FIFO south-east](runs/final.png)
 
 ## Releases
 
@@ -26,6 +33,7 @@ from its RTL with release 1.0's flow.
 |---|---|---|---|
 | 1.0 | f64a18e (tag `v1.0`) | the block as first handed to chip integration | signed off (run 17 and its release run) |
 | 1.1 | f8ee599 (tag `v1.1`) | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) and the mends of review rows E9 to E11, laid out anew | signed off (run 25 and its release run) |
+| 1.1.1 | named with its release run (Release 1.1.1) | 1.1 with offset removal that ignores weak samples (review row F1), laid out anew | run 26 signed off; release run to follow |
 
 Each release rebuilds and is judged from its commit in a clean clone:
 
@@ -34,7 +42,7 @@ Each release rebuilds and is judged from its commit in a clean clone:
 
 The flow repeats exactly at a fixed thread count, so these counts give the
 recorded layouts again (run 25 repeated run 24 byte for byte at 12
-threads). The head of `main` builds release 1.1's layout. The clearing
+threads). The head of `main` builds release 1.1.1's layout (run 26). The clearing
 snapshot was first put into release 1.0's routed database by an ECO stage
 (runs 18 to 21). Its scripts (`flow/eco_*.py`, `flow/eco_patch.tcl`) and
 patches (`eco/`) stay in the tree, outside the build and CI, and run at
@@ -42,36 +50,38 @@ commit 453e352 (`git checkout 453e352 && make signoff NUM_CORES=10`).
 
 ## Targets and results
 
-The figures below come from run 25, one `make signoff NUM_CORES=12` of
-ae129b4 (the design and flow of release 1.1) in a clean clone with an empty
+The figures below come from run 26, one `make signoff NUM_CORES=12` of
+8059407 (the design and flow of release 1.1.1) in a clean clone with an empty
 build folder, judged by a whole `signoff run` (extracted parasitics, 5% OCV,
 slow, typical and fast corners) and `scripts/own_checks.sh` on its final
 netlist. It ended `SIGNOFF PASS` with every own check passing
-(`runs/run25.rst`), and `runs/signoff.csv` holds its recorded figures.
-Release 1.0's figures (run 17) are in `runs/run17.rst`.
+(`runs/run26.rst`), and `runs/signoff.csv` holds its recorded figures.
+Release 1.1's figures (run 25) are in `runs/run25.rst` and release 1.0's
+(run 17) in `runs/run17.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, every mode and corner | >= 0 | met; worst +0.310 ns (`func` and `capture` slow) | signoff `slack` |
-| hold, recovery, removal | >= 0 | met; worst hold +0.039 ns (`shift` fast), removal +0.062 ns (`capture` fast) | signoff `slack` |
-| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.388 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.230 ns in `func` | own checks, clock report |
-| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | met; `clk_trl` 0.423 ns, `clk_fe` 0.287 ns at the slow corner | own checks, clock report |
-| clock slew | 150 ps | 108.3 ps at the typical corner | signoff `clocks` |
-| starting utilization | 53% at 1.4:1 | 52.9%, core 2,149.92 x 1,538.46 um, die 3.386 mm2 | floorplan log |
+| setup, every mode and corner | >= 0 | met; worst +0.184 ns (`func` and `capture` slow) | signoff `slack` |
+| hold, recovery, removal | >= 0 | met; worst hold +0.016 ns (`shift` fast), removal +0.004 ns (`capture` fast) | signoff `slack` |
+| insertion delay | <= 2.7 ns every mode | met in every mode at both corners; worst 2.413 ns (`scan_clk` at the `clk_trl` sinks, `shift`, slow), `clk_trl` 2.305 ns in `func` | own checks, clock report |
+| skew | 0.5 ns `clk_fe`/`clk_trl`, 0.8 ns others | met; `clk_trl` 0.427 ns, `clk_fe` 0.300 ns at the slow corner | own checks, clock report |
+| clock slew | 150 ps | 108.1 ps at the typical corner | signoff `clocks` |
+| starting utilization | 53% at 1.4:1 | 52.9%, core 2,149.44 x 1,538.46 um, die 3.386 mm2 | floorplan log |
 | global-route overflow | none | none | flow log |
 | router violations | none | none | signoff `routing` |
-| antennas | clean | clean, after one router round of 13 diodes | signoff `antenna` |
-| slew, capacitance, fanout | the kit's limits | met; SRAM input slew 0.179 ns at most against 0.595 ns; every port buffered | signoff `electrical` |
+| antennas | clean | clean, after one router round of 3 diodes | signoff `antenna` |
+| slew, capacitance, fanout | the kit's limits | met; SRAM input slew 0.156 ns at most against 0.595 ns; every port buffered | signoff `electrical` |
 | DRC | clean | clean (SRAMs as the kit's black boxes, density not checked) | signoff `drc` |
 | LVS | clean | clean (SRAMs as the kit's black boxes) | signoff `lvs` |
-| static IR drop | 2% per rail | 0.20% (2.42 mV) on VDD, 0.07% on VSS at 99.4 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
+| static IR drop | 2% per rail | 0.18% (2.17 mV) on VDD, 0.09% on VSS at 99.7 mW of workload power (power taken at the typical corner only, so an estimate) | signoff `ir` |
 | equivalence, structure | pass | pass | signoff `equiv`, `structure` |
 | crossings | pass | pass, with the reset entries narrowed to each pin's own synchronizers | signoff `crossings` |
-| RTL against layout | pass | pass, 14,525 registers | signoff `rtl` |
+| RTL against layout | pass | pass, 14,548 registers | signoff `rtl` |
 | gate-level simulation | pass | pass (24 of 24: 12 runs on each netlist) | signoff `gatesim` |
 | `bench_slot_cycles_per_bit` | <= 288.5 | 288.0 | signoff `bench` |
 | `bench_busy_slots` | >= 8 | 8 | signoff `bench` |
-| bench runs | all pass | 12 of 12, in 106 s against a 40 s aim | signoff `bench` |
+| bench runs | all pass | 12 of 12, in 144 s against a 40 s aim | signoff `bench` |
+| clean BLE packets after 1 ms of a 1 to 4 LSB noise floor | found and decoded | 16 of 16 exact (bench `offset`); 192 of 192 requested at the right sample (RTL) | signoff `bench`, `scripts/acquisition_sweep.sh` |
 | coverage | 90% lines and branches | 99.4% lines, 98.2% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20, by the design's own bench | signoff `mutants` |
 | planted faults | each caught | 6 of 6 | signoff `faults` |
@@ -114,10 +124,11 @@ spent 50 min under load on one 191,000-line coroutine that Verilator makes
 of the bench's initial block (run 20). The design is flat, so no timing
 script across partitions is needed.
 
-`scripts/acquisition_sweep.sh` measures BLE acquisition against noise and
-symbol timing on `u_disc` and `u_acq` alone and gives the specification's
-acquisition table. It fails when a clean packet, or one at 17 dB or more, is
-not requested at the right sample.
+`scripts/acquisition_sweep.sh` measures BLE acquisition against noise,
+symbol timing and a noise floor ahead of the packets on `u_disc` and `u_acq`
+alone and gives the specification's acquisition table. It fails when a
+clean packet, one after a floor or one at 17 dB or more is not requested at
+the right sample.
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `route`,
 `final`, `clock-trial`, `clock-report`, `cell-counts`, `layout-picture`,
@@ -127,20 +138,31 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**Releases 1.0 and 1.1 are signed off.** Run 25, one `make signoff
-NUM_CORES=12` of ae129b4 in a clean clone with an empty build folder, built
-release 1.1's layout, and its sign-off run ended
+**Releases 1.0 and 1.1 are signed off, and run 26 signed off release
+1.1.1's layout.** Run 26, one `make signoff NUM_CORES=12` of 8059407 in a
+clean clone with an empty build folder, built release 1.1.1's layout, and its
+sign-off run ended
 
     SIGNOFF PASS eureka_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
 with every own check passing on the final netlist and database. The clone
 had no locked limits beside it and `--record` wrote the figures, so `lock`
-and `record` were left to the release run of f8ee599 on the same build,
-which passed both (see Release 1.1). Run 23, the
-first layout of the mended RTL, had failed the own scan shift check on one
-chain (fixed in 1a517b7), and run 24 was stopped by the end of a session
-before its sign-off ended (`runs/run23.rst`). Run 25 repeats run 24 byte for
-byte.
+and `record` are left to the release run on the same build (see Release
+1.1.1).
+
+Closed in release 1.1.1:
+
+- Packets after a quiet stretch (review row F1): offset removal counts a
+  sample whose products stay below 128 as 0, so the estimate decays towards
+  0 on a low noise floor instead of drifting several LSB positive, and
+  `disc_freq` is unchanged. The specification's offset-removal paragraph
+  gives the rule and its limit. The bench's `floor` case (1 ms of a 1, 2 or
+  4 LSB floor on every stream, then an S=2 and an S=8 packet on each BLE
+  stream within +-40 kHz), played by the `offset` run, loses two packets
+  and spoils two on the RTL before the fix, and is exact after it, on the
+  RTL and on both netlists of run 26. The acquisition sweep's new floor part
+  requests 72% and 95% of its packets at the right sample after 1 and 2 LSB
+  floors before the fix, and all of them after it.
 
 Closed in release 1.1:
 
@@ -174,12 +196,19 @@ steps of its stream's samples after TERM2 (up to 41.25 us), where release
 1.1 said about 32 us. The five steps are those of review row S1, and the
 latency paragraph of the interface gives the same bound.
 
-Open after release 1.1 (aims that no bar of the release covers, and what
+Open after release 1.1.1 (aims that no bar of the release covers, and what
 was seen and left alone):
 
-- The bench runs take 106 s in run 25 against the 40 s aim (E6); the
-  `acquisition` and `noise` runs take about 40% of it, and on the final
-  netlist about 1,300 s each.
+- The bench runs take 144 s in run 26 against the 40 s aim (E6); the
+  `acquisition`, `noise` and `offset` runs take most of it, and on the
+  final netlist about 1,300 to 1,800 s each.
+- A carrier weaker than an amplitude of about 13.5 LSB is not tracked by
+  offset removal and keeps its whole offset (specification, Discriminator).
+  This limit rests on reasoning. No packet that weak was simulated.
+- The `floor` case and its part of the `offset` run were written with the
+  RTL change of release 1.1.1, not apart from it as the rest of the bench.
+- The thinnest margin of run 26 is the removal check of `hresetn` at the
+  `hclk` reset synchronizer in `capture` at the fast corner, +4 ps.
 - Mutants: 26 of 30, at the bar, and 18 of 20 in control. Survivors 8, 17,
   18, 28, 93 and 110 have no port test yet.
 - In about 4% of 17 dB draws the 802.15.4 correlator reports a false SFD on
@@ -191,6 +220,31 @@ was seen and left alone):
 - The router still makes one antenna repair round after its own passes.
 - Sign-off leaves unchecked: DRC density, the inside of the SRAMs (the
   kit's black boxes), and power at any corner but the typical one.
+
+## Release 1.1.1
+
+Release 1.1.1's design and flow are those of 8059407, which run 26 built and
+judged, and its `runs/signoff.csv` holds run 26's recorded figures. `make
+signoff NUM_CORES=12` from its commit rebuilds and judges it, and writes the
+hand-off views into `build/views/` (the integration notes describe each
+file). Run 26's views, with their MD5 sums:
+
+| view | file | MD5 (run 26) |
+|---|---|---|
+| layout | `eureka_demod.gds` (94,345,218 bytes) | date-stamped |
+| abstract | `eureka_demod.lef` | cf8da69d2af077674f54f7431e1995a8 |
+| timing, slow and fast | `eureka_demod_slow.lib`, `eureka_demod_fast.lib` | 3eb4af762fdfd12bcd67418226a74c32, ff7c6cf9024cb23d28c8788ee483859f |
+| netlist | `eureka_demod.v` | 67825d9d06137e531ea80895d2f46ddd |
+| parasitics | `eureka_demod_slow.spef`, `eureka_demod_fast.spef` (sign-off extraction), `eureka_demod.spef` (flow) | date-stamped |
+| constraints | `eureka_demod_func.sdc`, `_shift.sdc`, `_capture.sdc` | e3ab2c57f36c65562ff8a30c727face1, 7be0bc657a08b767d178a444d7027e6a, 08ac7fbc6f619fb9326c4e41e9b12638 |
+| pin order | `eureka_demod_pins.csv` | 13339e9ba89510b97e857ac237b425a9 |
+
+The ports and registers are those of release 1.1. `make compare-views`
+against run 25's views keeps every pin and timing arc. The outline narrowed
+from 2,169.12 to 2,168.64 um, the pins on every edge moved, 174 pins of the
+slow view have another capacitance and the SDCs name other reference
+registers (`runs/run26.rst`), so the SoC takes the LEF, Liberty, SDC and pin
+order of this release together.
 
 ## Release 1.1
 
