@@ -253,3 +253,25 @@ Views against release 1.1
 Every pin and arc stays. The outline, the pin positions, most input
 capacitances and the SDCs' ``-reference_pin`` registers change, so the SoC
 must take the LEF, Liberty, SDC and pin order of release 1.1.1 together.
+
+Release run
+-----------
+
+The release run is ``signoff run signoff/eureka_demod.toml --release -j 10``
+on run 26's build, from the clone moved to fcb12cd (the documents of this
+run on top of bd617af, which took run 26's recorded figures), with the
+locked limits beside it. It took 1 h 48 min, beside a CI run, and ended
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS eureka_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of run 26's sign-off run, except the bench time
+(157 s against 144 s). DRC ran without the kit's extra rules, as sign-off
+does for a release of over 10,000 cells, and run 26's own sign-off ran them
+and passed. fcb12cd is release 1.1.1, with the tag ``v1.1.1``. A CI run of
+bd617af (the design, bench and flow of fcb12cd) in a fresh clone with an
+empty ``HOME`` at 2 and 3 threads, beside the release run, passed all six
+steps (mutants 26 of 30 and 18 of 20).

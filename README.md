@@ -33,10 +33,11 @@ from its RTL with release 1.0's flow.
 |---|---|---|---|
 | 1.0 | f64a18e (tag `v1.0`) | the block as first handed to chip integration | signed off (run 17 and its release run) |
 | 1.1 | f8ee599 (tag `v1.1`) | 1.0 plus the clearing snapshot (`SNAPSHOT` bit 1, `ID` 0x4544_0101) and the mends of review rows E9 to E11, laid out anew | signed off (run 25 and its release run) |
-| 1.1.1 | named with its release run (Release 1.1.1) | 1.1 with offset removal that ignores weak samples (review row F1), laid out anew | run 26 signed off; release run to follow |
+| 1.1.1 | fcb12cd (tag `v1.1.1`) | 1.1 with offset removal that ignores weak samples (review row F1), laid out anew | signed off (run 26 and its release run) |
 
 Each release rebuilds and is judged from its commit in a clean clone:
 
+- release 1.1.1: `git checkout fcb12cd && make signoff NUM_CORES=12`
 - release 1.1: `git checkout f8ee599 && make signoff NUM_CORES=12`
 - release 1.0: `git checkout f64a18e && make signoff NUM_CORES=10`
 
@@ -138,8 +139,7 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**Releases 1.0 and 1.1 are signed off, and run 26 signed off release
-1.1.1's layout.** Run 26, one `make signoff NUM_CORES=12` of 8059407 in a
+**Releases 1.0, 1.1 and 1.1.1 are signed off.** Run 26, one `make signoff NUM_CORES=12` of 8059407 in a
 clean clone with an empty build folder, built release 1.1.1's layout, and its
 sign-off run ended
 
@@ -147,8 +147,8 @@ sign-off run ended
 
 with every own check passing on the final netlist and database. The clone
 had no locked limits beside it and `--record` wrote the figures, so `lock`
-and `record` are left to the release run on the same build (see Release
-1.1.1).
+and `record` were left to the release run of fcb12cd on the same build,
+which passed both (see Release 1.1.1).
 
 Closed in release 1.1.1:
 
@@ -223,9 +223,11 @@ was seen and left alone):
 
 ## Release 1.1.1
 
-Release 1.1.1's design and flow are those of 8059407, which run 26 built and
-judged, and its `runs/signoff.csv` holds run 26's recorded figures. `make
-signoff NUM_CORES=12` from its commit rebuilds and judges it, and writes the
+Release 1.1.1 is commit fcb12cd, which also carries the tag `v1.1.1`; a
+checkout without tags finds it by that commit. Its design and flow are
+those of 8059407, which run 26 built and judged, and its `runs/signoff.csv`
+holds run 26's recorded figures. `git checkout fcb12cd && make signoff
+NUM_CORES=12` rebuilds and judges it, and writes the
 hand-off views into `build/views/` (the integration notes describe each
 file). Run 26's views, with their MD5 sums:
 
@@ -245,6 +247,17 @@ from 2,169.12 to 2,168.64 um, the pins on every edge moved, 174 pins of the
 slow view have another capacitance and the SDCs name other reference
 registers (`runs/run26.rst`), so the SoC takes the LEF, Liberty, SDC and pin
 order of this release together.
+
+The release run, `signoff run signoff/eureka_demod.toml --release -j 10`
+on run 26's build from a checkout of fcb12cd with the locked limits beside
+it, ended
+
+    SIGNOFF PASS eureka_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the locked limits compared and run 26's recorded figures matched
+(`record`, 19 of 19). It counts mutants by the design's own bench alone, 26
+of 30 and 18 of 20, and ran DRC without the kit's extra rules, which run
+26's own sign-off ran and passed. No item is listed as a miss.
 
 ## Release 1.1
 
