@@ -43,8 +43,8 @@ Each release rebuilds and is judged from its commit in a clean clone:
 
 The flow repeats exactly at a fixed thread count, so these counts give the
 recorded layouts again (run 25 repeated run 24 byte for byte at 12
-threads). The head of `main` builds release 1.1.1's layout (run 26). The clearing
-snapshot was first put into release 1.0's routed database by an ECO stage
+threads). The head of `main` builds release 1.1.1's layout (run 26). The
+clearing snapshot was first put into release 1.0's routed database by an ECO stage
 (runs 18 to 21). Its scripts (`flow/eco_*.py`, `flow/eco_patch.tcl`) and
 patches (`eco/`) stay in the tree, outside the build and CI, and run at
 commit 453e352 (`git checkout 453e352 && make signoff NUM_CORES=10`).
@@ -139,9 +139,9 @@ tests/cases/make_bench_cases.py` regenerate and check the stimulus.
 
 ## Status
 
-**Releases 1.0, 1.1 and 1.1.1 are signed off.** Run 26, one `make signoff NUM_CORES=12` of 8059407 in a
-clean clone with an empty build folder, built release 1.1.1's layout, and its
-sign-off run ended
+**Releases 1.0, 1.1 and 1.1.1 are signed off.** Run 26, one `make signoff
+NUM_CORES=12` of 8059407 in a clean clone with an empty build folder, built
+release 1.1.1's layout, and its sign-off run ended
 
     SIGNOFF PASS eureka_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
